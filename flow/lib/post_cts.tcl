@@ -13,6 +13,10 @@ if {[info exists ::env(BLOCK_CLOCK_TCL)]} {
 
 # TIMING REPAIR
 repair_timing_helper
+if {[info exists ::env(REBUFFER_CHAIN_LENGTH)]} {
+  source $::env(FLOW_LIB)/rebuffer_chains.tcl
+  vtt_repair_without_chains $::env(REBUFFER_CHAIN_LENGTH) cts
+}
 detailed_placement
 
 # ELECTRICAL REPAIR

@@ -2,8 +2,8 @@
 # The trunk runs from the clk pin through the root buffer to the first buffer level, at twice Metal5's width and
 # spacing. Metal5 runs east-west, and the drop from the north pin runs north-south, which the router does not do on
 # a preferred-direction layer over hundreds of microns. The trunk is therefore laid here as pre-routed wiring of its
-# two nets, with stacked vias down to the buffers' Metal1 pins. Both nets are then special, so that the routers keep
-# them as fixed metal, and dont_touch, so that no repair buffers them. The buffers are fixed in place.
+# two nets, with stacked vias down to the buffers' Metal1 pins. Both nets are dont_touch, so that no repair buffers
+# them, and the buffers are fixed in place.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set metal5 [$tech findLayer Metal5]
@@ -48,18 +48,21 @@ proc via_point {iterm} {
   return $best
 }
 
+# The trunk's geometry is kept as Metal5 runs ({net x0 y0 x1 y1}, centre lines) and via stacks ({net x y}), so
+# that the same shapes can be laid as special wiring or as a regular wire.
+set ::trunk_runs {}
+set ::trunk_stacks {}
+set ::stack_vias {Via4_YY Via3_YY Via2_YY Via1_YY}
+
 # Metal2 to Metal4 get a pad of 0.16 um2 at each level, above the layers' minimum area.
-set ::trunk_shapes {}
 proc stack_down {encoder tech x y} {
-  lappend ::trunk_shapes [list 2 4 [expr {$x - 200}] [expr {$y - 200}] [expr {$x + 200}] [expr {$y + 200}]]
-  foreach name {Via4_YY Via3_YY Via2_YY Via1_YY} {
+  foreach name $::stack_vias {
     $encoder addTechVia [$tech findVia $name]
     if {$name ne "Via1_YY"} {
       $encoder addRect -200 -200 200 200
     }
   }
 }
-
 # The grid's stacked vias from the Metal1 rails to the TopMetal1 straps fill Metal2 to Metal5 under every strap at
 # each rail, so no north-south run may pass under a strap. The columns are the straps widened by 1 um each side.
 set ::strap_columns {}
@@ -86,6 +89,7 @@ proc free_x {x columns} {
 # Path from a junction on Metal5, north-south between the strap columns and then east-west, ending in a stack onto
 # the pin.
 proc branch {encoder tech rule junction from iterm} {
+  set net_name [[$iterm getNet] getName]
   lassign $from x0 y0
   lassign [via_point $iterm] x1 y1
   set xv [free_x $x0 $::strap_columns]
@@ -97,13 +101,13 @@ proc branch {encoder tech rule junction from iterm} {
       set last [$encoder addPoint {*}$point]
       lassign [lindex $points end] xa ya
       lassign $point xb yb
-      lappend ::trunk_shapes [list 5 5 [expr {min($xa, $xb) - 200}] [expr {min($ya, $yb) - 200}] \
-        [expr {max($xa, $xb) + 200}] [expr {max($ya, $yb) + 200}]]
+      lappend ::trunk_runs [list $net_name $xa $ya $xb $yb]
       lappend points $point
     }
   }
   $encoder newPath $last ROUTED
   stack_down $encoder $tech $x1 $y1
+  lappend ::trunk_stacks [list $net_name $x1 $y1]
   $encoder addITerm $iterm
 }
 
@@ -114,8 +118,11 @@ foreach inst [concat [list $root] [lmap iterm $first_level {$iterm getInst}]] {
   $inst setDoNotTouch 1
 }
 
-# The detailed router drops the wiring of special nets when it writes its result (run 7), so the script runs again
-# after routing and lays the same wires on the unchanged placement.
+# The trunk is laid as special wiring before routing, because both routers keep a special net's special wiring as
+# fixed metal and route around it, while they move or drop a regular wire. Extraction reads only regular wiring of
+# ordinary nets, so after detailed routing (clock_trunk_routed.tcl) the same shapes become a regular wire again and
+# the nets ordinary ones. The regular wire is laid first in both cases.
+set form [expr {[info exists ::trunk_form] ? $::trunk_form : "special"}]
 foreach net [list $port_net $trunk_net] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -146,11 +153,82 @@ $encoder newPath $metal5 ROUTED $trunk_rule
 set start [$encoder addPoint $root_x $root_y]
 $encoder newPath $start ROUTED
 stack_down $encoder $tech $root_x $root_y
+lappend ::trunk_stacks [list [$trunk_net getName] $root_x $root_y]
 $encoder addITerm [$root findITerm X]
 foreach iterm $first_level {
   branch $encoder $tech $trunk_rule $start [list $root_x $root_y] $iterm
 }
 $encoder end
+
+# TRUNK SHAPES
+# Each shape is {net layer x0 y0 x1 y1} or {net via name x y}, as the encoder lays them: runs extended by half their
+# width at both ends, vias centred on the stack, pads of 0.4 um square on Metal2 to Metal4.
+set trunk_shapes {}
+foreach run $::trunk_runs {
+  lassign $run net_name xa ya xb yb
+  lappend trunk_shapes [list $net_name Metal5 [expr {min($xa, $xb) - 200}] [expr {min($ya, $yb) - 200}] \
+    [expr {max($xa, $xb) + 200}] [expr {max($ya, $yb) + 200}]]
+}
+foreach stack $::trunk_stacks {
+  lassign $stack net_name x y
+  foreach name $::stack_vias {
+    lappend trunk_shapes [list $net_name via $name $x $y]
+  }
+  foreach layer_name {Metal4 Metal3 Metal2} {
+    lappend trunk_shapes [list $net_name $layer_name [expr {$x - 200}] [expr {$y - 200}] [expr {$x + 200}] [expr {$y + 200}]]
+  }
+}
+
+proc special_shapes {net} {
+  set found {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        lappend found [list [$net getName] via [[$box getTechVia] getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
+          [expr {([$box yMin] + [$box yMax]) / 2}]]
+      } else {
+        lappend found [list [$net getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $found
+}
+
+if {$form eq "special"} {
+  foreach net [list $port_net $trunk_net] {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    set swire [odb::dbSWire_create $net FIXED]
+    foreach shape $trunk_shapes {
+      if {[lindex $shape 0] ne [$net getName]} {
+        continue
+      }
+      if {[lindex $shape 1] eq "via"} {
+        lassign $shape net_name kind name x y
+        odb::dbSBox_create $swire [$tech findVia $name] $x $y NONE
+      } else {
+        lassign $shape net_name layer_name x0 y0 x1 y1
+        odb::dbSBox_create $swire [$tech findLayer $layer_name] $x0 $y0 $x1 $y1 NONE
+      }
+    }
+    odb::dbWire_destroy [$net getWire]
+    $net setSpecial
+  }
+} else {
+  # The special wiring must still be there and match the regular wire exactly, or the wire would short.
+  set expected [lsort $trunk_shapes]
+  set found [lsort [concat [special_shapes $port_net] [special_shapes $trunk_net]]]
+  if {$found ne $expected} {
+    error "clock trunk: the special wiring ([llength $found] shapes) differs from the trunk ([llength $expected] shapes)"
+  }
+  foreach net [list $port_net $trunk_net] {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+  }
+}
 
 # No trunk wire may come near the supply metal on Metal2 to Metal5.
 set supply_boxes {}
@@ -168,7 +246,17 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-foreach shape $::trunk_shapes {
+set checked {}
+foreach run $::trunk_runs {
+  lassign $run net_name xa ya xb yb
+  lappend checked [list 5 5 [expr {min($xa, $xb) - 200}] [expr {min($ya, $yb) - 200}] [expr {max($xa, $xb) + 200}] \
+    [expr {max($ya, $yb) + 200}]]
+}
+foreach stack $::trunk_stacks {
+  lassign $stack net_name x y
+  lappend checked [list 2 4 [expr {$x - 200}] [expr {$y - 200}] [expr {$x + 200}] [expr {$y + 200}]]
+}
+foreach shape $checked {
   lassign $shape low high x0 y0 x1 y1
   foreach supply $supply_boxes {
     lassign $supply bottom top sx0 sy0 sx1 sy1
@@ -182,8 +270,7 @@ foreach shape $::trunk_shapes {
 }
 
 foreach net [list $port_net $trunk_net] {
-  $net setSpecial
   $net setDoNotTouch 1
-  puts "clock: trunk net [$net getName] laid on Metal5 at 0.4 um with [$net getITermCount] pins"
+  puts "clock: trunk net [$net getName] laid on Metal5 at 0.4 um as $form wiring with [$net getITermCount] pins"
 }
 

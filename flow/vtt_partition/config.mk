@@ -49,8 +49,8 @@ export SCAN_MAX_LENGTH = 1000
 # Clock nets stay on Metal3 to Metal5. The trunk's north-south Metal5 run closes Metal5 to east-west traffic along
 # the north half of the middle, and with Metal4 and Metal5 alone the clock nets that cross it overflowed global
 # routing (run 6), so Metal3 is open to them. After the tree the early registers are delayed toward the mean and the banks
-# are checked (clock.tcl). The trunk from the clk pin to the first buffer level is then laid as fixed double-width
-# Metal5 wiring on the final placement (clock_trunk.tcl), north-south runs included.
+# are checked (clock.tcl). The trunk from the clk pin to the first buffer level is then laid as double-width Metal5
+# special wiring on the final placement (clock_trunk.tcl), north-south runs included.
 export BLOCK_CLOCK_TCL = $(BLOCK_DIR)/clock.tcl
 export BLOCK_TRUNK_TCL = $(BLOCK_DIR)/clock_trunk.tcl
 # The tree builder pads the banks' branch to their Liberty insertion delay, which clocked them up to 0.18 ns after
@@ -69,10 +69,18 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.1
+# Setup repair strung 23 single-fanout rebuffer cells (2.7 ns) ahead of one lane register, which then missed setup
+# by 0.107 ns after extraction (run 7). Chains of three or more are removed after each repair, and repaired again.
+export REBUFFER_CHAIN_LENGTH = 3
+
+# GLOBAL ROUTE
+# The global-route stage ends with a chain removal and a last slew and capacitance repair (flow/lib/post_grt.tcl).
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/post_grt.tcl
+export GRT_FINAL_REPAIR_DESIGN = 1
 
 # ROUTING
-# The detailed router drops the trunk's fixed wiring when it writes its result, so the trunk is laid again after it.
-export POST_DETAIL_ROUTE_TCL = $(BLOCK_TRUNK_TCL)
+# Extraction reads regular wiring of ordinary nets only, so the trunk becomes one after detailed routing.
+export POST_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/clock_trunk_routed.tcl
 
 # About one cycle's switched charge of the partition, placed where the static drop is worst.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_LIB)/decap.tcl
