@@ -104,19 +104,23 @@ image-routed-partition:
 
 # HAND-OFF VIEWS
 # Abstract LEF, Liberty and SPEF for each corner, netlist, GDS and the mode SDCs, from the finished partition. Each
-# corner is written in a session of its own.
-PARTITION_VIEWS_DIR = $(CURDIR)/build/vtt_partition/views
+# corner is written in a session of its own. The LEF's obstruction ends 6.84 um below the north edge (y 1,100.7 um),
+# so that the top's global router reaches the routing row along the pin edge (run top-grt-4). The partition's own
+# shapes in that band stay obstructed.
+PARTITION_VIEWS_DIR ?= $(CURDIR)/build/vtt_partition/views
 PARTITION_VIEWS_ODB ?= $(PARTITION_RESULTS)/6_final.odb
+PARTITION_VIEWS_PULLBACK = 6.84
 .PHONY: views-partition
 views-partition:
 	mkdir -p $(PARTITION_VIEWS_DIR)
 	for corner in slow typ fast; do \
 	  VTT_CORNER=$$corner VTT_DESIGN=vtt_partition VTT_VIEWS=$(PARTITION_VIEWS_DIR) VTT_ODB=$(PARTITION_VIEWS_ODB) \
 	    VTT_SDC=constraints/vtt_partition_func.sdc VTT_MACROS=RM_IHPSG13_1P_512x32_c2_bm_bist FLOW_LIB=$(CURDIR)/flow/lib \
+	    VTT_VIEWS_PULLBACK=$(PARTITION_VIEWS_PULLBACK) \
 	    $(OPENROAD) flow/lib/views.tcl 2>&1 | tee $(PARTITION_VIEWS_DIR)/views_$$corner.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
-	cp $(PARTITION_RESULTS)/6_final.gds $(PARTITION_VIEWS_DIR)/vtt_partition.gds
+	cp $(dir $(PARTITION_VIEWS_ODB))6_final.gds $(PARTITION_VIEWS_DIR)/vtt_partition.gds
 	cp constraints/vtt_partition_func.sdc constraints/vtt_partition_shift.sdc constraints/vtt_partition_bist.sdc \
 	  $(PARTITION_VIEWS_DIR)/
 
