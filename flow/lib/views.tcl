@@ -43,3 +43,73 @@ if {$corner eq "typ"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$name.lef
   write_verilog $out_dir/$name.v
 }
+
+# PULLED-BACK OBSTRUCTION
+# With VTT_VIEWS_PULLBACK (um) set, each layer's obstruction ends that far below the north edge, so that a parent's
+# global router can use the row along the pin edge. In that band only the block's own shapes are obstructed, taken
+# from an abstract written without bloating.
+proc obstruction_rects {path} {
+  set channel [open $path]
+  set rects {}
+  set inside 0
+  while {[gets $channel line] >= 0} {
+    set words [string map {";" ""} [string trim $line]]
+    if {$words eq "OBS"} {
+      set inside 1
+    } elseif {$inside && $words eq "END"} {
+      break
+    } elseif {$inside && [lindex $words 0] eq "LAYER"} {
+      set layer [lindex $words 1]
+    } elseif {$inside && [lindex $words 0] eq "RECT"} {
+      dict lappend rects $layer [lrange $words 1 4]
+    }
+  }
+  close $channel
+  return $rects
+}
+
+if {$corner eq "typ" && [info exists ::env(VTT_VIEWS_PULLBACK)]} {
+  write_abstract_lef $out_dir/$name.shapes.lef
+  set die [[ord::get_db_block] getDieArea]
+  set edge [expr {([$die yMax] - [$die yMin]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set limit [expr {$edge - $::env(VTT_VIEWS_PULLBACK)}]
+  set bloated [obstruction_rects $out_dir/$name.lef]
+  set shapes [obstruction_rects $out_dir/$name.shapes.lef]
+  if {[dict size $bloated] == 0} {
+    error "views: no obstruction found in $out_dir/$name.lef"
+  }
+
+  set obstruction "  OBS\n"
+  set kept 0
+  dict for {layer rects} $bloated {
+    append obstruction "    LAYER $layer ;\n"
+    foreach rect $rects {
+      lassign $rect x0 y0 x1 y1
+      append obstruction [format "     RECT  %s %s %s %s ;\n" $x0 $y0 $x1 [expr {min($y1, $limit)}]]
+    }
+    set layer_shapes {}
+    if {[dict exists $shapes $layer]} {
+      set layer_shapes [dict get $shapes $layer]
+    }
+    foreach rect $layer_shapes {
+      lassign $rect x0 y0 x1 y1
+      if {$y1 > $limit} {
+        append obstruction [format "     RECT  %s %s %s %s ;\n" $x0 [expr {max($y0, $limit)}] $x1 $y1]
+        incr kept
+      }
+    }
+  }
+  append obstruction "  END\n"
+
+  set channel [open $out_dir/$name.lef]
+  set text [read $channel]
+  close $channel
+  set start [string first "  OBS\n" $text]
+  set end [expr {[string first "  END\n" $text $start] + 6}]
+  set channel [open $out_dir/$name.lef w]
+  puts -nonewline $channel [string replace $text $start [expr {$end - 1}] $obstruction]
+  close $channel
+  file delete $out_dir/$name.shapes.lef
+  puts [format "views: obstruction ends at y %.2f um, %.2f um below the north edge, with %d shapes of the block above it" \
+    $limit $::env(VTT_VIEWS_PULLBACK) $kept]
+}
