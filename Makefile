@@ -24,6 +24,7 @@ help:
 	@echo "  make early-partition       signoff --early on the placed partition"
 	@echo "  make check-stage-checks    show that each stage check stops on its bad input"
 	@echo "  make paths-partition       worst setup paths of the placed partition with their logic depth"
+	@echo "  make signoff               both levels to GDS, views, a whole sign-off run of each level and the own checks"
 	@echo "  make ci                   CI: function checks, partition placement and checks, early sign-off of both levels"
 	@echo "  make ci-partition          the partition's CI: placement, the checks above and early sign-off"
 	@echo "  make image-partition       layout picture of the placed partition"
@@ -167,6 +168,21 @@ paths-partition:
 	VTT_ODB=$(PARTITION_RESULTS)/3_place.odb VTT_SDC=constraints/vtt_partition_func.sdc $(OPENROAD) flow/lib/worst_paths.tcl
 
 include scripts/checks.mk
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS, the partition's hand-off views in between, then the sign-off run of each
+# level and the project's own checks. Every step runs even when one before it fails, and the target fails if any did.
+SIGNOFF_OUT = $(CURDIR)/build/signoff
+.PHONY: signoff
+signoff:
+	failed=0; \
+	$(MAKE) --no-print-directory finish-partition || failed=1; \
+	$(MAKE) --no-print-directory views-partition || failed=1; \
+	$(MAKE) --no-print-directory finish-top || failed=1; \
+	signoff run signoff/vtt_partition.toml --out $(SIGNOFF_OUT)/vtt_partition || failed=1; \
+	signoff run signoff/vtt_top.toml --out $(SIGNOFF_OUT)/vtt_top || failed=1; \
+	$(MAKE) --no-print-directory -k checks || failed=1; \
+	exit $$failed
 
 # CI
 # Function checks at both levels, the partition through global placement with its stage checks, floorplan and scan

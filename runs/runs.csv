@@ -21,3 +21,4 @@ top-place-7,vtt_top,place,0.02,0.00,,,,371968,partition views of run 6 (1018.08 
 top-grt-4,vtt_top,global route (trial),,,,265,,,placement top-place-7; obstruction clear of the pin-edge row; lower upper-layer adjustments; left: bank 1 tie-high nets under partition 2 and the broadcast at x 2000
 top-cts-1,vtt_top,clock tree (incomplete),0.04,,0.06,,,,with -clk_nets clk_top only (no tree on the gated clocks, pclk, tck); placement top-place-7; latency balancing tries to put delay cells in front of the partitions on the dont_touch spine (ODB-0372)
 partition-route-7,vtt_partition,sign-off,-0.107,,0.074,0,,272634,clock balance passes port skew; 53.2% finished; trunk re-laid after routing shorts 19 nets (routing and LVS); one slew miss 0.623 ns
+top-cts-2,vtt_top,clock tree,0.04,,0.10,,,,partition clk pins off the spine for the tree step; every clock built; top registers 1.0 ns after the partition registers; banks 0.09 and 0.13 ns after their read registers; global route stopped unconverged

@@ -128,5 +128,5 @@ reason = "in test mode the reset synchronizers pass the pins straight through, s
 # TopMetal2 pair. scripts/check_top_floorplan.tcl holds these points to the placed straps.
 
 [power]
-sources.VDD = [["TopMetal2", 394.38, 553.77], ["TopMetal2", 1183.14, 553.77], ["TopMetal2", 1971.90, 553.77], ["TopMetal2", 2760.66, 553.77], ["TopMetal2", 3549.42, 553.77], ["TopMetal2", 4338.18, 553.77]]
-sources.VSS = [["TopMetal2", 394.38, 567.77], ["TopMetal2", 1183.14, 567.77], ["TopMetal2", 1971.90, 567.77], ["TopMetal2", 2760.66, 567.77], ["TopMetal2", 3549.42, 567.77], ["TopMetal2", 4338.18, 567.77]]
+sources.VDD = [["TopMetal2", 414.54, 615.58], ["TopMetal2", 1243.62, 615.58], ["TopMetal2", 2072.70, 615.58], ["TopMetal2", 2901.78, 615.58], ["TopMetal2", 3730.86, 615.58], ["TopMetal2", 4559.94, 615.58]]
+sources.VSS = [["TopMetal2", 414.54, 629.58], ["TopMetal2", 1243.62, 629.58], ["TopMetal2", 2072.70, 629.58], ["TopMetal2", 2901.78, 629.58], ["TopMetal2", 3730.86, 629.58], ["TopMetal2", 4559.94, 629.58]]

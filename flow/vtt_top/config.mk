@@ -27,7 +27,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 8491.8
 # The outline comes from the synthesized area and the partition's measured size (outline.tcl, run after synthesis).
 export TARGET_UTILIZATION = 54
 export PLACEMENT_GROWTH ?= 1.05
--include $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/outline.mk
+OUTLINE_MK = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/outline.mk
+-include $(OUTLINE_MK)
+$(OUTLINE_MK:outline.mk=2_1_floorplan.odb): $(wildcard $(OUTLINE_MK))
 export POST_FLOORPLAN_TCL = $(TOP_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 10.08
@@ -50,6 +52,18 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_place.tcl
 export SCAN_MAX_LENGTH = 1000
 
+# CLOCK TREE
+# The partitions' clk pins leave the spine during the tree step (pre_cts.tcl). After it the top tree is delayed to the
+# partitions' insertion delay and the banks are checked against their read registers (clock.tcl).
+export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
+export BLOCK_CLOCK_TCL = $(TOP_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
 # ROUTING
-# The partition's abstract carries no antenna values, so check_antennas can't see the nets that cross its edge. Before
-# global routing an sg13g2_antennanp goes beside each partition input and beside each gate that a partition drives.
+# Antenna cells at the partitions' pins, and the flow's SDC again (pre_grt.tcl). The spine is held as special wiring
+# through detailed routing and laid as regular wiring after it (post_drt.tcl).
+export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_grt.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/post_drt.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/pre_report.tcl

@@ -1,0 +1,113 @@
+# INSERTION DELAY
+# The partitions' registers are clocked about their Liberty insertion delay after their clk pins, and the top's own
+# registers must be clocked with them. Where the top's tree is the shorter, delay cells between the top tree's root
+# and the tree below it close the gap, so that every top register, bank and clock gate on clk moves by the same
+# amount. Where it is the longer, nothing is inserted here and the gap is reported. The partition's register arrivals
+# spread about 0.3 ns under the Liberty's longest clock path.
+proc vtt_liberty_value {file timing_type} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp "timing_type : $timing_type;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+    error "clock tree: no $timing_type in $file"
+  }
+  return $value
+}
+
+proc vtt_arrival {pin} {
+  return [tcl::mathfunc::max {*}[get_property $pin arrival_max_rise]]
+}
+
+proc vtt_top_register_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set instance [get_full_name [$pin instance]]
+    if {[string match sg13g2_*df* [get_property [$pin instance] ref_name]]} {
+      set total [expr {$total + [vtt_arrival $pin]}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+set partition_tree [expr {[vtt_liberty_value $::env(PARTITION_VIEWS)/vtt_partition_slow.lib max_clock_tree_path] - 0.3}]
+set partition_pin [vtt_arrival [get_pins u_partition0/clk]]
+set target [expr {$partition_pin + $partition_tree}]
+estimate_parasitics -placement
+set before [vtt_top_register_mean]
+puts [format "clock tree: partition pin %.3f ns, partition registers about %.3f ns, top registers %.3f ns" \
+  $partition_pin $target $before]
+
+set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
+set inserted {}
+for {set round 0} {$round < 8} {incr round} {
+  set gap [expr {$target - [vtt_top_register_mean]}]
+  if {$gap < 0.15} {
+    break
+  }
+
+  # The longest cell that fits the gap, else the shortest
+  set choice [lindex $delay_cells end]
+  foreach cell $delay_cells {
+    set delay [expr {$cell eq "sg13g2_dlygate4sd3_1" ? 0.85 : ($cell eq "sg13g2_dlygate4sd2_1" ? 0.45 : ($cell eq "sg13g2_dlygate4sd1_1" ? 0.3 : 0.15))}]
+    if {$delay <= $gap + 0.1} {
+      set choice $cell
+      break
+    }
+  }
+  set loads [get_pins -of_objects [get_nets clk_top] -filter "direction == input"]
+  insert_buffer -buffer_cell $choice -net clk_top -load_pins $loads -buffer_name clock_delay_cell -net_name clock_delay
+  lappend inserted $choice
+  detailed_placement
+  estimate_parasitics -placement
+}
+set after [vtt_top_register_mean]
+puts [format "clock tree: %d delay cells (%s) at the top tree's root, top registers %.3f ns, target %.3f ns" \
+  [llength $inserted] [join $inserted " "] $after $target]
+
+# BANK CLOCKS
+# A bank's clock must arrive no later than its read registers' clock. The builder put both banks on the macro tree,
+# 0.09 and 0.13 ns after their read registers (run top-cts-2), so a late bank's clock pin moves up one buffer level
+# of the tree at a time.
+proc vtt_bank_read_clock {bank} {
+  set latest 0.0
+  foreach data [get_pins [get_full_name $bank]/A_DOUT*] {
+    foreach load [get_pins -of_objects [get_nets -of_objects $data] -filter "direction == input"] {
+      set cell [$load instance]
+      if {[string match sg13g2_*df* [get_property $cell ref_name]]} {
+        set latest [expr {max($latest, [vtt_arrival [get_pins [get_full_name $cell]/CLK]])}]
+      }
+    }
+  }
+  return $latest
+}
+
+set block [ord::get_db_block]
+foreach bank [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist" -hierarchical] {
+  set name [get_full_name $bank]
+  set clock_pin [[$block findInst $name] findITerm A_CLK]
+  for {set level 0} {$level < 4} {incr level} {
+    set bank_clock [vtt_arrival [get_pins $name/A_CLK]]
+    set latest [vtt_bank_read_clock $bank]
+    puts [format "clock tree: bank %s clock %.3f ns, latest read register %.3f ns" $name $bank_clock $latest]
+    if {$bank_clock <= $latest} {
+      break
+    }
+    set driver ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]] || [$driver isDoNotTouch]} {
+      puts "clock tree: bank $name has no earlier tree buffer to move to"
+      break
+    }
+    set earlier [[$driver findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $earlier
+    puts "clock tree: bank $name clock moved up to [$earlier getName]"
+    estimate_parasitics -placement
+  }
+}

@@ -1,0 +1,58 @@
+source $::env(TOP_DIR)/reload_sdc.tcl
+
+# CONSTRAINTS
+# Each stage loads the SDC that the stage before wrote, in which OpenSTA's write_sdc has widened the crossing bounds
+# to whole clocks, so the flow's own SDC is read again.
+set ::clock_tree_built 1
+vtt_reload_sdc $::env(FLOW_SDC)
+
+# PARTITION ANTENNA CELLS
+# The partition's abstract has no antenna values, so check_antennas can't see the nets that cross its edge. An
+# sg13g2_antennanp goes beside each partition input pin and beside each gate that a partition output drives.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc vtt_add_diode {net x y} {
+  upvar #0 vtt_diode_count count
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set inst [odb::dbInst_create $block $master partition_antenna_$count]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  incr count
+}
+
+set ::vtt_diode_count 0
+foreach partition [$block getInsts] {
+  if {[[$partition getMaster] getName] ne "vtt_partition"} {
+    continue
+  }
+  set box [$partition getBBox]
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax] ? [$box yMin] - round(4.0 * $dbu) : [$box yMax] + round(1.0 * $dbu)}]
+      vtt_add_diode $net $x $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          set location [[$load getInst] getLocation]
+          vtt_add_diode $net [lindex $location 0] [lindex $location 1]
+        }
+      }
+    }
+  }
+}
+global_connect
+detailed_placement
+check_placement
+puts "antenna: $::vtt_diode_count sg13g2_antennanp cells at the partitions' pins and at the gates they drive"
