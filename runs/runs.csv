@@ -22,3 +22,4 @@ top-grt-4,vtt_top,global route (trial),,,,265,,,placement top-place-7; obstructi
 top-cts-1,vtt_top,clock tree (incomplete),0.04,,0.06,,,,with -clk_nets clk_top only (no tree on the gated clocks, pclk, tck); placement top-place-7; latency balancing tries to put delay cells in front of the partitions on the dont_touch spine (ODB-0372)
 partition-route-7,vtt_partition,sign-off,-0.107,,0.074,0,,272634,clock balance passes port skew; 53.2% finished; trunk re-laid after routing shorts 19 nets (routing and LVS); one slew miss 0.623 ns
 top-cts-2,vtt_top,clock tree,0.04,,0.10,,,,partition clk pins off the spine for the tree step; every clock built; top registers 1.0 ns after the partition registers; banks 0.09 and 0.13 ns after their read registers; global route stopped unconverged
+top-grt-5,vtt_top,global route (trial),,,,165,,,after the tree on the 41% outline; 1749 overflow at 0.3/0.1 adjustments and 165 at 0.15/0.05; channel corner at x 1750-2250 and partition south pins

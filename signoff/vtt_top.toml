@@ -128,5 +128,5 @@ reason = "in test mode the reset synchronizers pass the pins straight through, s
 # TopMetal2 pair. scripts/check_top_floorplan.tcl holds these points to the placed straps.
 
 [power]
-sources.VDD = [["TopMetal2", 414.54, 615.58], ["TopMetal2", 1243.62, 615.58], ["TopMetal2", 2072.70, 615.58], ["TopMetal2", 2901.78, 615.58], ["TopMetal2", 3730.86, 615.58], ["TopMetal2", 4559.94, 615.58]]
-sources.VSS = [["TopMetal2", 414.54, 629.58], ["TopMetal2", 1243.62, 629.58], ["TopMetal2", 2072.70, 629.58], ["TopMetal2", 2901.78, 629.58], ["TopMetal2", 3730.86, 629.58], ["TopMetal2", 4559.94, 629.58]]
+sources.VDD = [["TopMetal2", 418.32, 615.58], ["TopMetal2", 1254.96, 615.58], ["TopMetal2", 2091.60, 615.58], ["TopMetal2", 2928.24, 615.58], ["TopMetal2", 3764.88, 615.58], ["TopMetal2", 4601.52, 615.58]]
+sources.VSS = [["TopMetal2", 418.32, 629.58], ["TopMetal2", 1254.96, 629.58], ["TopMetal2", 2091.60, 629.58], ["TopMetal2", 2928.24, 629.58], ["TopMetal2", 3764.88, 629.58], ["TopMetal2", 4601.52, 629.58]]

@@ -45,9 +45,9 @@ if {$corner eq "typ"} {
 }
 
 # PULLED-BACK OBSTRUCTION
-# With VTT_VIEWS_PULLBACK (um) set, each layer's obstruction ends that far below the north edge, so that a parent's
-# global router can use the row along the pin edge. In that band only the block's own shapes are obstructed, taken
-# from an abstract written without bloating.
+# With VTT_VIEWS_PULLBACK (um) set, each layer's obstruction ends that far inside the north and south edges, so that
+# a parent's global router can use the rows along the pin edges. In those bands only the block's own shapes are
+# obstructed, taken from an abstract written without bloating.
 proc obstruction_rects {path} {
   set channel [open $path]
   set rects {}
@@ -73,6 +73,7 @@ if {$corner eq "typ" && [info exists ::env(VTT_VIEWS_PULLBACK)]} {
   set die [[ord::get_db_block] getDieArea]
   set edge [expr {([$die yMax] - [$die yMin]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
   set limit [expr {$edge - $::env(VTT_VIEWS_PULLBACK)}]
+  set floor $::env(VTT_VIEWS_PULLBACK)
   set bloated [obstruction_rects $out_dir/$name.lef]
   set shapes [obstruction_rects $out_dir/$name.shapes.lef]
   if {[dict size $bloated] == 0} {
@@ -85,7 +86,7 @@ if {$corner eq "typ" && [info exists ::env(VTT_VIEWS_PULLBACK)]} {
     append obstruction "    LAYER $layer ;\n"
     foreach rect $rects {
       lassign $rect x0 y0 x1 y1
-      append obstruction [format "     RECT  %s %s %s %s ;\n" $x0 $y0 $x1 [expr {min($y1, $limit)}]]
+      append obstruction [format "     RECT  %s %s %s %s ;\n" $x0 [expr {max($y0, $floor)}] $x1 [expr {min($y1, $limit)}]]
     }
     set layer_shapes {}
     if {[dict exists $shapes $layer]} {
@@ -95,6 +96,10 @@ if {$corner eq "typ" && [info exists ::env(VTT_VIEWS_PULLBACK)]} {
       lassign $rect x0 y0 x1 y1
       if {$y1 > $limit} {
         append obstruction [format "     RECT  %s %s %s %s ;\n" $x0 [expr {max($y0, $limit)}] $x1 $y1]
+        incr kept
+      }
+      if {$y0 < $floor} {
+        append obstruction [format "     RECT  %s %s %s %s ;\n" $x0 $y0 $x1 [expr {min($y1, $floor)}]]
         incr kept
       }
     }
@@ -110,6 +115,6 @@ if {$corner eq "typ" && [info exists ::env(VTT_VIEWS_PULLBACK)]} {
   puts -nonewline $channel [string replace $text $start [expr {$end - 1}] $obstruction]
   close $channel
   file delete $out_dir/$name.shapes.lef
-  puts [format "views: obstruction ends at y %.2f um, %.2f um below the north edge, with %d shapes of the block above it" \
-    $limit $::env(VTT_VIEWS_PULLBACK) $kept]
+  puts [format "views: obstruction from y %.2f to %.2f um, %.2f um inside the south and north edges, with %d shapes of the block outside it" \
+    $floor $limit $::env(VTT_VIEWS_PULLBACK) $kept]
 }

@@ -12,6 +12,7 @@ $(eval $(call kit_macro,RM_IHPSG13_1P_512x64_c2_bm_bist))
 # them as black boxes. PARTITION_VIEWS is the partition flow's hand-off folder, or the provisional abstract.
 export PARTITION_LEF = $(PARTITION_VIEWS)/vtt_partition.lef
 export ADDITIONAL_LEFS += $(PARTITION_LEF)
+export ADDITIONAL_GDS += $(PARTITION_VIEWS)/vtt_partition.gds
 export ADDITIONAL_SLOW_LIBS += $(PARTITION_VIEWS)/vtt_partition_slow.lib
 export ADDITIONAL_FAST_LIBS += $(PARTITION_VIEWS)/vtt_partition_fast.lib
 export ADDITIONAL_TYP_LIBS += $(PARTITION_VIEWS)/vtt_partition_typ.lib

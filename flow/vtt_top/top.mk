@@ -3,8 +3,9 @@ TOP_WORK = $(CURDIR)/build/vtt_top
 TOP_CONFIG = $(CURDIR)/flow/vtt_top/config.mk
 TOP_VARIANT ?= base
 # At the specification's 54% the north channel holds too much of the top's logic for the nets that cross it, and
-# global routing overflowed by 38,724 (run top-grt-2). The outline is sized for 41%, which gives a 117 um channel.
-TOP_UTILIZATION ?= 41
+# global routing overflowed by 38,724 (run top-grt-2). The outline is sized for 39%, which gives a channel of about
+# 125 um (run top-grt-5).
+TOP_UTILIZATION ?= 39
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/vtt_top/$(TOP_VARIANT)
 TOP_LOGS = $(TOP_WORK)/logs/ihp-sg13g2/vtt_top/$(TOP_VARIANT)
 TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/vtt_top/$(TOP_VARIANT)
