@@ -15,6 +15,7 @@ help:
 	@echo "  make grt-partition         global route"
 	@echo "  make route-partition       detailed route, fill and final views"
 	@echo "  make finish-partition      GDS of the routed partition"
+	@echo "  make eco-partition         repair round on a finished partition with sign-off's parasitics, in its own variant"
 	@echo "  make drc-partition        the kit's KLayout DRC on the partition GDS"
 	@echo "  make lvs-partition        the kit's KLayout LVS on the partition GDS against its CDL"
 	@echo "  make views-partition       hand-off views in build/vtt_partition/views (LEF, Liberty per corner, netlist, SPEF, GDS, SDC)"
@@ -74,6 +75,27 @@ route-partition: grt-partition
 
 finish-partition: route-partition
 	$(PARTITION_ORFS) finish
+
+# ECO ROUND
+# A repair round on a finished partition (PARTITION_ECO_SOURCE) with sign-off's parasitics of it, written to a flow
+# variant of its own, whose final report and GDS the flow then makes.
+PARTITION_ECO_SOURCE ?= $(PARTITION_RESULTS)
+PARTITION_ECO_SPEF ?= $(CURDIR)/build/signoff-partition/parasitics
+PARTITION_ECO_VARIANT ?= eco
+PARTITION_ECO_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/vtt_partition/$(PARTITION_ECO_VARIANT)
+PARTITION_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PARTITION_CONFIG) \
+	WORK_HOME=$(PARTITION_WORK) FLOW_VARIANT=$(PARTITION_ECO_VARIANT) NUM_CORES=$(NUM_CORES)
+.PHONY: eco-partition
+eco-partition:
+	mkdir -p $(PARTITION_ECO_RESULTS)
+	rm -f $(PARTITION_ECO_RESULTS)/6_1_fill.odb
+	cp $(addprefix $(PARTITION_ECO_SOURCE)/,1_2_yosys.v 5_route.sdc outline.mk) $(PARTITION_ECO_RESULTS)/
+	$(PARTITION_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vtt_partition/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  VTT_ODB=$(PARTITION_ECO_SOURCE)/6_final.odb VTT_SPEF_DIR=$(PARTITION_ECO_SPEF) \
+	  VTT_ECO_ODB=$(PARTITION_ECO_RESULTS)/6_1_fill.odb
+	test -f $(PARTITION_ECO_RESULTS)/6_1_fill.odb
+	cp $(PARTITION_ECO_RESULTS)/5_route.sdc $(PARTITION_ECO_RESULTS)/6_1_fill.sdc
+	$(PARTITION_ECO_ORFS) do-6_final.sdc do-6_report do-gds
 
 clean-%-partition:
 	$(PARTITION_ORFS) clean_$*

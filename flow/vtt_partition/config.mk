@@ -85,3 +85,7 @@ export POST_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/clock_trunk_routed.tcl
 # About one cycle's switched charge of the partition, placed where the static drop is worst.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_LIB)/decap.tcl
 export DECAP_TARGET_PF = 100
+
+# ECO
+# A round on the routed partition (eco.tcl) repairs setup to this margin on sign-off's parasitics.
+export ECO_SETUP_MARGIN = 0.03
