@@ -8,7 +8,11 @@ vtt_reload_sdc $::env(FLOW_SDC)
 
 # PARTITION ANTENNA CELLS
 # The partition's abstract has no antenna values, so check_antennas can't see the nets that cross its edge. An
-# sg13g2_antennanp goes beside each partition input pin and beside each gate that a partition output drives.
+# sg13g2_antennanp goes beside each partition input pin and beside each gate that a partition output drives, on
+# every such net that spans more than 50 um at the top. The shorter ones are the canceller nets between the south
+# strip and the pins above it, whose few microns of top metal add little to the partition's own repaired wiring. With
+# a diode on every net, the strip's global cells overflowed (286 in run top-grt-6, against 44 in a session without
+# diodes).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -26,6 +30,25 @@ proc vtt_add_diode {net x y} {
   incr count
 }
 
+proc vtt_net_span {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {double($dx + $dy) / $dbu}]
+}
+
 set ::vtt_diode_count 0
 foreach partition [$block getInsts] {
   if {[[$partition getMaster] getName] ne "vtt_partition"} {
@@ -34,7 +57,7 @@ foreach partition [$block getInsts] {
   set box [$partition getBBox]
   foreach iterm [$partition getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial] || [vtt_net_span $net] < 50.0} {
       continue
     }
     if {[$iterm isInputSignal]} {
