@@ -127,9 +127,9 @@ image-routed-partition:
 
 # HAND-OFF VIEWS
 # Abstract LEF, Liberty and SPEF for each corner, netlist, GDS and the mode SDCs, from the finished partition. Each
-# corner is written in a session of its own. The LEF's obstruction ends 6.84 um below the north edge (y 1,100.7 um),
-# so that the top's global router reaches the routing row along the pin edge (run top-grt-4). The partition's own
-# shapes in that band stay obstructed.
+# corner is written in a session of its own. The LEF's obstruction ends 6.84 um inside the north and south edges (at
+# y 1,100.7 um in the north), so that the top's global router reaches the routing rows along the pin edges (run
+# top-grt-4). The partition's own shapes in those bands stay obstructed.
 PARTITION_VIEWS_DIR ?= $(CURDIR)/build/vtt_partition/views
 PARTITION_VIEWS_ODB ?= $(PARTITION_RESULTS)/6_final.odb
 PARTITION_VIEWS_PULLBACK = 6.84

@@ -87,5 +87,8 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_LIB)/decap.tcl
 export DECAP_TARGET_PF = 100
 
 # ECO
-# A round on the routed partition (eco.tcl) repairs setup to this margin on sign-off's parasitics.
+# A round on the routed partition (eco.tcl) repairs setup to this margin on sign-off's parasitics. Bank inputs over
+# the slew margin of their 0.595 ns limit get a buffer at the pin.
 export ECO_SETUP_MARGIN = 0.03
+export ECO_PIN_SLEW = 0.5952
+export ECO_PIN_BUFFER = sg13g2_buf_4

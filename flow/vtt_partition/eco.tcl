@@ -66,8 +66,29 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# REPAIR
+# BANK INPUTS
+# Some bank data pins are driven by an o21ai_1, which has no larger size, over a short net, and repair_design left
+# them over the slew limit (run 8). Every bank input over the repair's target gets a buffer at its pin.
+set target [expr {$::env(ECO_PIN_SLEW) * (1 - $::env(SLEW_MARGIN) / 100.0)}]
+set slow_pins {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $macro"] -filter "direction == input"] {
+  if {[get_nets -quiet -of_objects $pin] ne "" &&
+      max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $target} {
+    lappend slow_pins $pin
+  }
+}
+
 global_route -start_incremental
+foreach pin $slow_pins {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $::env(ECO_PIN_BUFFER) -net [get_nets -of_objects $pin] -load_pins $pin \
+    -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+    -buffer_name eco_pin_buffer -net_name eco_pin_net
+}
+puts [format "eco: %d bank inputs over %.3f ns buffered" [llength $slow_pins] $target]
+
+# REPAIR
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
