@@ -86,8 +86,8 @@ check that must show it.
        A 70 um channel has about 224 usable tracks after the kit's routing adjustment.
      - One shared host request bus and one returned data bus, which a partition drives only with its ``host_rvalid``,
        and a March engine beside the top banks, so that only start, done and fail cross the channel.
-     - The top's global route with no overflow in the north channel (the top's make targets end at ``make place-top``,
-       so this has not run)
+     - The top's global route with no overflow in the north channel. Not met at 54% (38,724 overflow, run top-grt-2);
+       at 39% with a 128.52 um channel, 62 global cells stayed over by at most three tracks (run top-grt-7)
    * - R9
      - medium
      - ``tdo`` launches on the falling edge of ``tck`` at 25 ns. A 25 ns output delay against the next rising edge

@@ -993,6 +993,43 @@ shows overflow in the channel, the relief in order is:
 - widen the channel by making the partitions wider and lower at the same area, which narrows the central region's logic
   column and moves top cells into the channel's rows.
 
+Top outline at freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's own logic came out at 20,713 cells (355,768 um2 with scan flops) against the 14,000 estimated above, and
+the partition at 1,018.08 x 1,107.54 um. The outline step gives these outlines at 4:1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target utilization
+     - core (um)
+     - die (um)
+     - north channel
+     - utilization at placement
+   * - 54% and 53%
+     - 4,815.36 x 1,198.26
+     - 4,823.28 x 1,205.82
+     - 79.38 um
+     - 53.5%
+   * - 41%
+     - 4,966.56 x 1,236.06
+     - 4,974.48 x 1,243.62
+     - 117.18 um
+     - 41.4%
+   * - 39% (built)
+     - 5,011.68 x 1,247.40
+     - 5,019.84 x 1,254.96
+     - 128.52 um
+     - 38.7%
+
+The channel also holds about a third of the top's cells, which the placer spreads west out of the central region, so
+that 416 nets cross it at x 2,100 um, 366 of them inside the top's logic (run top-grt-5). At 54% the global route
+overflowed by 38,724 (run top-grt-2) and at 41% it did not converge after the clock tree (runs top-cts-2, top-grt-5).
+We build the 39% outline, which misses the specification's 54% by 15 points. Meeting 54% needs the top's logic
+brought back to its estimate or kept out of the channel, so that the channel carries only the interface wires
+counted above.
+
 SRAM read path
 ~~~~~~~~~~~~~~
 

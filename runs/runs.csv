@@ -23,3 +23,5 @@ top-cts-1,vtt_top,clock tree (incomplete),0.04,,0.06,,,,with -clk_nets clk_top o
 partition-route-7,vtt_partition,sign-off,-0.107,,0.074,0,,272634,clock balance passes port skew; 53.2% finished; trunk re-laid after routing shorts 19 nets (routing and LVS); one slew miss 0.623 ns
 top-cts-2,vtt_top,clock tree,0.04,,0.10,,,,partition clk pins off the spine for the tree step; every clock built; top registers 1.0 ns after the partition registers; banks 0.09 and 0.13 ns after their read registers; global route stopped unconverged
 top-grt-5,vtt_top,global route (trial),,,,165,,,after the tree on the 41% outline; 1749 overflow at 0.3/0.1 adjustments and 165 at 0.15/0.05; channel corner at x 1750-2250 and partition south pins
+top-grt-6,vtt_top,global route (stopped),,,,286,,,39% outline (channel 128.52 um) and both partition pin edges pulled back; 648 antenna cells crowd the south strip; a scratch session without them had 44
+top-grt-7,vtt_top,global route,,,,62,,,antenna cells only on partition nets over 50 um (405); at most 3 tracks over in any global cell; handed to the detailed router

@@ -62,13 +62,12 @@ export BLOCK_CLOCK_TCL = $(TOP_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING
-# Antenna cells at the partitions' pins, and the flow's SDC again (pre_grt.tcl). The spine is held as special wiring
-# through detailed routing and laid as regular wiring after it (post_drt.tcl).
+# Antenna cells at the partitions' pins, and the flow's SDC again (pre_grt.tcl, from the top's own global-route step).
+# The spine is held as special wiring through detailed routing and laid as regular wiring after it (post_drt.tcl).
 export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
 # A few dozen global cells stay over capacity by at most three tracks, in the south strip and where the channel meets
-# the central region (run top-grt-6). Global routing hands them to the detailed router, whose violation count is the
-# judge.
+# the central region (run top-grt-7). Global routing hands them to the detailed router, whose violation count is the
+# judge. The step is the top's own (global_route.tcl), since the flow's stops on any overflow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_grt.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/post_drt.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/pre_report.tcl

@@ -44,7 +44,12 @@ cts-top: place-top
 	$(TOP_ORFS) cts
 
 grt-top: cts-top
-	$(TOP_ORFS) grt
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	rm -f $@
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vtt_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	test -f $@
 
 route-top: grt-top
 	$(TOP_ORFS) route
