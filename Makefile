@@ -15,7 +15,7 @@ help:
 	@echo "  make grt-partition         global route"
 	@echo "  make route-partition       detailed route, fill and final views"
 	@echo "  make finish-partition      GDS of the routed partition"
-	@echo "  make eco-partition         repair round on a finished partition with sign-off's parasitics, in its own variant"
+	@echo "  make eco-partition         repair round on the finished partition with sign-off's parasitics (variant eco)"
 	@echo "  make drc-partition        the kit's KLayout DRC on the partition GDS"
 	@echo "  make lvs-partition        the kit's KLayout LVS on the partition GDS against its CDL"
 	@echo "  make views-partition       hand-off views in build/vtt_partition/views (LEF, Liberty per corner, netlist, SPEF, GDS, SDC)"
@@ -77,21 +77,27 @@ finish-partition: route-partition
 	$(PARTITION_ORFS) finish
 
 # ECO ROUND
-# A repair round on a finished partition (PARTITION_ECO_SOURCE) with sign-off's parasitics of it, written to a flow
-# variant of its own, whose final report and GDS the flow then makes.
+# A repair round on the finished partition with sign-off's own parasitics of it (its parasitics step alone), written
+# to a flow variant of its own, whose final report and GDS the flow then makes. That variant is the partition's
+# hand-off and sign-off database.
 PARTITION_ECO_SOURCE ?= $(PARTITION_RESULTS)
-PARTITION_ECO_SPEF ?= $(CURDIR)/build/signoff-partition/parasitics
 PARTITION_ECO_VARIANT ?= eco
 PARTITION_ECO_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/vtt_partition/$(PARTITION_ECO_VARIANT)
+PARTITION_ECO_PARASITICS = $(PARTITION_WORK)/eco-parasitics/$(PARTITION_ECO_VARIANT)
 PARTITION_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PARTITION_CONFIG) \
 	WORK_HOME=$(PARTITION_WORK) FLOW_VARIANT=$(PARTITION_ECO_VARIANT) NUM_CORES=$(NUM_CORES)
 .PHONY: eco-partition
-eco-partition:
+eco-partition: finish-partition
+	$(MAKE) --no-print-directory $(PARTITION_ECO_RESULTS)/6_final.gds
+
+$(PARTITION_ECO_RESULTS)/6_final.gds: $(PARTITION_ECO_SOURCE)/6_final.odb flow/vtt_partition/eco.tcl
+	signoff run signoff/vtt_partition.toml -j $(NUM_CORES) --only parasitics -D results=$(PARTITION_ECO_SOURCE) \
+	  --out $(PARTITION_ECO_PARASITICS)
 	mkdir -p $(PARTITION_ECO_RESULTS)
 	rm -f $(PARTITION_ECO_RESULTS)/6_1_fill.odb
 	cp $(addprefix $(PARTITION_ECO_SOURCE)/,1_2_yosys.v 5_route.sdc outline.mk) $(PARTITION_ECO_RESULTS)/
 	$(PARTITION_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vtt_partition/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  VTT_ODB=$(PARTITION_ECO_SOURCE)/6_final.odb VTT_SPEF_DIR=$(PARTITION_ECO_SPEF) \
+	  VTT_ODB=$(PARTITION_ECO_SOURCE)/6_final.odb VTT_SPEF_DIR=$(PARTITION_ECO_PARASITICS)/parasitics \
 	  VTT_ECO_ODB=$(PARTITION_ECO_RESULTS)/6_1_fill.odb
 	test -f $(PARTITION_ECO_RESULTS)/6_1_fill.odb
 	cp $(PARTITION_ECO_RESULTS)/5_route.sdc $(PARTITION_ECO_RESULTS)/6_1_fill.sdc
@@ -131,10 +137,10 @@ image-routed-partition:
 # y 1,100.7 um in the north), so that the top's global router reaches the routing rows along the pin edges (run
 # top-grt-4). The partition's own shapes in those bands stay obstructed.
 PARTITION_VIEWS_DIR ?= $(CURDIR)/build/vtt_partition/views
-PARTITION_VIEWS_ODB ?= $(PARTITION_RESULTS)/6_final.odb
+PARTITION_VIEWS_ODB ?= $(PARTITION_ECO_RESULTS)/6_final.odb
 PARTITION_VIEWS_PULLBACK = 6.84
 .PHONY: views-partition
-views-partition:
+views-partition: $(if $(filter $(PARTITION_ECO_RESULTS)/%,$(PARTITION_VIEWS_ODB)),eco-partition)
 	mkdir -p $(PARTITION_VIEWS_DIR)
 	for corner in slow typ fast; do \
 	  VTT_CORNER=$$corner VTT_DESIGN=vtt_partition VTT_VIEWS=$(PARTITION_VIEWS_DIR) VTT_ODB=$(PARTITION_VIEWS_ODB) \

@@ -65,3 +65,134 @@ database in a slow-corner session gave -0.02 ns, on a 40-gate lane path (``sine[
 chain in it.
 The 19 slew misses found by the last repair confirm that the flow's timing repair at global route undoes its own slew
 repair, which is how run 7's bank pin escaped.
+
+Routing
+-------
+
+Both routers kept the trunk. The detailed router ran three rounds (two antenna repairs, 27 diodes) in 45 minutes and
+ended clean, and the conversion after it found the special wiring unchanged::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+    clock: trunk net clk laid on Metal5 at 0.4 um as regular wiring with 1 pins
+    clock: trunk net clknet_0_clk laid on Metal5 at 0.4 um as regular wiring with 3 pins
+
+The router's DRC report (``5_route_drc.rpt``) is empty, and ``make check-clock-trunk-partition`` passed on the routed
+and on the finished database (``clk`` 470.2 um and ``clknet_0_clk`` 66.1 um of Metal5 at 0.4 um). The results were
+copied to ``run8`` beside ``run7``.
+
+Sign-off of run 8
+-----------------
+
+The whole configuration ran on ``run8`` (four cores, 25 minutes). Routing, DRC and LVS passed, setup passed at
++0.078 ns, and the four run-7 rows of the pending list that they covered were removed. The electrical check stayed
+open, with more misses than run 7::
+
+    fail slew/func/slow_1p08V_125C: 8 pins over; worst g_bank[0].u_bank.u_sram.u_macro/A_DIN[18] 0.8215 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 3 pins over; worst fanout2823/X 364.6 fF (at most 300)
+
+All eight slew pins are bank data inputs. Their drivers are sg13g2_o21ai_1 cells, which have no larger size, on short
+nets, so ``repair_design`` could not mend them by sizing and did not buffer them. The flow's own final report, with
+nominal extraction, listed five of them.
+
+ECO rounds
+----------
+
+``make eco-partition`` runs a repair round on a finished partition with sign-off's parasitics, in a flow variant of
+its own. It takes out the fill cells (decap stays), lays the trunk as special wiring again, repairs, locks every cell
+whose master did not change around ``detailed_placement``, removes the wires of nets whose pins changed, routes them,
+turns the trunk back into a regular wire, fills and writes ``6_1_fill.odb``. The flow then makes the final report and
+the GDS.
+
+The first round (``run8-eco``) ran ``repair_design`` and ``repair_timing -setup`` only: 7 buffers and 3 resizes, 20
+nets routed again, 0 router violations. Sign-off then found 4 slew pins (worst ``g_bank[2]`` ``A_DIN[4]`` at
+0.653 ns, the same as before) and no capacitance miss. The second round (``run8-eco2``), again from ``run8``, first
+puts a sg13g2_buf_4 at every bank input that sign-off's parasitics put over 80% of the 0.595 ns limit::
+
+    eco: 19 bank inputs over 0.476 ns buffered
+    [INFO RSZ-0038] Inserted 7 buffers in 9 nets.
+    eco: 58 nets to route again
+    [INFO DRT-0199]   Number of violations = 0.
+
+The flow's final report of that round lists no slew, capacitance or fanout miss.
+
+Sign-off after the ECO round
+----------------------------
+
+Sign-off of ``run8-eco2`` failed only on the pending row of the electrical check, which nothing under it failed any
+more. With that row removed, the whole configuration was run once more on the same database (see below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 7
+     - run 8
+     - run 8 after the ECO round
+   * - setup, slow, func and bist
+     - -0.107 ns
+     - +0.078 ns
+     - +0.078 ns
+   * - setup, slow, shift
+     - +25.19 ns
+     - +25.24 ns
+     - +25.24 ns
+   * - hold, fast, every mode
+     - +0.074 ns
+     - +0.087 ns
+     - +0.084 ns
+   * - hold, slow, every mode
+     - +0.305 ns
+     - +0.310 ns
+     - +0.307 ns
+   * - slew misses, slow
+     - 1 pin, 0.623 ns
+     - 8 pins, 0.822 ns
+     - none
+   * - capacitance misses, slow
+     - 0
+     - 3, 365 fF
+     - none
+   * - routing shorts, DRC, LVS
+     - 19, 6, 1 short
+     - clean
+     - clean
+   * - port skew, slow
+     - 0.296 ns
+     - 0.318 ns
+     - 0.318 ns
+   * - static drop
+     - 0.074%
+     - 0.076%
+     - 0.076%
+   * - utilization
+     - 53.2%
+     - 53.06%
+     - 53.09%
+   * - cell area
+     - 272,634 um2
+     - 270,846 um2
+     - 271,178 um2
+
+The worst setup path is now a lane multiplier path (``operand_q[11]`` to ``q_cos_low[23]``) with one rebuffer cell in
+it, and the worst hold path in every mode is the ``host_rdata`` output at the fast corner (``runs/partition-paths-8.rst``).
+
+The ECO round is part of the flow (``make eco-partition``, variant ``eco``). It takes sign-off's parasitics from a run
+of sign-off's parasitics step alone on the finished database, whose SPEF equals that of a whole run apart from its date
+line. ``signoff/vtt_partition.toml`` and the views target now take the ``eco`` variant. The runs recorded here were made
+by hand with the same script in the variants ``run8-eco`` and ``run8-eco2``, before the target took its final form.
+
+Views
+-----
+
+The hand-off views of ``run8-eco2`` are in ``build/vtt_partition/views-run8``, written with
+``make views-partition PARTITION_VIEWS_DIR=$PWD/build/vtt_partition/views-run8 PARTITION_VIEWS_ODB=...``. Each corner
+was written in its own session. The abstract's obstruction stops 6.84 um inside the north and south edges (y 6.84 to
+1,100.7 um), and 285 of the partition's own shapes in those bands are kept as obstructions, among them the trunk's
+Metal5 run under the clk pin and the grid's Metal5 and TopMetal1 shapes.
+
+Not run
+-------
+
+The kit's own KLayout DRC and LVS (``make drc-partition``, ``make lvs-partition``), the electromigration check, and the
+scan and MBIST simulations on run 8's final netlist were not run for this record.

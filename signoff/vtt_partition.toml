@@ -1,8 +1,9 @@
 include = "signoff/vtt_partition.limits.toml"
 design = "designs/vtt_partition.json"
 
+# The ECO round's variant (make eco-partition) is the partition's final database.
 [vars]
-results = "build/vtt_partition/results/ihp-sg13g2/vtt_partition/base"
+results = "build/vtt_partition/results/ihp-sg13g2/vtt_partition/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"
