@@ -120,7 +120,10 @@ Sign-off after the ECO round
 ----------------------------
 
 Sign-off of ``run8-eco2`` failed only on the pending row of the electrical check, which nothing under it failed any
-more. With that row removed, the whole configuration was run once more on the same database (see below).
+more. With that row removed, the whole configuration was run once more on the same database (four cores, 24 minutes,
+``--record``)::
+
+    SIGNOFF PASS vtt_partition: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -191,8 +194,16 @@ was written in its own session. The abstract's obstruction stops 6.84 um inside 
 1,100.7 um), and 285 of the partition's own shapes in those bands are kept as obstructions, among them the trunk's
 Metal5 run under the clk pin and the grid's Metal5 and TopMetal1 shapes.
 
+``make eco-partition`` was then run as a target on the base variant (run 8's routed database). It wrote variant
+``eco`` with the same 19 pin buffers and 58 rerouted nets, and its netlist and DEF equal those of ``run8-eco2`` apart
+from the date line.
+
+The electromigration check (``make check-em-partition`` on sign-off's currents of ``run8-eco2``) passed, at 0.205 of
+the LEF's DC limit on VDD and 0.259 on VSS (Via1 at 1.25 times the workload's current), against the 0.6 allowed.
+
 Not run
 -------
 
-The kit's own KLayout DRC and LVS (``make drc-partition``, ``make lvs-partition``), the electromigration check, and the
-scan and MBIST simulations on run 8's final netlist were not run for this record.
+The kit's own KLayout DRC and LVS (``make drc-partition``, ``make lvs-partition``) and the scan and MBIST simulations on
+run 8's final netlist were not run for this record. Sign-off was not run on the ``eco`` variant itself, only on its
+equal ``run8-eco2``.

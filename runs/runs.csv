@@ -25,3 +25,4 @@ top-cts-2,vtt_top,clock tree,0.04,,0.10,,,,partition clk pins off the spine for 
 top-grt-5,vtt_top,global route (trial),,,,165,,,after the tree on the 41% outline; 1749 overflow at 0.3/0.1 adjustments and 165 at 0.15/0.05; channel corner at x 1750-2250 and partition south pins
 top-grt-6,vtt_top,global route (stopped),,,,286,,,39% outline (channel 128.52 um) and both partition pin edges pulled back; 648 antenna cells crowd the south strip; a scratch session without them had 44
 top-grt-7,vtt_top,global route,,,,62,,,antenna cells only on partition nets over 50 um (405); at most 3 tracks over in any global cell; handed to the detailed router
+partition-route-8,vtt_partition,sign-off,0.078,0.00,0.084,0,0,271178,trunk as special wiring while routing then a regular wire; rebuffer chains removed; ECO round buffers 19 bank inputs; 53.09%; SIGNOFF PASS on run8-eco2

@@ -14,15 +14,15 @@ vtt_partition,bench_storm_cycles,10017
 vtt_partition,bench_storm_end_ns,229835
 vtt_partition,bench_storm_event_spacing,714
 vtt_partition,bench_storm_start_ns,144775
-vtt_partition,cell_area_um2,272634
+vtt_partition,cell_area_um2,271178
 vtt_partition,core_area_um2,1.11142e+06
 vtt_partition,die_area_um2,1.12756e+06
 vtt_partition,excepted_endpoints,0
 vtt_partition,exceptions,4
-vtt_partition,hold_slack_ns,0.074156
+vtt_partition,hold_slack_ns,0.084119
 vtt_partition,period_ns,8.4918
-vtt_partition,power_mw,12.3075
-vtt_partition,setup_slack_ns,-0.106756
+vtt_partition,power_mw,12.316
+vtt_partition,setup_slack_ns,0.078289
 vtt_partition,synth_cells,15819
 vtt_partition,timed_endpoints,13338
-vtt_partition,wire_length_um,1.06989e+06
+vtt_partition,wire_length_um,1.04386e+06
