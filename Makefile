@@ -110,7 +110,7 @@ check-floorplan:
 	VTT_ODB=$(PARTITION_RESULTS)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 check-floorplan-final:
-	VTT_ODB=$(PARTITION_RESULTS)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+	VTT_ODB=$(PARTITION_ECO_RESULTS)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # The bad case is a placed database whose first bank is turned and moved off its corner. The check must fail on it.
 check-floorplan-bad:
@@ -128,7 +128,7 @@ image-partition:
 
 # The routed picture is drawn at 3 um a pixel, which keeps the file near 220 kB.
 image-routed-partition:
-	QT_QPA_PLATFORM=offscreen VTT_ODB=$(PARTITION_RESULTS)/6_final.odb VTT_IMAGE=doc/vtt_partition_routed.png \
+	QT_QPA_PLATFORM=offscreen VTT_ODB=$(PARTITION_ECO_RESULTS)/6_final.odb VTT_IMAGE=doc/vtt_partition_routed.png \
 	  VTT_IMAGE_RESOLUTION=3.0 $(OPENROAD) flow/lib/image.tcl
 
 # HAND-OFF VIEWS
