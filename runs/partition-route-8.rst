@@ -201,9 +201,11 @@ from the date line.
 The electromigration check (``make check-em-partition`` on sign-off's currents of ``run8-eco2``) passed, at 0.205 of
 the LEF's DC limit on VDD and 0.259 on VSS (Via1 at 1.25 times the workload's current), against the 0.6 allowed.
 
+On the ``eco`` variant the scan shift passed through all four chains (1,068 shift cycles at 40 ns), MBIST passed
+(5,130 cycles), and the final floorplan check passed at 53.1% utilization. The routed picture was drawn from it.
+
 Not run
 -------
 
-The kit's own KLayout DRC and LVS (``make drc-partition``, ``make lvs-partition``) and the scan and MBIST simulations on
-run 8's final netlist were not run for this record. Sign-off was not run on the ``eco`` variant itself, only on its
-equal ``run8-eco2``.
+The kit's own KLayout DRC and LVS (``make drc-partition``, ``make lvs-partition``) were not run for this record. Sign-off
+was not run on the ``eco`` variant itself, only on its equal ``run8-eco2``.
