@@ -161,16 +161,16 @@ KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 .PHONY: drc-partition lvs-partition
 drc-partition:
 	rm -rf $(PARTITION_DECKS)/drc && mkdir -p $(PARTITION_DECKS)/drc
-	$(PYTHON_EXE) $(KIT_KLAYOUT)/drc/run_drc.py --path=$(PARTITION_RESULTS)/6_final.gds --topcell=vtt_partition \
+	$(PYTHON_EXE) $(KIT_KLAYOUT)/drc/run_drc.py --path=$(PARTITION_ECO_RESULTS)/6_final.gds --topcell=vtt_partition \
 	  --mp=$(NUM_CORES) --run_dir=$(PARTITION_DECKS)/drc
 
 lvs-partition:
 	rm -rf $(PARTITION_DECKS)/lvs && mkdir -p $(PARTITION_DECKS)/lvs
-	VTT_ODB=$(PARTITION_RESULTS)/6_final.odb VTT_CDL=$(PARTITION_DECKS)/lvs/vtt_partition.cdl \
+	VTT_ODB=$(PARTITION_ECO_RESULTS)/6_final.odb VTT_CDL=$(PARTITION_DECKS)/lvs/vtt_partition.cdl \
 	  VTT_CDL_MASTERS="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl \
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/cdl/RM_IHPSG13_1P_512x32_c2_bm_bist.cdl" \
 	  $(OPENROAD) flow/lib/cdl.tcl
-	$(PYTHON_EXE) $(KIT_KLAYOUT)/lvs/run_lvs.py --layout=$(PARTITION_RESULTS)/6_final.gds \
+	$(PYTHON_EXE) $(KIT_KLAYOUT)/lvs/run_lvs.py --layout=$(PARTITION_ECO_RESULTS)/6_final.gds \
 	  --netlist=$(PARTITION_DECKS)/lvs/vtt_partition.cdl --topcell=vtt_partition --run_mode=deep \
 	  --run_dir=$(PARTITION_DECKS)/lvs 2>&1 | tee $(PARTITION_DECKS)/lvs/run_lvs.log
 	grep -rq "Congratulations! Netlists match" $(PARTITION_DECKS)/lvs || \
