@@ -204,8 +204,21 @@ the LEF's DC limit on VDD and 0.259 on VSS (Via1 at 1.25 times the workload's cu
 On the ``eco`` variant the scan shift passed through all four chains (1,068 shift cycles at 40 ns), MBIST passed
 (5,130 cycles), and the final floorplan check passed at 53.1% utilization. The routed picture was drawn from it.
 
+Kit decks
+---------
+
+The kit's own KLayout decks were run on the ``eco`` variant as a cross-check of sign-off (about 45 minutes each), and
+both targets failed.
+
+* ``make drc-partition`` found no width or spacing marker. Its markers are the density and fill rules (M1.j to M5.j,
+  M2Fil.h to M5Fil.h, AFil.g, TM1.c and TM2.c, one each), since the partition carries no metal fill, and 2,048
+  ``metal1_pin_Offgrid`` markers inside the banks' own cells. Sign-off's drc does not check density.
+* ``make lvs-partition`` ended with ``ERROR : Netlists don't match`` and gave no further detail in its logs. The cause
+  was not found. Sign-off's lvs passed on the same GDS.
+
+Both stand in ``signoff/pending`` under keys of their own.
+
 Not run
 -------
 
-The kit's own KLayout DRC and LVS (``make drc-partition``, ``make lvs-partition``) were not run for this record. Sign-off
-was not run on the ``eco`` variant itself, only on its equal ``run8-eco2``.
+Sign-off was not run on the ``eco`` variant itself, only on its equal ``run8-eco2``.
