@@ -71,3 +71,8 @@ export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
 export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/post_drt.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/pre_report.tcl
+
+# ECO
+# A round on the routed top (eco.tcl) repairs setup and hold to these margins on extracted parasitics.
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.05

@@ -19,8 +19,8 @@ export PARTITION_VIEWS ?= $(if $(wildcard $(PARTITION_HANDOFF)/vtt_partition.lef
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
 	WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: abstract-top synth-top outline-top floorplan-top place-top cts-top grt-top route-top finish-top proof-top check-top-floorplan \
-	check-top-floorplan-bad early-top image-top proof-top-bad
+.PHONY: eco-top abstract-top synth-top outline-top floorplan-top place-top cts-top grt-top route-top finish-top proof-top check-top-floorplan \
+	check-top-floorplan-bad early-top image-top image-routed-top proof-top-bad
 abstract-top:
 	@if [ "$(PARTITION_VIEWS)" = "$(PROVISIONAL_VIEWS)" ]; then \
 	  tclsh flow/vtt_top/partition_abstract.tcl $(PROVISIONAL_VIEWS); \
@@ -57,6 +57,28 @@ route-top: grt-top
 finish-top: route-top
 	$(TOP_ORFS) finish
 
+# ECO ROUND
+# A repair round on the finished top (TOP_ECO_SOURCE) with extracted parasitics, sign-off's where they exist and else
+# the flow's own, written to a flow variant of its own whose final report and GDS the flow then makes.
+TOP_ECO_SOURCE ?= $(TOP_RESULTS)
+TOP_ECO_VARIANT ?= $(TOP_VARIANT)-eco
+TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/vtt_top/$(TOP_ECO_VARIANT)
+TOP_ECO_SPEF_SLOW ?= $(TOP_ECO_SOURCE)/6_final.spef
+TOP_ECO_SPEF_FAST ?= $(TOP_ECO_SOURCE)/6_final.spef
+TOP_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+	WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_ECO_VARIANT) NUM_CORES=$(NUM_CORES)
+.PHONY: eco-top
+eco-top:
+	mkdir -p $(TOP_ECO_RESULTS)
+	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb
+	cp $(addprefix $(TOP_ECO_SOURCE)/,1_2_yosys.v 5_route.sdc outline.mk) $(TOP_ECO_RESULTS)/
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vtt_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  VTT_ODB=$(TOP_ECO_SOURCE)/6_final.odb VTT_SPEF_SLOW=$(TOP_ECO_SPEF_SLOW) VTT_SPEF_FAST=$(TOP_ECO_SPEF_FAST) \
+	  VTT_ECO_ODB=$(TOP_ECO_RESULTS)/6_1_fill.odb
+	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
+	cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report do-gds
+
 clean-%-top:
 	$(TOP_ORFS) clean_$*
 
@@ -82,6 +104,10 @@ early-top:
 
 image-top:
 	QT_QPA_PLATFORM=offscreen VTT_ODB=$(TOP_RESULTS)/3_place.odb VTT_IMAGE=$(CURDIR)/doc/vtt_top_placed.png $(OPENROAD) flow/vtt_top/image.tcl
+
+image-routed-top:
+	QT_QPA_PLATFORM=offscreen VTT_ODB=$(TOP_RESULTS)/6_final.odb VTT_IMAGE=$(CURDIR)/doc/vtt_top_routed.png VTT_IMAGE_RESOLUTION=3.5 \
+	  $(OPENROAD) flow/vtt_top/image.tcl
 
 # The bad case lays a VDD strap across the spine and removes one bank strap. The proof must fail on it.
 proof-top-bad:

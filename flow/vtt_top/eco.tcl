@@ -1,0 +1,117 @@
+# ECO ROUND ON THE ROUTED TOP
+# Slew, capacitance, setup and hold are repaired on extracted parasitics, only new and resized cells move, and only
+# the nets whose pins changed are routed again, with the spine held as special wiring meanwhile. The result is
+# written as 6_1_fill.odb of its own flow variant, from which the flow's final report and GDS are made.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set macro RM_IHPSG13_1P_512x64_c2_bm_bist
+set views $::env(PARTITION_VIEWS)
+
+# LIBRARIES AND PARASITICS
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $sram/${macro}_slow_1p08V_125C.lib
+read_liberty -corner slow $views/vtt_partition_slow.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $sram/${macro}_fast_1p32V_m55C.lib
+read_liberty -corner fast $views/vtt_partition_fast.lib
+read_db $::env(VTT_ODB)
+set block [ord::get_db_block]
+set ::env(VTT_FLOW_SCAN_FREE) 1
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+source $::env(FASTROUTE_TCL)
+read_spef -corner slow $::env(VTT_SPEF_SLOW)
+read_spef -corner fast $::env(VTT_SPEF_FAST)
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# NET SIGNATURES
+# A net is routed again when any of its pins changed master, place or orientation.
+proc net_signatures {block} {
+  set signatures {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] \
+        [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# FILL AND SPINE
+set fill_masters $::env(FILL_CELLS)
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_masters} {
+    odb::dbInst_destroy $inst
+  }
+}
+source $::env(TOP_DIR)/spine_wire.tcl
+vtt_spine_hold
+
+set before [net_signatures $block]
+set statuses {}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set statuses [$inst getName] [$inst getPlacementStatus]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# REPAIR
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Cells that existed before with the same master are locked, so that only new and resized cells move.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $statuses [$inst getName]]} {
+    $inst setPlacementStatus [dict get $statuses [$inst getName]]
+  }
+}
+check_placement -verbose
+
+set changed 0
+dict for {name pins} [net_signatures $block] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed
+}
+puts "eco: $changed nets to route again"
+global_route -end_incremental -allow_congestion
+
+# ROUTE
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+if {[repair_antennas]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+}
+check_antennas
+vtt_spine_release
+
+# FILL AND SUPPLIES
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+write_db $::env(VTT_ECO_ODB)
