@@ -26,3 +26,6 @@ top-grt-5,vtt_top,global route (trial),,,,165,,,after the tree on the 41% outlin
 top-grt-6,vtt_top,global route (stopped),,,,286,,,39% outline (channel 128.52 um) and both partition pin edges pulled back; 648 antenna cells crowd the south strip; a scratch session without them had 44
 top-grt-7,vtt_top,global route,,,,62,,,antenna cells only on partition nets over 50 um (405); at most 3 tracks over in any global cell; handed to the detailed router
 partition-route-8,vtt_partition,sign-off,0.078,0.00,0.084,0,0,271178,trunk as special wiring while routing then a regular wire; rebuffer chains removed; ECO round buffers 19 bank inputs; 53.09%; SIGNOFF PASS on run8-eco2
+top-route-1,vtt_top,detailed route and final report,-0.77,,,62,0,,39% outline; own global-route step with 62 cells over; detailed route 0 violations in 73 min; 405 antenna cells; spine laid as regular wire after routing
+top-signoff-1,vtt_top,sign-off,-1.435,-122.5,-0.079,,,,whole run on top-route-1: fails slack electrical ir crossings macros lvs; drc still running when recorded
+top-eco-1,vtt_top,ECO round,-0.478,-31.97,,,0,,repair on the flow's extracted parasitics; 172 nets routed again clean; slack and electrical only: recovery -1.242 ns on the reset tree appears

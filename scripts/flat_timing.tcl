@@ -24,7 +24,7 @@ foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} 
 read_verilog [require $::env(VTT_PARTITION_NETLIST)]
 read_verilog [require $::env(VTT_TOP_NETLIST)]
 link_design vtt_top
-set partitions [lsort [lmap cell [get_cells u_partition*] {get_full_name $cell}]]
+set partitions [lsort [lmap cell [get_cells -filter "ref_name == vtt_partition" *] {get_full_name $cell}]]
 if {[llength $partitions] != 4} {
   puts "flat_timing: FAIL, found partitions: $partitions"
   exit 1
