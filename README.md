@@ -65,7 +65,7 @@ Open, by class:
   macro and LVS checks report. A top rebuilt from its floorplan with the final views, as `make signoff` does from a
   clean checkout, is expected to clear it; that has not been run.
 - Own checks: flat timing and the top's electromigration fail as listed; the kit's own DRC and LVS on the partition.
-- Sign-off's DRC of the top had not finished when these figures were written.
+- Sign-off's DRC of the top was still running after almost three hours when these figures were written, so the top's whole run has no DRC figure yet.
 - The locked planned sizes are twice the specification's; this stands in `signoff/pending` as `size_plan`.
 
 ## Layout of the repository
@@ -103,4 +103,4 @@ SG13G2 kit.
 It runs `make ci`: the top's design, bench, coverage and mutant checks and the partition's design and bench checks;
 the partition through global placement with its stage checks (unconstrained endpoint, unmatched constraint, illegal
 macro, unconnected supply), the floorplan and scan check and its failing case; and `signoff run --early` on both levels.
-It took 8 minutes 13 seconds on a clean clone of commit a3ee2fe, with an empty HOME.
+It took 8 minutes 13 seconds on a clean clone of commit ebdf7af, with an empty HOME.
