@@ -113,9 +113,31 @@ reason = "MBIST start request, tck to clk, and its acknowledge back"
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "presetn", "trst_n"]
+from = ["rst_n"]
 modes = ["func", "bist"]
-reason = "asserted at any time; rst_n reaches only the three reset synchronizers, presetn and trst_n clear their own domain and reach the clk-side synchronizer of their domain's reset"
+reason = "asserted at any time; rst_n reaches only the three reset synchronizers"
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_tap.u_tap_reset_clk.first_stage", "u_tap.u_tap_reset_clk.second_stage"]
+modes = ["func", "bist"]
+reason = "trst_n reaches the clk domain only through the clk-side synchronizer of the TAP reset"
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+modes = ["func", "bist"]
+reason = "trst_n is the JTAG test reset, which clears the TAP's tck registers directly as IEEE 1149.1 asks; it is released while TMS is held high, so a release near a tck edge leaves the controller in Test-Logic-Reset, where no data register shifts or captures"
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb.u_apb_reset_clk.first_stage", "u_apb.u_apb_reset_clk.second_stage"]
+modes = ["func", "bist"]
+reason = "presetn reaches the clk domain only through the clk-side reset synchronizer of the APB bridge"
+[[crossing]]
+scheme = "other"
+from = ["presetn"]
+modes = ["func", "bist"]
+reason = "presetn is the APB reset, released synchronously to pclk by the APB system and timed here as a pclk input (recovery and removal at the bridge's registers); it clears the bridge's pclk registers directly, as the APB protocol has it, so these are no crossings"
 
 [[crossing]]
 scheme = "other"

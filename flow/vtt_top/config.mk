@@ -69,6 +69,9 @@ export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
 # the central region (run top-grt-7). Global routing hands them to the detailed router, whose violation count is the
 # judge. The step is the top's own (global_route.tcl), since the flow's stops on any overflow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
+# Setup is repaired at global route to this margin: sign-off read 0.6 ns worse than the flow's last report on run
+# top-route-1, and the ECO round on sign-off's parasitics takes what is left.
+export GRT_SETUP_MARGIN = 0.2
 export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/post_drt.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/pre_report.tcl
 

@@ -66,11 +66,58 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# RESET TREE
+# The first round (run top-eco-1) left a recovery miss of -1.242 ns on the reset tree, which met before it. The nets
+# from each reset synchronizer through its buffers to the registers' reset pins are held unchanged through the
+# repair, and released after it.
+proc vtt_reset_tree_nets {block} {
+  set nets {}
+  set queue {}
+  foreach inst [$block getInsts] {
+    set pin [$inst findITerm RESET_B]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+      lappend queue [$pin getNet]
+    }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $nets [$net getName]] || [$net isSpecial]} {
+      continue
+    }
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set input [$inst findITerm A]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          lappend queue [$input getNet]
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+set reset_nets [lmap net [vtt_reset_tree_nets $block] {
+  if {[$net isDoNotTouch]} { continue }
+  set net
+}]
+foreach net $reset_nets {
+  $net setDoNotTouch 1
+}
+puts "eco: [llength $reset_nets] reset tree nets held"
+
 # REPAIR
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+foreach net $reset_nets {
+  $net setDoNotTouch 0
+}
 
 # Cells that existed before with the same master are locked, so that only new and resized cells move.
 foreach inst [$block getInsts] {

@@ -1,7 +1,8 @@
 # The flow's global-route step reroutes incrementally after each repair, and that reroute stops on any overflow
 # (GRT-0116, GRT-0232) even where global routing itself was allowed to finish with some. The top's global route is
 # therefore this step: antenna cells, one global route that may end with a few overflowed cells for the detailed
-# router, and the guides. Timing is repaired after the tree and after detailed routing.
+# router, a repair on global-route parasitics whose changed nets are routed again under the same allowance, and the
+# guides. Timing is also repaired after the tree and after detailed routing.
 utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 set fastroute $::env(FASTROUTE_TCL)
@@ -18,6 +19,24 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+# Run top-route-1 repaired nothing here: the long nets between the partitions and the channel left 19 slew and 27
+# capacitance misses at sign-off, and setup missed by 1.4 ns there against -0.83 ns at this step. Slew, capacitance
+# and fanout are repaired first, then setup to GRT_SETUP_MARGIN and hold to the flow's hold margin; new and resized
+# cells are legalized and only their nets are routed again.
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_last_gasp -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_guides $::env(RESULTS_DIR)/route.guide
 write_db $::env(RESULTS_DIR)/5_1_grt.odb

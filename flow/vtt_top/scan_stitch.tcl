@@ -47,7 +47,7 @@ set domains [dict create clk {} pclk {} tck {}]
 set last_flop ""
 foreach inst [vtt_scan_flops $block] {
   set enable [[$inst findITerm SCE] getNet]
-  if {$enable ne "NULL" && [$enable getName] eq "u_tap_scan_off"} {
+  if {$enable ne "NULL" && [$enable getName] eq "tap_scan_off"} {
     continue
   }
   set port [clock_port [$inst findITerm CLK]]

@@ -58,17 +58,20 @@ finish-top: route-top
 	$(TOP_ORFS) finish
 
 # ECO ROUND
-# A repair round on the finished top (TOP_ECO_SOURCE) with extracted parasitics, sign-off's where they exist and else
-# the flow's own, written to a flow variant of its own whose final report and GDS the flow then makes.
+# A repair round on the finished top (TOP_ECO_SOURCE) with sign-off's own parasitics of it (its parasitics step alone),
+# written to a flow variant of its own whose final report and GDS the flow then makes.
 TOP_ECO_SOURCE ?= $(TOP_RESULTS)
 TOP_ECO_VARIANT ?= $(TOP_VARIANT)-eco
 TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/vtt_top/$(TOP_ECO_VARIANT)
-TOP_ECO_SPEF_SLOW ?= $(TOP_ECO_SOURCE)/6_final.spef
-TOP_ECO_SPEF_FAST ?= $(TOP_ECO_SOURCE)/6_final.spef
+TOP_ECO_PARASITICS = $(TOP_WORK)/eco-parasitics/$(TOP_ECO_VARIANT)
+TOP_ECO_SPEF_SLOW ?= $(TOP_ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef
+TOP_ECO_SPEF_FAST ?= $(TOP_ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
 TOP_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
 	WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_ECO_VARIANT) NUM_CORES=$(NUM_CORES)
 .PHONY: eco-top
 eco-top:
+	signoff run signoff/vtt_top.toml -j $(NUM_CORES) --only parasitics -D results=$(TOP_ECO_SOURCE) \
+	  -D partition_views=$(PARTITION_VIEWS) --out $(TOP_ECO_PARASITICS)
 	mkdir -p $(TOP_ECO_RESULTS)
 	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb
 	cp $(addprefix $(TOP_ECO_SOURCE)/,1_2_yosys.v 5_route.sdc outline.mk) $(TOP_ECO_RESULTS)/
