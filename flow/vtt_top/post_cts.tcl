@@ -14,6 +14,7 @@ puts "clock tree: partition clk pins back on the spine"
 # behind a new buffer of the driver's own master at the group's centre; the new buffers are legalized with the
 # timing repair below. Every load of such a net then sits one buffer deeper, so the net's branches stay balanced.
 proc vtt_split_clock_fanout {limit} {
+  estimate_parasitics -placement
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set split 0
