@@ -32,13 +32,15 @@ add_pdn_stripe -grid top -layer Metal4 -width 2.2 -pitch 50.4 -offset 25.2
 add_pdn_connect -grid top -layers {Metal1 Metal4}
 add_pdn_connect -grid top -layers {Metal4 TopMetal2}
 
-# TopMetal2 pairs run the whole length: a narrow pair over the south strip, a pair over the north part of the
+# TopMetal2 pairs run the whole length: a narrow pair over the south strip, a wide pair over the north part of the
 # channel (above the spine), and pairs at an even pitch over the partitions between them.
 set strip_pair_y [expr {$core_bottom + 0.5}]
 add_pdn_stripe -grid top -layer TopMetal2 -width 3.0 -spacing 2.0 -pitch 100.0 -number_of_straps 1 -offset 0.5 \
   -starts_with POWER
-set channel_pair_y [expr {round(($core_top - 24.0) * 100) / 100.0}]
-add_pdn_stripe -grid top -layer TopMetal2 -width 10.0 -spacing 4.0 -pitch 100.0 -number_of_straps 1 \
+# The channel's pair is twice as wide as the others, since it alone carries the channel's supply along its length
+# (a drop of 0.81% in run top-signoff-1).
+set channel_pair_y [expr {round(($core_top - 48.0) * 100) / 100.0}]
+add_pdn_stripe -grid top -layer TopMetal2 -width 20.0 -spacing 4.0 -pitch 100.0 -number_of_straps 1 \
   -offset [expr {$channel_pair_y - $core_bottom}] -starts_with POWER
 set first [expr {round(($partition_bottom + 40.0) * 100) / 100.0}]
 set last [expr {$partition_top - 40.0}]
