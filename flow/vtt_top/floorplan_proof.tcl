@@ -114,7 +114,10 @@ puts [format "proof: macro pins, %d access points generated, %d planar and %d vi
 
 # CLOCK SPINE
 # The spine's wiring is extracted: one RC tree must join the root's output to every load, and no supply shape may
-# touch it.
+# touch it. The floorplan holds it as special wiring, which extraction skips, so it is laid as regular wiring first,
+# as after detailed routing.
+source $::env(TOP_DIR)/spine_wire.tcl
+vtt_spine_release
 set spine [$block findNet clk_spine]
 define_process_corner -ext_model_index 0 slow
 extract_parasitics -ext_model_file $::env(RCX_RULES)

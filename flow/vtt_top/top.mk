@@ -88,7 +88,7 @@ clean-%-top:
 # The turned banks and the clock spine are proved on the floorplan: the banks' supply pins strapped and joined to
 # TopMetal1, their signal pins reached by the router, and the spine extracted as one tree with no router violation.
 proof-top:
-	VTT_ODB=$(TOP_RESULTS)/2_floorplan.odb VTT_PROOF_DIR=$(TOP_REPORTS)/floorplan_proof RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	TOP_DIR=$(CURDIR)/flow/vtt_top VTT_ODB=$(TOP_RESULTS)/2_floorplan.odb VTT_PROOF_DIR=$(TOP_REPORTS)/floorplan_proof RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 	  $(OPENROAD) flow/vtt_top/floorplan_proof.tcl 2>&1 | tee $(TOP_LOGS)/2_5_floorplan_proof.log; exit $${PIPESTATUS[0]}
 
 check-top-floorplan:
@@ -116,7 +116,7 @@ image-routed-top:
 proof-top-bad:
 	mkdir -p build/flowt
 	VTT_ODB=$(TOP_RESULTS)/2_floorplan.odb VTT_BAD_ODB=build/flowt/spine_short.odb $(OPENROAD) tests/cases/top_spine_short.tcl
-	if VTT_ODB=build/flowt/spine_short.odb VTT_PROOF_DIR=build/flowt/proof_bad RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	if TOP_DIR=$(CURDIR)/flow/vtt_top VTT_ODB=build/flowt/spine_short.odb VTT_PROOF_DIR=build/flowt/proof_bad RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 	  $(OPENROAD) flow/vtt_top/floorplan_proof.tcl; then \
 	  echo "proof-top passed a bad floorplan"; exit 1; \
 	else echo "proof-top failed on the bad floorplan, as it must"; fi
