@@ -110,7 +110,7 @@ foreach net $reset_nets {
 puts "eco: [llength $reset_nets] reset tree nets held"
 
 # REPAIR
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose

@@ -24,8 +24,9 @@ report_tns
 # Run top-route-1 repaired nothing here: the long nets between the partitions and the channel left 19 slew and 27
 # capacitance misses at sign-off, and setup missed by 1.4 ns there against -0.83 ns at this step. Slew, capacitance
 # and fanout are repaired first, then setup to GRT_SETUP_MARGIN and hold to the flow's hold margin; new and resized
-# cells are legalized and only their nets are routed again.
-global_route -start_incremental
+# cells are legalized and only their nets are routed again. The incremental start takes the congestion allowance
+# too: without it, the reroutes inside repair_design stopped on GRT-0232.
+global_route -start_incremental -allow_congestion
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
