@@ -198,8 +198,8 @@ paths-partition:
 include scripts/checks.mk
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS, the partition's hand-off views in between, then the sign-off run of each
-# level and the project's own checks. Every step runs even when one before it fails, and the target fails if any did.
+# Both levels from a clean checkout to GDS with their ECO rounds, the partition's hand-off views in between, then the
+# sign-off run of each level and the project's own checks. Every step runs even when one before it fails, and the target fails if any did.
 SIGNOFF_OUT = $(CURDIR)/build/signoff
 .PHONY: signoff
 signoff:
@@ -207,8 +207,9 @@ signoff:
 	$(MAKE) --no-print-directory finish-partition || failed=1; \
 	$(MAKE) --no-print-directory views-partition || failed=1; \
 	$(MAKE) --no-print-directory finish-top || failed=1; \
-	signoff run signoff/vtt_partition.toml --out $(SIGNOFF_OUT)/vtt_partition || failed=1; \
-	signoff run signoff/vtt_top.toml --out $(SIGNOFF_OUT)/vtt_top || failed=1; \
+	$(MAKE) --no-print-directory eco-top || failed=1; \
+	signoff run signoff/vtt_partition.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/vtt_partition || failed=1; \
+	signoff run signoff/vtt_top.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/vtt_top || failed=1; \
 	$(MAKE) --no-print-directory -k checks || failed=1; \
 	exit $$failed
 

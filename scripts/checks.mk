@@ -5,23 +5,26 @@ NETLIST_SIM = taskset -c 0-3 scripts/netlist_sim.sh
 # DATABASES
 # Each check takes the latest stage of a level that exists, and names it in its output. With none, the placed
 # database is named, so that the check fails on the missing file.
+# A level's final database is its ECO round's where that exists.
 latest = $(or $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb))),$(1)/3_place.odb)
-PARTITION_ODB ?= $(call latest,$(PARTITION_RESULTS))
-TOP_ODB ?= $(call latest,$(TOP_RESULTS))
+PARTITION_FINAL = $(if $(wildcard $(PARTITION_ECO_RESULTS)/6_final.odb),$(PARTITION_ECO_RESULTS),$(PARTITION_RESULTS))
+TOP_FINAL = $(if $(wildcard $(TOP_ECO_RESULTS)/6_final.odb),$(TOP_ECO_RESULTS),$(TOP_RESULTS))
+PARTITION_ODB ?= $(call latest,$(PARTITION_FINAL))
+TOP_ODB ?= $(call latest,$(TOP_FINAL))
 PARTITION_SYNTH ?= $(PARTITION_RESULTS)/1_2_yosys.v
 TOP_SYNTH ?= $(TOP_RESULTS)/1_2_yosys.v
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # The final netlists once the flow has written them, else the synthesized ones.
 final_or_synth = $(if $(wildcard $(1)/6_final.odb),$(CHECKS)/$(2)_final.v,$(1)/1_2_yosys.v)
-PARTITION_NETLIST ?= $(call final_or_synth,$(PARTITION_RESULTS),vtt_partition)
-TOP_NETLIST ?= $(call final_or_synth,$(TOP_RESULTS),vtt_top)
+PARTITION_NETLIST ?= $(call final_or_synth,$(PARTITION_FINAL),vtt_partition)
+TOP_NETLIST ?= $(call final_or_synth,$(TOP_FINAL),vtt_top)
 
-$(CHECKS)/vtt_partition_final.v: $(PARTITION_RESULTS)/6_final.odb
+$(CHECKS)/vtt_partition_final.v: $(PARTITION_FINAL)/6_final.odb
 	mkdir -p $(CHECKS)
 	VTT_ODB=$< VTT_NETLIST=$@ $(CHECK_OPENROAD) scripts/netlist.tcl
 
-$(CHECKS)/vtt_top_final.v: $(TOP_RESULTS)/6_final.odb
+$(CHECKS)/vtt_top_final.v: $(TOP_FINAL)/6_final.odb
 	mkdir -p $(CHECKS)
 	VTT_ODB=$< VTT_NETLIST=$@ $(CHECK_OPENROAD) scripts/netlist.tcl
 
