@@ -222,3 +222,17 @@ Not run
 -------
 
 Sign-off was not run on the ``eco`` variant itself, only on its equal ``run8-eco2``.
+
+Rebuild from a clean build folder
+---------------------------------
+
+The partition was built again from an empty build folder at commit be4a6e8 on four threads
+(``make eco-partition NUM_CORES=4``, then ``make views-partition``), and sign-off was run whole on the ``eco``
+variant itself::
+
+    signoff run signoff/vtt_partition.toml -j 4 --out build/signoff/vtt_partition
+    SIGNOFF PASS vtt_partition: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    setup_slack_ns=0.078289 hold_slack_ns=0.084119 power_mw=12.316 synth_cells=15819
+
+The ECO round again buffered 19 bank inputs and routed 58 nets again. The figures equal those of ``run8-eco2`` to the
+last digit, so the flow repeats at a fixed thread count. The whole run took about 9 minutes on four cores.

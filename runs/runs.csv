@@ -29,3 +29,4 @@ partition-route-8,vtt_partition,sign-off,0.078,0.00,0.084,0,0,271178,trunk as sp
 top-route-1,vtt_top,detailed route and final report,-0.77,,,62,0,,39% outline; own global-route step with 62 cells over; detailed route 0 violations in 73 min; 405 antenna cells; spine laid as regular wire after routing
 top-signoff-1,vtt_top,sign-off,-1.435,-122.5,-0.079,,,,whole run on top-route-1: fails slack electrical ir crossings macros lvs; drc still running when recorded
 top-eco-1,vtt_top,ECO round,-0.478,-31.97,,,0,,repair on the flow's extracted parasitics; 172 nets routed again clean; slack and electrical only: recovery -1.242 ns on the reset tree appears
+partition-route-8r,vtt_partition,sign-off (rebuild),0.078,0.00,0.084,0,0,271178,rebuilt from an empty build folder at be4a6e8 on four threads; SIGNOFF PASS on the eco variant itself with figures equal to run8-eco2
