@@ -235,4 +235,4 @@ variant itself::
     setup_slack_ns=0.078289 hold_slack_ns=0.084119 power_mw=12.316 synth_cells=15819
 
 The ECO round again buffered 19 bank inputs and routed 58 nets again. The figures equal those of ``run8-eco2`` to the
-last digit, so the flow repeats at a fixed thread count. The whole run took about 9 minutes on four cores.
+last digit, so the flow repeats at a fixed thread count. The whole run took under 20 minutes on four cores.
