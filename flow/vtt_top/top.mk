@@ -30,9 +30,13 @@ synth-top: abstract-top
 	$(TOP_ORFS) synth
 	$(MAKE) --no-print-directory outline-top
 
+# The outline is written to a new file and replaces outline.mk only when its content differs: the floorplan depends on
+# outline.mk's date, and a rewritten but equal file sent a finished top back to its floorplan.
 outline-top:
-	VTT_SYNTH_ODB=$(TOP_RESULTS)/1_synth.odb VTT_OUTLINE=$(TOP_RESULTS)/outline.mk TARGET_UTILIZATION=$(TOP_UTILIZATION) PLACEMENT_GROWTH=1.05 \
-	  $(OPENROAD) flow/vtt_top/outline.tcl 2>&1 | tee $(TOP_LOGS)/1_3_outline.log; exit $${PIPESTATUS[0]}
+	VTT_SYNTH_ODB=$(TOP_RESULTS)/1_synth.odb VTT_OUTLINE=$(TOP_RESULTS)/outline.mk.new TARGET_UTILIZATION=$(TOP_UTILIZATION) PLACEMENT_GROWTH=1.05 \
+	  $(OPENROAD) flow/vtt_top/outline.tcl 2>&1 | tee $(TOP_LOGS)/1_3_outline.log; test $${PIPESTATUS[0]} -eq 0
+	cmp -s $(TOP_RESULTS)/outline.mk.new $(TOP_RESULTS)/outline.mk || mv $(TOP_RESULTS)/outline.mk.new $(TOP_RESULTS)/outline.mk
+	rm -f $(TOP_RESULTS)/outline.mk.new
 
 floorplan-top: synth-top
 	$(TOP_ORFS) floorplan
