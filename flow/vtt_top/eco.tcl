@@ -1,7 +1,7 @@
 # ECO ROUND ON THE ROUTED TOP
 # Slew, capacitance, setup and hold are repaired on extracted parasitics, only new and resized cells move, and only
-# the nets whose pins changed are routed again, with the spine held as special wiring meanwhile. The result is
-# written as 6_1_fill.odb of its own flow variant, from which the flow's final report and GDS are made.
+# the nets whose pins changed are routed again (eco_route.tcl), with the spine held as special wiring meanwhile. The
+# result is written as 6_1_fill.odb of its own flow variant, from which the flow's final report and GDS are made.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set macro RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -149,16 +149,7 @@ dict for {name pins} [net_signatures $block] {
 puts "eco: $changed nets to route again"
 global_route -end_incremental -allow_congestion
 
-# ROUTE
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-if {[repair_antennas]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-}
-check_antennas
-vtt_spine_release
-
-# FILL AND SUPPLIES
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
-write_db $::env(VTT_ECO_ODB)
+# The detailed router refused the guides of the incremental reroute in this session (DRT-0352, congested guides),
+# while it takes the same kind of guides from a saved database in the route stage. The database is therefore saved
+# here and routed in a session of its own (eco_route.tcl).
+write_db $::env(VTT_ECO_GRT_ODB)

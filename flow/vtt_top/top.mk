@@ -74,14 +74,18 @@ TOP_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_
 	WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_ECO_VARIANT) NUM_CORES=$(NUM_CORES)
 .PHONY: eco-top
 eco-top:
-	signoff run signoff/vtt_top.toml -j $(NUM_CORES) --only parasitics -D results=$(TOP_ECO_SOURCE) \
+	test $(TOP_ECO_SPEF_SLOW) -nt $(TOP_ECO_SOURCE)/6_final.odb || \
+	  signoff run signoff/vtt_top.toml -j $(NUM_CORES) --only parasitics -D results=$(TOP_ECO_SOURCE) \
 	  -D partition_views=$(PARTITION_VIEWS) --out $(TOP_ECO_PARASITICS)
 	mkdir -p $(TOP_ECO_RESULTS)
-	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb
+	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_0_eco_grt.odb
 	cp $(addprefix $(TOP_ECO_SOURCE)/,1_2_yosys.v 5_route.sdc outline.mk) $(TOP_ECO_RESULTS)/
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vtt_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  VTT_ODB=$(TOP_ECO_SOURCE)/6_final.odb VTT_SPEF_SLOW=$(TOP_ECO_SPEF_SLOW) VTT_SPEF_FAST=$(TOP_ECO_SPEF_FAST) \
-	  VTT_ECO_ODB=$(TOP_ECO_RESULTS)/6_1_fill.odb
+	  VTT_ECO_GRT_ODB=$(TOP_ECO_RESULTS)/6_0_eco_grt.odb
+	test -f $(TOP_ECO_RESULTS)/6_0_eco_grt.odb
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vtt_top/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
+	  VTT_ECO_GRT_ODB=$(TOP_ECO_RESULTS)/6_0_eco_grt.odb VTT_ECO_ODB=$(TOP_ECO_RESULTS)/6_1_fill.odb
 	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report do-gds
