@@ -66,6 +66,57 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# CLOCK PINS ON BRANCH NETS
+# The tree builder left a register's clock pin on a branch net that also drives leaf buffers over 1.1 mm, and its
+# clock slew read 254 ps at the typical corner against 150 (u_core.u_host_access.host_wdata[27], run top-route-2).
+# Such a pin moves to the output net of the nearest leaf buffer on the same branch; the repair below then times it.
+proc vtt_move_branch_clock_pins {block} {
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} {
+      continue
+    }
+    set driver ""
+    set children {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[string match clkbuf_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        lappend children $inst
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || [llength $children] == 0} {
+      continue
+    }
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      set best ""
+      foreach child $children {
+        lassign [$child getLocation] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $child]
+        }
+      }
+      set target [[[lindex $best 1] findITerm X] getNet]
+      if {$target eq "NULL"} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $target
+      puts "eco: [[$iterm getInst] getName] clock moved from [$net getName] to [$target getName]"
+      incr moved
+    }
+  }
+  return $moved
+}
+set moved_clock_pins [vtt_move_branch_clock_pins $block]
+puts "eco: $moved_clock_pins register clock pins moved off branch nets"
+
 # RESET TREE
 # The first round (run top-eco-1) left a recovery miss of -1.242 ns on the reset tree, which met before it. The nets
 # from each reset synchronizer through its buffers to the registers' reset pins are held unchanged through the
