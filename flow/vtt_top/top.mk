@@ -58,8 +58,16 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 route-top: grt-top
 	$(TOP_ORFS) route
 
+# The partition's own GDS is placed unchanged in the merged GDS (gds_partition_merge.py): the flow's merge adds the
+# shapes of cells that two files define, so the partition's cell differed from its own GDS (run top-signoff-1).
+TOP_GDS_LIBRARIES = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+gds_partition_merge = $(PYTHON_EXE) flow/lib/gds_partition_merge.py $(1)/6_final.gds $(PARTITION_VIEWS)/vtt_partition.gds \
+	$(TOP_GDS_LIBRARIES)
+
 finish-top: route-top
 	$(TOP_ORFS) finish
+	$(call gds_partition_merge,$(TOP_RESULTS))
 
 # ECO ROUND
 # A repair round on the finished top (TOP_ECO_SOURCE) with sign-off's own parasitics of it (its parasitics step alone),
@@ -89,6 +97,7 @@ eco-top:
 	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report do-gds
+	$(call gds_partition_merge,$(TOP_ECO_RESULTS))
 
 clean-%-top:
 	$(TOP_ORFS) clean_$*
