@@ -70,6 +70,74 @@ foreach inst [$block getInsts] {
 # The tree builder left a register's clock pin on a branch net that also drives leaf buffers over 1.1 mm, and its
 # clock slew read 254 ps at the typical corner against 150 (u_core.u_host_access.host_wdata[27], run top-route-2).
 # Such a pin moves to the output net of the nearest leaf buffer on the same branch; the repair below then times it.
+proc vtt_net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# A leaf net over the fanout limit of 8 (the first round moved a ninth register onto four of them) gives its farthest
+# register to the nearest leaf net of the same clock that has room.
+proc vtt_relieve_clock_leaves {block limit} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+      lappend leaves $inst
+    }
+  }
+  set moved 0
+  foreach leaf $leaves {
+    set net [[$leaf findITerm X] getNet]
+    while {[vtt_net_loads $net] > $limit} {
+      lassign [$leaf getLocation] lx ly
+      set farthest ""
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+          continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+        if {$farthest eq "" || $distance > [lindex $farthest 0]} {
+          set farthest [list $distance $iterm]
+        }
+      }
+      if {$farthest eq ""} {
+        break
+      }
+      set iterm [lindex $farthest 1]
+      lassign [[$iterm getInst] getLocation] x y
+      set suffix [regsub {^clkbuf_leaf_[0-9]+_} [$leaf getName] ""]
+      set best ""
+      foreach other $leaves {
+        if {$other eq $leaf || [regsub {^clkbuf_leaf_[0-9]+_} [$other getName] ""] ne $suffix} {
+          continue
+        }
+        set other_net [[$other findITerm X] getNet]
+        if {[vtt_net_loads $other_net] >= $limit} {
+          continue
+        }
+        lassign [$other getLocation] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $other_net]
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      $iterm disconnect
+      $iterm connect [lindex $best 1]
+      puts "eco: [[$iterm getInst] getName] clock moved from [$net getName] to [[lindex $best 1] getName] (fanout)"
+      incr moved
+    }
+  }
+  return $moved
+}
+
 proc vtt_move_branch_clock_pins {block} {
   set moved 0
   foreach net [$block getNets] {
@@ -96,11 +164,17 @@ proc vtt_move_branch_clock_pins {block} {
       lassign [[$iterm getInst] getLocation] x y
       set best ""
       foreach child $children {
+        if {[vtt_net_loads [[$child findITerm X] getNet]] >= 8} {
+          continue
+        }
         lassign [$child getLocation] cx cy
         set distance [expr {abs($cx - $x) + abs($cy - $y)}]
         if {$best eq "" || $distance < [lindex $best 0]} {
           set best [list $distance $child]
         }
+      }
+      if {$best eq ""} {
+        continue
       }
       set target [[[lindex $best 1] findITerm X] getNet]
       if {$target eq "NULL"} {
@@ -116,6 +190,8 @@ proc vtt_move_branch_clock_pins {block} {
 }
 set moved_clock_pins [vtt_move_branch_clock_pins $block]
 puts "eco: $moved_clock_pins register clock pins moved off branch nets"
+set relieved [vtt_relieve_clock_leaves $block 8]
+puts "eco: $relieved register clock pins moved off full leaf nets"
 
 # RESET TREE
 # The first round (run top-eco-1) left a recovery miss of -1.242 ns on the reset tree, which met before it. The nets
