@@ -114,6 +114,15 @@ foreach net [$block getNets] {
         dict for {cut count} [via_cuts $box] {
           add_shape via $name $cut [$box xMin] [$box yMin] [$box xMax] [$box yMax] $count
         }
+        # A stacked via's landing pads carry current along the via's extent on its metal layers (the grid's Metal5
+        # pads under the TopMetal2 straps, for one), so each counts as a wire of the via's size there.
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+          add_shape wire $name [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0
+        }
       } else {
         add_shape wire $name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0
       }
