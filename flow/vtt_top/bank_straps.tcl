@@ -10,10 +10,13 @@ foreach inst [$block getInsts] {
 # BANK STRAPS
 # The pins do not lie on one pitch (the periphery in the bank's middle breaks it), so each row of Metal4 pins gets a
 # Metal5 strap along it, joined to the pins by Via4 arrays and to every TopMetal1 strap of its net by a TopVia1 array.
+# Every cut edge must lie on the kit's 5 nm drawing grid (rule via4_drw_Offgrid failed 1,182,720 times in run
+# top-route-2): the array's centre is put on that grid, and the array is sized 10 nm inside the box so that the shift
+# keeps the enclosure.
 proc via_array {block swire name lower cut upper box cut_size cut_pitch enclosure} {
   lassign $box x0 y0 x1 y1
-  set columns [expr {int((($x1 - $x0) - 2 * $enclosure - $cut_size) / $cut_pitch) + 1}]
-  set rows [expr {int((($y1 - $y0) - 2 * $enclosure - $cut_size) / $cut_pitch) + 1}]
+  set columns [expr {int((($x1 - $x0) - 10 - 2 * $enclosure - $cut_size) / $cut_pitch) + 1}]
+  set rows [expr {int((($y1 - $y0) - 10 - 2 * $enclosure - $cut_size) / $cut_pitch) + 1}]
   if {$columns < 1 || $rows < 1} {
     return 0
   }
@@ -36,7 +39,7 @@ proc via_array {block swire name lower cut upper box cut_size cut_pitch enclosur
     }
     $via setViaParams $params
   }
-  odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+  odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 10 * 5}] [expr {($y0 + $y1) / 10 * 5}] STRIPE
   return [expr {$columns * $rows}]
 }
 

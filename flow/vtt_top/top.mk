@@ -137,3 +137,24 @@ proof-top-bad:
 	  $(OPENROAD) flow/vtt_top/floorplan_proof.tcl; then \
 	  echo "proof-top passed a bad floorplan"; exit 1; \
 	else echo "proof-top failed on the bad floorplan, as it must"; fi
+
+# VIA GRID REPAIR
+# Lays off-grid generated via arrays of a finished top (GRID_SOURCE) again on the 5 nm grid (via_grid.tcl), in a flow
+# variant of its own, and makes its final report and GDS. For a top whose floorplan predates the fix in
+# bank_straps.tcl.
+GRID_SOURCE ?= $(TOP_ECO_RESULTS)
+GRID_VARIANT ?= $(notdir $(GRID_SOURCE))-grid
+GRID_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/vtt_top/$(GRID_VARIANT)
+GRID_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+	WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(GRID_VARIANT) NUM_CORES=$(NUM_CORES)
+.PHONY: grid-top
+grid-top:
+	mkdir -p $(GRID_RESULTS)
+	rm -f $(GRID_RESULTS)/6_1_fill.odb
+	cp $(addprefix $(GRID_SOURCE)/,1_2_yosys.v 5_route.sdc outline.mk) $(GRID_RESULTS)/
+	$(GRID_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vtt_top/via_grid.tcl RUN_LOG_NAME_STEM=6_0_grid \
+	  VTT_ODB=$(GRID_SOURCE)/6_final.odb VTT_ECO_ODB=$(GRID_RESULTS)/6_1_fill.odb
+	test -f $(GRID_RESULTS)/6_1_fill.odb
+	cp $(GRID_RESULTS)/5_route.sdc $(GRID_RESULTS)/6_1_fill.sdc
+	$(GRID_ORFS) do-6_final.sdc do-6_report do-gds
+	$(call gds_partition_merge,$(GRID_RESULTS))
