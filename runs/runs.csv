@@ -30,3 +30,7 @@ top-route-1,vtt_top,detailed route and final report,-0.77,,,62,0,,39% outline; o
 top-signoff-1,vtt_top,sign-off,-1.435,-122.5,-0.079,,,,whole run on top-route-1: fails slack electrical ir crossings macros lvs; drc still running when recorded
 top-eco-1,vtt_top,ECO round,-0.478,-31.97,,,0,,repair on the flow's extracted parasitics; 172 nets routed again clean; slack and electrical only: recovery -1.242 ns on the reset tree appears
 partition-route-8r,vtt_partition,sign-off (rebuild),0.078,0.00,0.084,0,0,271178,rebuilt from an empty build folder at be4a6e8 on four threads; SIGNOFF PASS on the eco variant itself with figures equal to run8-eco2
+top-grt-8,vtt_top,global route (scratch),0.16,0.00,0.00,0,,,scratch top against partition views from its clock-tree stage; repair on global-route parasitics took -0.86 to +0.16 ns
+top-route-2,vtt_top,detailed route and final report,-0.82,-8.25,,67,0,,rebuilt against the final partition views; repair at global route (-1.06 to +0.15 ns); 0 router violations after three antenna rounds; feed straps and wide channel pair
+top-signoff-2,vtt_top,sign-off (first ECO round),-1.908,-2.03,-0.017,,1182720,,whole run on base-eco: fails drc (via4 off grid at the banks) lvs row and record; ir 0.43%/0.46% passes; clocks macros crossings pass
+top-eco-2,vtt_top,second ECO round (slack electrical clocks),-0.689,-17.5,0.051,,0,,base-eco2: hold met; 18 slew and 12 capacitance pins; fanout and clock slew met
