@@ -86,9 +86,33 @@ foreach {line count} [regexp -all -inline {Found (\d+) (?:partially )?unannotate
 if {![regexp {Found \d+ unannotated} $annotation]} {
   lappend failures "the annotation report was not read"
 }
-if {$unannotated > 0} {
-  puts [join [lrange [split $annotation \n] 0 20] \n]
-  lappend failures "$unannotated drivers without parasitics"
+# A driver whose output drives nothing (the tree builder's dummy loads, clkload*) has no wire to annotate. Every
+# other listed driver counts.
+set listed {}
+foreach line [split $annotation \n] {
+  if {[regexp {^\s+(\S+)$} $line -> name]} {
+    lappend listed $name
+  }
+}
+if {[llength $listed] != $unannotated} {
+  lappend failures "the annotation report lists [llength $listed] drivers against its count of $unannotated"
+}
+set floating 0
+set missing {}
+foreach name $listed {
+  set pin [get_pins -quiet $name]
+  set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : ""}]
+  if {[llength $pin] && ([llength $net] == 0 ||
+      [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0)} {
+    incr floating
+  } else {
+    lappend missing $name
+  }
+}
+puts "flat_timing: $unannotated unannotated drivers, $floating of them drive nothing"
+if {[llength $missing] > 0} {
+  puts [join [lrange $missing 0 20] \n]
+  lappend failures "[llength $missing] drivers without parasitics"
 }
 
 # SLACK
