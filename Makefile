@@ -198,7 +198,7 @@ paths-partition:
 include scripts/checks.mk
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS with their ECO rounds, the partition's hand-off views in between, then the
+# Both levels from a clean checkout to GDS with their ECO rounds (two at the top), the partition's hand-off views in between, then the
 # sign-off run of each level and the project's own checks. Every step runs even when one before it fails, and the target fails if any did.
 SIGNOFF_OUT = $(CURDIR)/build/signoff
 .PHONY: signoff
@@ -208,6 +208,8 @@ signoff:
 	$(MAKE) --no-print-directory views-partition || failed=1; \
 	$(MAKE) --no-print-directory finish-top || failed=1; \
 	$(MAKE) --no-print-directory eco-top || failed=1; \
+	$(MAKE) --no-print-directory eco-top TOP_ECO_SOURCE=$(TOP_WORK)/results/ihp-sg13g2/vtt_top/base-eco \
+	  TOP_ECO_VARIANT=base-eco2 || failed=1; \
 	signoff run signoff/vtt_partition.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/vtt_partition || failed=1; \
 	signoff run signoff/vtt_top.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/vtt_top || failed=1; \
 	$(MAKE) --no-print-directory -k checks || failed=1; \
