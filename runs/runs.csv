@@ -34,3 +34,4 @@ top-grt-8,vtt_top,global route (scratch),0.16,0.00,0.00,0,,,scratch top against 
 top-route-2,vtt_top,detailed route and final report,-0.82,-8.25,,67,0,,rebuilt against the final partition views; repair at global route (-1.06 to +0.15 ns); 0 router violations after three antenna rounds; feed straps and wide channel pair
 top-signoff-2,vtt_top,sign-off (first ECO round),-1.908,-2.03,-0.017,,1182720,,whole run on base-eco: fails drc (via4 off grid at the banks) lvs row and record; ir 0.43%/0.46% passes; clocks macros crossings pass
 top-eco-2,vtt_top,second ECO round (slack electrical clocks),-0.689,-17.5,0.051,,0,,base-eco2: hold met; 18 slew and 12 capacitance pins; fanout and clock slew met
+top-signoff-3,vtt_top,sign-off (second ECO round and via grid repair),-0.689,-17.5,0.051,,0,,whole run on base-eco2-grid: 27 passed; drc lvs ir macros clocks pass; open slack electrical goals; record failed (run without --record)

@@ -84,3 +84,21 @@ The whole run on ``base-eco`` (``signoff run signoff/vtt_top.toml -j 11``, about
 
 Own checks on it: ``make check-em-top`` passed (worst VDD Metal1 at 0.728 of 0.6 times the DC limit) once a via's
 landing pads counted as wires; every current row then matched a shape.
+
+Sign-off of the second ECO round with the via grid repair
+---------------------------------------------------------
+
+``make grid-top GRID_SOURCE=build/vtt_top/results/ihp-sg13g2/vtt_top/base-eco2`` moved the 256 off-grid via
+arrays (variant ``base-eco2-grid``), and the whole run on it (``-j 12``, about 25 minutes) read::
+
+    SIGNOFF FAIL vtt_top (not signed off): 27 passed; failed: record; open: slack, electrical, goals
+    setup_slack_ns=-0.68864 hold_slack_ns=0.050551 synth_cells=20713 power_mw=71.974
+
+drc, lvs, macros, ir, clocks, crossings, routing and the function checks pass. Open: setup -0.689 ns at the slow
+corner in func and bist (49 endpoints, TNS -17.5 ns), 18 slew and 12 capacitance pins at the slow corner, and the
+locked correction-cycle goal. record failed only because the run was not made with ``--record``.
+
+Own checks on the first round's sign-off (top-signoff-2) with partition run 8r: ``make check-flat-timing`` fails with
+setup -2.012 ns (func and bist, slow) and hold -0.045 ns (fast); shift setup passes. ``make check-scan-top`` passes
+(21 chains, 2,356 shift cycles at 40 ns), ``make check-mbist-top`` passes (clean run and the injected fail on bank 0
+caught), and ``make check-top-floorplan`` fails on utilization alone (38.6%).

@@ -14,8 +14,9 @@ with 18 single-port SRAMs. The specification is `doc/plan.rst` and `doc/interfac
 **The partition is signed off; the top is not.** The RTL is frozen (commit 033b6a8). The partition passes a whole
 sign-off run: `SIGNOFF PASS vtt_partition: 29 passed`, rebuilt from an empty build folder with figures equal to the
 earlier run to the last digit. The top was rebuilt from its floorplan against the partition's final views (run
-top-route-2) and taken through two ECO rounds. Its whole sign-off run of the first ECO round fails on setup, electrical
-limits and one DRC rule; macros, LVS, IR drop, clocks and crossings now pass. Every miss stands in `signoff/pending`.
+top-route-2) and taken through two ECO rounds. The whole sign-off run of the second ECO round (with its via arrays moved onto the drawing grid) passes
+27 checks, DRC, LVS, macros, IR drop, clocks and crossings among them, and is open on setup (-0.689 ns), electrical
+limits and the locked correction-cycle goal. Every miss stands in `signoff/pending`.
 The top's figures are from the flow scripts of commits cbf116e (route) to 047c69d (second ECO round); the partition's
 from commit be4a6e8.
 
@@ -29,14 +30,15 @@ from commit be4a6e8.
 | partition static IR drop | <= 0.96% | 0.076% | sign-off of run 8 |
 | partition electromigration at 1.25 x storm current | <= 60% of the LEF's DC limit | 0.259 of the derated limit (VSS), 0.205 (VDD) | `make check-em-partition` on partition-route-8r |
 | partition utilization, finished | 53% | 53.1% | `make check-floorplan-final` on partition-route-8r |
-| top setup, slow corner, func and bist | >= 0 ns | -1.908 ns (3 endpoints) after the first ECO round; -0.689 ns (49 endpoints, TNS -17.5 ns) after the second | top-signoff-2; slack of top-eco-2 |
-| top hold, fast corner, every mode | >= 0 ns | -0.017 ns (13 endpoints) after the first round; +0.051 ns after the second | same |
-| top slew, capacitance, fanout | Liberty limits | after the second round 18 slew pins (antenna cells on long partition nets) and 12 capacitance pins (repeaters on rerouted nets); fanout met | top-eco-2 |
-| top clock-pin slew, port skew | 150 ps at typical | met | top-signoff-2 |
+| top sign-off | SIGNOFF PASS | FAIL: 27 passed; open slack, electrical, goals; record failed (run without --record) | top-signoff-3 (base-eco2-grid) |
+| top setup, slow corner, func and bist | >= 0 ns | -0.689 ns (49 endpoints, TNS -17.5 ns); -1.908 ns (3 endpoints) after the first round | top-signoff-3; top-signoff-2 |
+| top hold, fast corner, every mode | >= 0 ns | +0.051 ns; -0.017 ns (13 endpoints) after the first round | same |
+| top slew, capacitance, fanout | Liberty limits | 18 slew pins (antenna cells on long partition nets) and 12 capacitance pins (repeaters on rerouted nets) at the slow corner; fanout met | top-signoff-3 |
+| top clock-pin slew, port skew | 150 ps at typical | met | top-signoff-3 |
 | top routing | clean | 0 router violations; sign-off's routing check passes | top-route-2 |
-| top DRC | clean | one rule: via4_drw_Offgrid, 1,182,720 markers in the banks' Via4 arrays (256 arrays centred on an odd nanometre); fixed in bank_straps.tcl and by `make grid-top` on a finished top | top-signoff-2 |
-| top LVS, macro views | clean | pass (the partition's own GDS now placed unchanged under its cell) | top-signoff-2 |
-| top static IR drop at storm power | <= 0.64% | 0.43% (VDD), 0.46% (VSS) | top-signoff-2 |
+| top DRC | clean | clean after `make grid-top`; before it one rule, via4_drw_Offgrid, 1,182,720 markers in the banks' Via4 arrays (256 arrays centred on an odd nanometre), now fixed in bank_straps.tcl | top-signoff-3; top-signoff-2 |
+| top LVS, macro views | clean | pass (the partition's own GDS now placed unchanged under its cell) | top-signoff-3 |
+| top static IR drop at storm power | <= 0.64% | 0.43% (VDD), 0.46% (VSS) on the first round | top-signoff-2; ir passes in top-signoff-3 |
 | top electromigration | <= 60% of the LEF's DC limit | 0.728 of the derated limit (VDD Metal1) | `make check-em-top` on top-signoff-2 |
 | flat timing across both levels | >= 0 ns | setup -2.012 ns (func, slow), hold -0.045 ns (fast), on the first ECO round | `make check-flat-timing` on top-signoff-2 |
 | top utilization, (top cells + banks) / (core - partitions) | 54% | 38.6% (die 5,019.84 x 1,254.96 um); 54% gives die 4,823.28 x 1,205.82 um and a 79.38 um channel, which overflowed global routing by 38,724 | top-route-1, top-grt-2 |
@@ -62,11 +64,10 @@ Open, by class:
   crowding in the channel or nets routed with their repair in view; not done.
 - Top electrical: slew at antenna cells on long nets into the partitions, and capacitance at repeaters on rerouted
   nets.
-- Top DRC: the Via4 grid fault is fixed in the scripts; a sign-off run of the repaired database
-  (`make grid-top` on the second ECO round) had not finished its DRC when these figures were written.
 - Top floorplan: utilization 38.6% against 54%; the top's registers are not balanced to the partitions' insertion delay.
 - Own checks: flat timing fails as listed. The kit's own DRC and LVS on the partition fail as listed.
-- The top's sign-off runs were not made with `--record`, so its `record` check errors: runs/signoff.csv has no top row.
+- The top's sign-off runs above were not made with `--record`, so their `record` check fails: runs/signoff.csv had no top row.
+- The own checks (flat timing, electromigration) were run on the first ECO round's sign-off, not on the final one.
 - The locked planned sizes are twice the specification's; this stands in `signoff/pending` as `size_plan`.
 
 ## Layout of the repository
