@@ -108,4 +108,4 @@ SG13G2 kit.
 It runs `make ci`: the top's design, bench, coverage and mutant checks and the partition's design and bench checks;
 the partition through global placement with its stage checks (unconstrained endpoint, unmatched constraint, illegal
 macro, unconnected supply), the floorplan and scan check and its failing case; and `signoff run --early` on both levels.
-It took 3 minutes 57 seconds on a clean clone of commit edc22e7, with an empty HOME.
+It took 4 minutes 1 second on a clean clone of commit dad8db6, with an empty HOME, while a 14-core sign-off run shared the machine.
