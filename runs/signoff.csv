@@ -26,3 +26,31 @@ vtt_partition,setup_slack_ns,0.078289
 vtt_partition,synth_cells,15819
 vtt_partition,timed_endpoints,13338
 vtt_partition,wire_length_um,1.04386e+06
+vtt_top,bench_clear_cycles,515
+vtt_top,bench_correction_cycles,459
+vtt_top,bench_corrections_completed,23
+vtt_top,bench_host_read_cycles,191
+vtt_top,bench_host_write_wait_cycles,452
+vtt_top,bench_presetn_pulse_wait_cycles,15
+vtt_top,bench_presetn_writes_kept,13
+vtt_top,bench_reads_per_cycle,2.7007
+vtt_top,bench_ready_low_pairs,4396
+vtt_top,bench_sample_events,27
+vtt_top,bench_samples_per_cycle,0.5
+vtt_top,bench_storm_cycles,10017
+vtt_top,bench_storm_end_ns,229835
+vtt_top,bench_storm_event_spacing,714
+vtt_top,bench_storm_start_ns,144775
+vtt_top,cell_area_um2,422048
+vtt_top,core_area_um2,6.25097e+06
+vtt_top,die_area_um2,6.2997e+06
+vtt_top,excepted_endpoints,6842
+vtt_top,exceptions,18
+vtt_top,hold_slack_ns,0.050551
+vtt_top,max_delays_ns,53
+vtt_top,period_ns,8.4918
+vtt_top,power_mw,71.9742
+vtt_top,setup_slack_ns,-0.688638
+vtt_top,synth_cells,20713
+vtt_top,timed_endpoints,30152
+vtt_top,wire_length_um,2.10295e+06

@@ -102,3 +102,7 @@ Own checks on the first round's sign-off (top-signoff-2) with partition run 8r: 
 setup -2.012 ns (func and bist, slow) and hold -0.045 ns (fast); shift setup passes. ``make check-scan-top`` passes
 (21 chains, 2,356 shift cycles at 40 ns), ``make check-mbist-top`` passes (clean run and the injected fail on bank 0
 caught), and ``make check-top-floorplan`` fails on utilization alone (38.6%).
+
+The same run made again with ``--record`` (``-j 14``, out build/signoff/vtt_top) read
+``SIGNOFF OPEN vtt_top (not signed off): 27 passed; open: slack, electrical, goals``, with the same figures, and wrote
+the top's rows of runs/signoff.csv.

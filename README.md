@@ -14,8 +14,8 @@ with 18 single-port SRAMs. The specification is `doc/plan.rst` and `doc/interfac
 **The partition is signed off; the top is not.** The RTL is frozen (commit 033b6a8). The partition passes a whole
 sign-off run: `SIGNOFF PASS vtt_partition: 29 passed`, rebuilt from an empty build folder with figures equal to the
 earlier run to the last digit. The top was rebuilt from its floorplan against the partition's final views (run
-top-route-2) and taken through two ECO rounds. The whole sign-off run of the second ECO round (with its via arrays moved onto the drawing grid) passes
-27 checks, DRC, LVS, macros, IR drop, clocks and crossings among them, and is open on setup (-0.689 ns), electrical
+top-route-2) and taken through two ECO rounds. The whole sign-off run of the second ECO round (with its via arrays moved onto the drawing grid, recorded
+with `--record`) reads SIGNOFF OPEN: it passes 27 checks, DRC, LVS, macros, IR drop, clocks and crossings among them, and is open on setup (-0.689 ns), electrical
 limits and the locked correction-cycle goal. Every miss stands in `signoff/pending`.
 The top's figures are from the flow scripts of commits cbf116e (route) to 047c69d (second ECO round); the partition's
 from commit be4a6e8.
@@ -30,7 +30,7 @@ from commit be4a6e8.
 | partition static IR drop | <= 0.96% | 0.076% | sign-off of run 8 |
 | partition electromigration at 1.25 x storm current | <= 60% of the LEF's DC limit | 0.259 of the derated limit (VSS), 0.205 (VDD) | `make check-em-partition` on partition-route-8r |
 | partition utilization, finished | 53% | 53.1% | `make check-floorplan-final` on partition-route-8r |
-| top sign-off | SIGNOFF PASS | FAIL: 27 passed; open slack, electrical, goals; record failed (run without --record) | top-signoff-3 (base-eco2-grid) |
+| top sign-off | SIGNOFF PASS | OPEN: 27 passed; open slack, electrical, goals (run with --record; figures in runs/signoff.csv) | top-signoff-3 (base-eco2-grid) |
 | top setup, slow corner, func and bist | >= 0 ns | -0.689 ns (49 endpoints, TNS -17.5 ns); -1.908 ns (3 endpoints) after the first round | top-signoff-3; top-signoff-2 |
 | top hold, fast corner, every mode | >= 0 ns | +0.051 ns; -0.017 ns (13 endpoints) after the first round | same |
 | top slew, capacitance, fanout | Liberty limits | 18 slew pins (antenna cells on long partition nets) and 12 capacitance pins (repeaters on rerouted nets) at the slow corner; fanout met | top-signoff-3 |
@@ -66,7 +66,6 @@ Open, by class:
   nets.
 - Top floorplan: utilization 38.6% against 54%; the top's registers are not balanced to the partitions' insertion delay.
 - Own checks: flat timing fails as listed. The kit's own DRC and LVS on the partition fail as listed.
-- The top's sign-off runs above were not made with `--record`, so their `record` check fails: runs/signoff.csv had no top row.
 - The own checks (flat timing, electromigration) were run on the first ECO round's sign-off, not on the final one.
 - The locked planned sizes are twice the specification's; this stands in `signoff/pending` as `size_plan`.
 
