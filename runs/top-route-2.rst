@@ -106,3 +106,7 @@ caught), and ``make check-top-floorplan`` fails on utilization alone (38.6%).
 The same run made again with ``--record`` (``-j 14``, out build/signoff/vtt_top) read
 ``SIGNOFF OPEN vtt_top (not signed off): 27 passed; open: slack, electrical, goals``, with the same figures, and wrote
 the top's rows of runs/signoff.csv.
+
+Own checks on that final run with partition run 8r: ``make check-em-top`` passes (worst VDD Metal1 at 0.739 of 0.6
+times the DC limit), and ``make check-flat-timing`` fails on setup at the slow corner in func and bist (-0.911 ns);
+hold and shift pass at both corners. The static drop read 0.43% on VDD and 0.46% on VSS.

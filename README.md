@@ -38,9 +38,9 @@ from commit be4a6e8.
 | top routing | clean | 0 router violations; sign-off's routing check passes | top-route-2 |
 | top DRC | clean | clean after `make grid-top`; before it one rule, via4_drw_Offgrid, 1,182,720 markers in the banks' Via4 arrays (256 arrays centred on an odd nanometre), now fixed in bank_straps.tcl | top-signoff-3; top-signoff-2 |
 | top LVS, macro views | clean | pass (the partition's own GDS now placed unchanged under its cell) | top-signoff-3 |
-| top static IR drop at storm power | <= 0.64% | 0.43% (VDD), 0.46% (VSS) on the first round | top-signoff-2; ir passes in top-signoff-3 |
-| top electromigration | <= 60% of the LEF's DC limit | 0.728 of the derated limit (VDD Metal1) | `make check-em-top` on top-signoff-2 |
-| flat timing across both levels | >= 0 ns | setup -2.012 ns (func, slow), hold -0.045 ns (fast), on the first ECO round | `make check-flat-timing` on top-signoff-2 |
+| top static IR drop at storm power | <= 0.64% | 0.43% (VDD), 0.46% (VSS) | top-signoff-3 |
+| top electromigration | <= 60% of the LEF's DC limit | 0.739 of the derated limit (VDD Metal1) | `make check-em-top` on top-signoff-3 |
+| flat timing across both levels | >= 0 ns | setup -0.911 ns (func and bist, slow); hold and shift pass | `make check-flat-timing` on top-signoff-3 and partition-route-8r |
 | top utilization, (top cells + banks) / (core - partitions) | 54% | 38.6% (die 5,019.84 x 1,254.96 um); 54% gives die 4,823.28 x 1,205.82 um and a 79.38 um channel, which overflowed global routing by 38,724 | top-route-1, top-grt-2 |
 | plain channels between partitions | <= 30 um | 20.16 um | top-route-2 |
 | top outline | 4:1 | 4.000:1 | top-route-2 |
@@ -66,7 +66,6 @@ Open, by class:
   nets.
 - Top floorplan: utilization 38.6% against 54%; the top's registers are not balanced to the partitions' insertion delay.
 - Own checks: flat timing fails as listed. The kit's own DRC and LVS on the partition fail as listed.
-- The own checks (flat timing, electromigration) were run on the first ECO round's sign-off, not on the final one.
 - The locked planned sizes are twice the specification's; this stands in `signoff/pending` as `size_plan`.
 
 ## Layout of the repository
