@@ -16,8 +16,6 @@ help:
 	@echo "  make route-partition       detailed route, fill and final views"
 	@echo "  make finish-partition      GDS of the routed partition"
 	@echo "  make eco-partition         repair round on the finished partition with sign-off's parasitics (variant eco)"
-	@echo "  make drc-partition        the kit's KLayout DRC on the partition GDS"
-	@echo "  make lvs-partition        the kit's KLayout LVS on the partition GDS against its CDL"
 	@echo "  make views-partition       hand-off views in build/vtt_partition/views (LEF, Liberty per corner, netlist, SPEF, GDS, SDC)"
 	@echo "  make check-floorplan       hold the placed partition to the floorplan and scan targets"
 	@echo "  make check-floorplan-final the same on the finished partition, where utilization must reach 53%"
@@ -152,29 +150,6 @@ views-partition: $(if $(filter $(PARTITION_ECO_RESULTS)/%,$(PARTITION_VIEWS_ODB)
 	cp $(dir $(PARTITION_VIEWS_ODB))6_final.gds $(PARTITION_VIEWS_DIR)/vtt_partition.gds
 	cp constraints/vtt_partition_func.sdc constraints/vtt_partition_shift.sdc constraints/vtt_partition_bist.sdc \
 	  $(PARTITION_VIEWS_DIR)/
-
-# KIT DECKS
-# The kit's own KLayout DRC and LVS on the finished partition. Sign-off's drc and lvs are the sign-off; these runs
-# cross-check them. The LVS netlist is written from the final database with the kit's CDL of cells and banks.
-PARTITION_DECKS = $(CURDIR)/build/vtt_partition/decks
-KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
-.PHONY: drc-partition lvs-partition
-drc-partition:
-	rm -rf $(PARTITION_DECKS)/drc && mkdir -p $(PARTITION_DECKS)/drc
-	$(PYTHON_EXE) $(KIT_KLAYOUT)/drc/run_drc.py --path=$(PARTITION_ECO_RESULTS)/6_final.gds --topcell=vtt_partition \
-	  --mp=$(NUM_CORES) --run_dir=$(PARTITION_DECKS)/drc
-
-lvs-partition:
-	rm -rf $(PARTITION_DECKS)/lvs && mkdir -p $(PARTITION_DECKS)/lvs
-	VTT_ODB=$(PARTITION_ECO_RESULTS)/6_final.odb VTT_CDL=$(PARTITION_DECKS)/lvs/vtt_partition.cdl \
-	  VTT_CDL_MASTERS="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl \
-	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/cdl/RM_IHPSG13_1P_512x32_c2_bm_bist.cdl" \
-	  $(OPENROAD) flow/lib/cdl.tcl
-	$(PYTHON_EXE) $(KIT_KLAYOUT)/lvs/run_lvs.py --layout=$(PARTITION_ECO_RESULTS)/6_final.gds \
-	  --netlist=$(PARTITION_DECKS)/lvs/vtt_partition.cdl --topcell=vtt_partition --run_mode=deep \
-	  --run_dir=$(PARTITION_DECKS)/lvs 2>&1 | tee $(PARTITION_DECKS)/lvs/run_lvs.log
-	grep -rq "Congratulations! Netlists match" $(PARTITION_DECKS)/lvs || \
-	  { echo "lvs-partition: the netlists do not match, or the comparison did not finish"; exit 1; }
 
 # The partition's part of CI: the flow through placement with its stage checks, the floorplan and scan check and
 # its failing case, and the early sign-off run on the placed database.

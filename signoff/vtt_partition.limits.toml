@@ -20,3 +20,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0                       # scan shift at 25 MHz
 uncertainty_ns = [0.05, 0.25]
+
+# OUTLINE
+
+[[goal]]
+figure = "die_area_um2"                # outline at 53% utilization
+max = 1129500

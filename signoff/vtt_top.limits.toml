@@ -72,5 +72,11 @@ load_ff = 10
 # THROUGHPUT
 
 [[goal]]
-figure = "bench_correction_cycles"     # largest spacing of correction events, canceller ports idle, two lanes
-max = 240
+figure = "bench_correction_cycles"     # largest spacing of correction events, canceller ports idle, one rotator lane
+max = 464
+
+# OUTLINE
+
+[[goal]]
+figure = "die_area_um2"                # 4:1 outline at 54% utilization outside the partitions, partitions at 53%
+max = 5824000
