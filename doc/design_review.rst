@@ -9,6 +9,9 @@ show with a failing case.
 Rows R1 to R10 are the findings of that review. Rows R11 to R14 come from a second review of the plan, held to the same
 rule, on resets between clock domains and on host access to the coefficients. Row R15 records a departure from the
 reviewed plan that was made when the RTL was written, in the same form, and it has not been through a separate review.
+Rows R16 to R18 come from a review of the top floorplan by reading, against the statement of work and the figures
+measured at RTL freeze, after the first top at 54% overflowed at global route (run top-grt-2). It led to the north band
+floorplan.
 The plan carries every fix, and the last column names the bench run (``+test=NAME``), the make target or the sign-off
 check that must show it.
 
@@ -151,6 +154,34 @@ check that must show it.
        every edge the lane still moves in two of every four cycles. The interface states this.
      - ``+test=storm`` and ``+test=canceller`` (ready never low at three consecutive edges outside reset and MBIST,
        every correction completes)
+   * - R16
+     - high
+     - With the partition at 1,107.54 um tall, no 4:1 outline at 54% leaves more than about 80 um above the partitions.
+       Fencing the top's logic into the 691 um central region between P1 and P2 puts it at 73% at placement and 85%
+       finished, and left in the channel a third of it spreads over the whole length.
+     - The partition's outline is part of the top's floorplan. The partition is reshaped at the same area to be wider
+       and lower (1,183.68 x 952.56 um, banks at its corners), so that the four partitions span the length with plain
+       channels and the top's logic stands in one band of about 234 um over the whole length.
+     - ``make views-partition`` and sign-off of the partition at its new outline (run partition-route-9); the top's
+       global route at 54% (run top-grt-9)
+   * - R17
+     - critical
+     - With both top banks side by side in the middle of the band (x 1,627 to 3,196 um), the north pin windows of P1 and
+       P2 lie under them. The 45.7 um strip between the banks' pin edge and the partitions (about 139 east-west tracks)
+       must then carry 256 to 320 nets at x 2,412 um, next to the bank read registers that must stand there too.
+     - Each bank stands over the channel between a pair of partitions (slots centred at x 1,201 and 3,621 um), where it
+       covers the pair's inner north banks and none of their pin windows. The east bank is mirrored, so that the inner
+       data halves of both face the correlator between them.
+     - ``make check-top-floorplan`` (banks over their slots, clear of every pin window); cut counts at each bank
+       column at the first global route (run top-grt-9)
+   * - R18
+     - critical
+     - A bank column of 1,569 um in the middle of the band splits the top's logic into halves of 383,000 um2 against
+       422,000 um2 of finished cells, and its cut (at most about 430 tracks, Metal5 alone over a bank) carries 450 to 690
+       nets.
+     - With the two slots the correlator, tracker and scheduler share the band between the banks, and the west and east
+       bank columns carry about 260 and 170 nets.
+     - cut counts at each bank column at the first global route (run top-grt-9)
 
 The first review also worked these through and found them sound: the field widths, both address maps, the count of 448
 coefficients for line 0, line 7 and across a partition boundary, the per-bank access order with odd D, the 240 and 464

@@ -183,3 +183,7 @@ The chip must also:
   ready;
 - keep ``test_mode`` and ``scan_en`` low in functional use;
 - keep its own signals off the block's area on every layer.
+
+Metal fill and density belong to the chip. Neither ``vtt_top`` nor ``vtt_partition`` carries fill shapes, and their
+sign-off DRC leaves the kit's density rules out. The chip inserts fill over the whole die, the block's area included,
+and runs its fill and density checks at chip level on the merged layout.

@@ -127,8 +127,7 @@ the phase slope that was applied and the sequence count, which is 0 for the firs
 corrections are at most 464 cycles apart with one rotator lane per partition, as built, and at most 240 with two.
 
 Pending corrections are issued round-robin, starting from line 0 after ``rst_n`` and then from the line after the one
-last issued. A request for a line in the cycle that line is issued, or in the cycle that MBIST drops the pending entries,
-starts a new entry and is not lost.
+last issued. How requests for one line merge is given in Collisions and ordering below.
 
 Canceller read channels
 -----------------------
@@ -144,21 +143,7 @@ Because ``coefN_req_ready`` comes from a register, a read accepted at the edge w
 second slot, so ready can be low at two consecutive edges, and never at three outside reset and MBIST. A lane therefore
 moves at least once in every three cycles under reads at every edge.
 
-Where requests meet:
-
-.. list-table::
-   :header-rows: 1
-
-   * - case
-     - outcome
-   * - canceller read of a coefficient that a correction is rotating
-     - returns the old or the rotated value, the order is free
-   * - canceller read accepted after the edge at which ``evt_valid`` of that correction was sampled
-     - returns the rotated value
-   * - canceller read accepted after the APB access that wrote the coefficient has completed
-     - returns the written value
-   * - canceller read and a rotator lane on one bank
-     - the accepted read wins, the lane freezes for one cycle, and the port then drops ready for one cycle
+What a read returns when it meets a correction, a host access or MBIST is given in Collisions and ordering below.
 
 APB registers
 -------------
@@ -323,3 +308,157 @@ Resets
    * - ``trst_n``
      - Clears the TAP to Test-Logic-Reset with ``IDCODE`` selected. An MBIST start in flight from the TAP is dropped.
        A running MBIST continues.
+
+Collisions and ordering
+-----------------------
+
+Each row below is a place where two requests can meet on one coefficient, bank, pending entry, register or run, with
+its outcome. Where the design keeps the two apart, the row says how. "Free" means that either outcome is correct and a
+test must accept both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests that meet
+     - outcome
+   * - coefficient bank
+     - canceller read and a rotator lane
+     - The accepted read is served in its slot and answered at the fourth edge. The lane freezes for that cycle, and
+       ``coefN_req_ready`` is then low for one cycle, or two as given in Canceller read channels.
+   * - coefficient
+     - canceller read and the correction that rotates it
+     - The read returns the old or the rotated value, and the order is free. A read accepted after the edge at which
+       ``evt_valid`` of that correction was sampled returns the rotated value.
+   * - coefficient bank
+     - canceller read and a host access (``COEF_DATA``)
+     - The host access takes the bank in a cycle that ``coefN_req_ready`` keeps free, so every accepted read is
+       answered at the fourth edge. Ready is low for that one cycle.
+   * - coefficient
+     - canceller read and a host write of it
+     - A read accepted after the APB write has completed returns the written value. A read accepted while the write
+       is in progress returns the old or the written value, and the order is free.
+   * - coefficient
+     - host access and a correction
+     - They never meet in a bank. An access that reaches the core while a correction is in flight, or at the edge at
+       which one is issued, waits for it with ``pready`` low and is carried out before the next correction is issued.
+       A read returns the rotated value, and a written value is rotated by every later correction of its row or
+       column.
+   * - coefficient
+     - corrections of lines L1 and L2, which share coefficients (L1, L2) and (L2, L1)
+     - Corrections never overlap. The next one is issued at the earliest at the edge at which ``evt_valid`` of the one
+       before rises, so a shared coefficient takes both rotations in issue order.
+   * - coefficient
+     - the writes of a coefficient load and corrections, with ``HOLD`` clear
+     - Each write is carried out between two corrections, so a correction can land inside a load and rotate the part
+       already written. Software sets ``HOLD`` and waits for ``STATUS.HELD`` before a load.
+   * - host bus
+     - two host accesses
+     - They never overlap. The bridge carries one register access at a time, and after ``presetn`` the core finishes
+       an earlier access before it takes the next.
+   * - coefficient bank
+     - canceller read and MBIST
+     - Reads go on while the run waits for the correction in flight and the host access to end. Reads accepted before
+       ``coefN_req_ready`` falls at the start of the partition's bank test return the coefficient at the fourth edge,
+       because the test starts only after they have used their banks. Ready stays low until that partition's test
+       ends. Later reads return test data until the host has loaded the coefficients again.
+   * - coefficient bank
+     - host access and MBIST
+     - A ``COEF_DATA`` access that arrives from the start of a run to its end completes with ``pslverr`` and has no
+       effect. An access that is already waiting or in progress at the start is completed first, and the bank test
+       starts after it.
+   * - coefficient bank
+     - correction and MBIST
+     - A correction in flight at the start, or issued at the edge at which the start takes effect, completes before
+       the bank test, and none is issued during the run. With ``HOLD`` clear, an entry queued during the run (by a
+       ``CORR_REQ`` write, or kept at the drop) can still be issued at the edge after the run ends, the edge at which
+       ``COEF_STALE`` is set, and it then rotates test data. After that no correction is issued until software clears
+       ``COEF_STALE``. With ``HOLD`` set, as software is told to do, none is issued.
+   * - correlation bank
+     - two samples of one line and tone group, or of neighbouring tone groups
+     - Each sample sees the result of every earlier sample, at any spacing of the slots, as given in Error samples.
+   * - correlation bank
+     - samples and the bank clear
+     - No sample is taken while the banks clear, since ``err_ready`` is low.
+   * - correlation bank
+     - samples and MBIST
+     - No sample is taken from the start of a run. Samples taken before it complete, with their tracker update and
+       any correction request, before the bank test. Such a request is then dropped with the other pending entries.
+   * - correlation bank
+     - bank clear and an MBIST start
+     - The run does not wait for a clear in progress. The clear starts again from the first word when the run ends.
+   * - tracker loop state
+     - two triggers of one line
+     - The later trigger sees the integrator and slope accumulator left by the earlier one, even from consecutive
+       slots.
+   * - pending entry
+     - tracker request and ``CORR_REQ`` write for one line in one cycle
+     - Both slopes are added to the entry.
+   * - pending entry
+     - a request for a line whose entry is pending
+     - The slope is added modulo 2^16, and one correction carries the sum.
+   * - pending entry
+     - a request in the cycle in which its line is issued
+     - The issued correction carries the earlier sum, and the request starts a new entry.
+   * - pending entry
+     - a request in the cycle in which MBIST drops the pending entries
+     - The request starts a new entry and is kept.
+   * - pending entry
+     - a request while ``HOLD`` or ``COEF_STALE`` is set
+     - The request is queued and merged as usual, and issued once both are clear and MBIST is idle.
+   * - ``CTRL.HOLD``
+     - a write that sets it and the issue of a correction
+     - A correction issued before the write takes effect in the core runs to completion. ``STATUS.HELD`` rises when
+       it has completed.
+   * - ``CTRL.TRACK_EN``, ``THRESHOLD``, ``GAIN``
+     - a write and a trigger in the loop filter
+     - Each stage of the loop filter uses the value of its own cycle, so a trigger in flight at the write can use the
+       old gains with the new threshold. Which triggers see the new values is free.
+   * - ``STATUS.COEF_STALE``
+     - a write of 1 and the end of a run
+     - The end of the run wins and the bit stays set, in the same cycle and for a clear written during the run.
+   * - ``COEF_ADDR``
+     - a write and the ``AUTO_INC`` step
+     - They never meet. The step is made before the ``COEF_DATA`` access completes, and the next access is taken only
+       after that. A read of ``COEF_ADDR`` after such an access returns the stepped address.
+   * - ``MBIST_CTRL.INJECT``
+     - a write and a run
+     - A run uses the value that ``INJECT`` has when its bank test begins, after the drain.
+   * - ``STATUS``, ``EVENT_COUNT``, ``SAMPLE_COUNT``, ``TOTAL_I``, ``TOTAL_Q``, ``SLOPE_ACC``
+     - a read and a change by the hardware
+     - A read returns the value at one ``clk`` edge during the access. Whether a change at about that time is
+       included is free. ``TOTAL_I`` and ``TOTAL_Q`` of one line are read in two accesses and can belong to different
+       samples.
+   * - ``MBIST_STATUS``
+     - a read and the end of a run
+     - Done and fail change at the same edge, so an APB read never shows done without its fail. A TAP capture can,
+       as given in Test access port.
+   * - MBIST run
+     - a start from ``MBIST_CTRL.START`` and one from the TAP in the same cycle
+     - One run.
+   * - MBIST run
+     - a start from either side during a run, its last cycle included
+     - The start is ignored. The APB write completes without an error.
+   * - MBIST run
+     - a TAP start less than six ``tck`` edges after the previous one
+     - The earlier start's handshake is still open, so the later one starts nothing.
+   * - core
+     - ``rst_n`` and a correction in flight
+     - The correction is cut off, so the line's coefficients are partly rotated. Pending entries are dropped and
+       ``COEF_STALE`` is set, so no correction is issued until software has loaded the coefficients again and
+       cleared it.
+   * - core
+     - ``rst_n`` and a ``COEF_DATA`` write
+     - The access completes with ``pslverr``. Whether the coefficient was written is free, and ``COEF_STALE`` is set.
+   * - core
+     - ``rst_n`` and an MBIST run
+     - The run is abandoned, ``MBIST_STATUS`` reads 0, ``COEF_STALE`` is set and the correlator clears its banks.
+   * - MBIST run
+     - ``rst_n`` and a TAP start not yet handed to the core
+     - The start is dropped and never replayed.
+   * - core
+     - ``presetn`` and a ``COEF_DATA`` access that the core has taken
+     - The access is carried out once, with its ``AUTO_INC`` step, and its answer is dropped.
+   * - MBIST run
+     - ``presetn`` or ``trst_n`` during a run
+     - The run continues, and its result is read as usual.

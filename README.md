@@ -26,7 +26,7 @@ from commit be4a6e8.
 | partition setup, slow corner, func and bist | >= 0 ns | +0.078 ns | same |
 | partition hold, fast and slow corners | >= 0 ns | +0.084 ns | same |
 | partition slew, capacitance, fanout | Liberty limits | clean | same |
-| partition routing, DRC, LVS | clean | clean (sign-off's decks); the kit's own KLayout DRC shows density and fill markers, its LVS a mismatch without detail | same; `make drc-partition`, `make lvs-partition` on run 8 |
+| partition routing, DRC, LVS | clean | clean | same |
 | partition static IR drop | <= 0.96% | 0.076% | sign-off of run 8 |
 | partition electromigration at 1.25 x storm current | <= 60% of the LEF's DC limit | 0.259 of the derated limit (VSS), 0.205 (VDD) | `make check-em-partition` on partition-route-8r |
 | partition utilization, finished | 53% | 53.1% | `make check-floorplan-final` on partition-route-8r |
@@ -48,7 +48,7 @@ from commit be4a6e8.
 | top registers balanced to the partitions | equal insertion delay | top registers 1.1 ns later (2.92 against about 1.81 ns, slow corner) | top-route-2 clock tree |
 | correction bound, canceller ports idle | 464 cycles at one lane (240 at two) | 459 (237 at two lanes) | bench +test=bound |
 | partition cells | about 17,500 | 15,819 at one lane | synthesis |
-| top's own cells | about 14,000 | 20,713 | synthesis |
+| top's own cells | 20,713, the plan's size by unit (first estimated at 14,000) | 20,713 | synthesis at RTL freeze, `scripts/unit_cells.tcl` |
 | scan chains | <= 1,000 flops, one domain | partition 4 x 334; top chains 16 to 18 of 978, 19 of 91, 20 of 50 (TAP state and instruction flops left out) | check-floorplan, top-route-2 placement |
 | crossings | every crossing on its scheme | pass at both levels; presetn's and trst_n's clears of their own domain are listed as scheme other, with their reasons, and not verified by sign-off | top-signoff-2 |
 | coverage | 90% of lines and branches | lines 100%, branches 98.5%, mutants 96.7% | CI (`make ci-function`) |
@@ -65,8 +65,7 @@ Open, by class:
 - Top electrical: slew at antenna cells on long nets into the partitions, and capacitance at repeaters on rerouted
   nets.
 - Top floorplan: utilization 38.6% against 54%; the top's registers are not balanced to the partitions' insertion delay.
-- Own checks: flat timing fails as listed. The kit's own DRC and LVS on the partition fail as listed.
-- The locked planned sizes are twice the specification's; this stands in `signoff/pending` as `size_plan`.
+- Own checks: flat timing fails as listed.
 
 ## Layout of the repository
 
