@@ -171,6 +171,7 @@ paths-partition:
 	VTT_ODB=$(PARTITION_RESULTS)/3_place.odb VTT_SDC=constraints/vtt_partition_func.sdc $(OPENROAD) flow/lib/worst_paths.tcl
 
 include scripts/checks.mk
+include scripts/power.mk
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS with their ECO rounds (two at the top), the partition's hand-off views in between, then the

@@ -83,3 +83,10 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_2"
 load_ff = 10
+
+# POWER
+# Power, drop and current are taken over the storm phase of the workload run, with every line pending.
+
+[power]
+from_ns = "storm_start_ns"
+to_ns = "storm_end_ns"

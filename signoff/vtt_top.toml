@@ -147,8 +147,10 @@ reason = "in test mode the reset synchronizers pass the pins straight through, s
 
 # POWER
 # VDD and VSS enter from the chip grid at six TopMetal2 taps each, spaced evenly along the length on the middle
-# TopMetal2 pair. scripts/check_top_floorplan.tcl holds these points to the placed straps.
+# TopMetal2 pair over the partitions. scripts/check_top_floorplan.tcl holds these points to the placed straps.
 
 [power]
-sources.VDD = [["TopMetal2", 418.32, 615.58], ["TopMetal2", 1254.96, 615.58], ["TopMetal2", 2091.60, 615.58], ["TopMetal2", 2928.24, 615.58], ["TopMetal2", 3764.88, 615.58], ["TopMetal2", 4601.52, 615.58]]
-sources.VSS = [["TopMetal2", 418.32, 629.58], ["TopMetal2", 1254.96, 629.58], ["TopMetal2", 2091.60, 629.58], ["TopMetal2", 2928.24, 629.58], ["TopMetal2", 3764.88, 629.58], ["TopMetal2", 4601.52, 629.58]]
+from_ns = "storm_start_ns"             # the storm phase of the workload run, every line pending
+to_ns = "storm_end_ns"
+sources.VDD = [["TopMetal2", 401.94, 636.82], ["TopMetal2", 1205.82, 636.82], ["TopMetal2", 2009.70, 636.82], ["TopMetal2", 2813.58, 636.82], ["TopMetal2", 3617.46, 636.82], ["TopMetal2", 4421.34, 636.82]]
+sources.VSS = [["TopMetal2", 401.94, 650.82], ["TopMetal2", 1205.82, 650.82], ["TopMetal2", 2009.70, 650.82], ["TopMetal2", 2813.58, 650.82], ["TopMetal2", 3617.46, 650.82], ["TopMetal2", 4421.34, 650.82]]
