@@ -172,6 +172,7 @@ paths-partition:
 
 include scripts/checks.mk
 include scripts/power.mk
+include scripts/clock.mk
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS with their ECO rounds (two at the top), the partition's hand-off views in between, then the

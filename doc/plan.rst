@@ -69,7 +69,7 @@ Units and data flow
 A sample enters the correlator, which reads the stored sample of (line, g - 1) and the sum of (line, g), writes the new
 word back and updates the line total. A sample of tone group 127 hands that total to the tracker. A tracker request, or
 a ``CORR_REQ`` write, adds to the line's pending entry. The scheduler broadcasts one correction (line, slope) to the four
-partitions over the north channel and waits for a ``corr_done`` from each. It then raises ``evt_valid`` and may issue the
+partitions over the north band and waits for a ``corr_done`` from each. It then raises ``evt_valid`` and may issue the
 next correction at the same edge.
 
 The canceller reads each partition's coefficients over its own channel on the south edge, and the host reaches them
@@ -782,31 +782,103 @@ Floorplan
 Top
 ~~~
 
-The top is a 4:1 rectangle with the four partitions in a row near the south edge. From west to east it holds:
+The top is a 4:1 rectangle at 54% utilization outside the partitions. The four partitions stand in a row on a strip of
+three rows along the south edge and span the length, with plain channels of 26.4 um between them. Everything of the
+top's own stands in one band above them, 234 um high over the whole length: both correlation banks, the logic, the
+port buffers of the north and west pins, and the clock spine. At the partition's first outline (1,107.54 um tall) no
+4:1 top at 54% left more than about 80 um above the partitions (design review R16), so the partition was reshaped at
+the same area to be wider and lower.
 
-- a thin west column with the APB slave and the TAP behind the west pins;
-- P0 and P1, with a plain channel of at most 30 um between them;
-- a central region with the correlator, tracker, scheduler, register file and MBIST controller, and the two correlation
-  banks;
-- P2 and P3, with a plain channel of at most 30 um between them.
+Each correlation bank stands as drawn at the top of the band, pins facing south, over the channel between a pair of
+partitions: bank 0 over P0 and P1, bank 1 over P2 and P3. There a bank covers the pair's inner north banks and none
+of their north pin windows (design review R17). Bank 1 is mirrored about its vertical axis, so that the data halves
+nearest the middle of both banks face the correlator between them. The read registers stand in the strip of 43 um
+between a bank's pin edge and the partitions.
 
-The two correlation banks are turned by 90 degrees and set side by side, with their pin edges facing the correlator logic
-between them. The region is then about 580 um wide, where upright banks need about 830 um (design review R6). The top's
-March engine sits beside the banks, so only its start, done and fail lines leave the region. ``err_*`` and ``evt_*`` are
-on the north edge above the region, with ``clk`` at the middle of that edge.
+``err_*`` and ``evt_*`` are on the north edge between the banks, with ``clk`` and ``rst_n`` at its middle. The scan
+ports of a partition's chains are on the north edge above that partition's pin window. APB, TAP, the test controls and
+the top's own chains are on the west edge, over the band. Each canceller channel leaves the south edge straight under
+its partition's ``coef*`` pins. The host bus and the correction broadcast drop from the band into each partition's
+north pins, and every partition pin on a net longer than 50 um gets a repeater of its own just outside the partition,
+so that no long top net ends on a pin whose antenna and slew figures the abstract does not carry.
 
-A channel of about 70 um along the north edge carries the correction broadcast, the host buses, the BIST lines, the
-register bus from the west column, scan and the clock spine, because the top can't route east-west over a partition. A
-strip of top rows about 10 um tall runs along the south edge under the partitions and holds the buffers of the ``coef*``
-ports, which sit under their own partitions (design review R7).
+The outline step (``make outline-top``) derives the outline from the synthesized area and the partition's LEF. At RTL
+freeze it gives a die of 4,823.28 x 1,205.82 um (5,816,007 um2 against the goal of 5,824,000 um2) and 53.5% at
+placement, which finishing raises (run top-place-8).
 
-A turned bank has its signal pins on a vertical edge and its Metal4 supply pins running east-west. The first floorplan
-must show pin access and a grid that reaches those pins. If it can't, the banks stand upright and stacked, and the top's
-utilization target is then missed by about ten points.
+.. list-table:: Regions of the band (x in um, areas in um2, the partitions' pins and channels left out)
+   :header-rows: 1
+
+   * - region
+     - x
+     - area
+     - holds
+   * - west end
+     - 4 to 799
+     - 186,200
+     - APB bridge, TAP, register block, west pin buffers, part of the tracker
+   * - bank 0 column
+     - 799 to 1,603
+     - 26,500 under the bank
+     - bank 0 and its read registers
+   * - middle
+     - 1,603 to 3,219
+     - 378,600
+     - correlator, drift tracker, scheduler, MBIST controller, ``clk`` root
+   * - bank 1 column
+     - 3,219 to 4,024
+     - 26,500 under the bank
+     - bank 1 and its read registers
+   * - east end
+     - 4,024 to 4,819
+     - 186,500
+     - repeaters and broadcast buffers for P2 and P3
+   * - south strip
+     - whole length
+     - 54,600
+     - ``coef*`` port buffers
+
+The top's own cells take 355,768 um2 at synthesis and about 422,000 um2 finished. The correlator, tracker and
+scheduler alone need about 364,000 um2 finished, 96% of the middle, so the placer spreads them into the west end,
+next to the register block. Over the band as a whole, without the banks and their keep-outs, the finished cells stand
+at about 52%.
+
+East-west demand at a cut is the number of nets with placed pins on both sides of it, and the supply is the Metal3 and
+Metal5 tracks that cross it above the partitions. A cut clear of the banks crosses 1,116 tracks. A cut through a bank
+crosses the 43 um strip under it on both layers and the bank itself on Metal5 alone, less the bank grid's Metal5
+straps, 569 tracks in all. ``scripts/cut_demand.tcl`` counts both on a placed database. On run top-place-8:
+
+.. list-table:: Demand at the busiest cuts (run top-place-8)
+   :header-rows: 1
+
+   * - cut x (um)
+     - where
+     - nets
+     - tracks
+   * - 1,400
+     - through bank 0
+     - 435
+     - 569
+   * - 2,200
+     - middle
+     - 675
+     - 1,116
+   * - 3,400
+     - through bank 1
+     - 358
+     - 569
+   * - 600
+     - west end
+     - 416
+     - 1,116
+
+The bank columns are the tightest cuts, at 76% of their tracks before routing, so the global route of each floorplan
+is judged there first.
 
 Partition
 ~~~~~~~~~
 
+The partition is 1,183.68 x 952.56 um, at 53% finished, wider than tall so that four of them span the top's length.
 The four banks take the corners with their pin edges facing the middle band. The macro's pins are along its bottom edge,
 so banks 0 (north-west) and 2 (north-east) stand upright and banks 1 (south-west) and 3 (south-east) are flipped about the
 x axis. Lane 0 sits in the west half between banks 0 and 1, lane 1 in the east half between banks 2 and 3, and the phasor
@@ -816,15 +888,18 @@ edge, both in the gap between the banks, so no signal crosses a bank.
 Clock structure
 ---------------
 
-A root buffer at the ``clk`` pin drives a double-width TopMetal1 spine east and west along the north channel, with a
-drop to each partition's ``clk`` pin. The channel has no TopMetal1 supply metal. The spine runs against the layer's
-preferred direction, so its routing method is proven on the first floorplan before anything else. Inside a partition a
-double-width Metal5 trunk runs from the pin to the first buffer level, and the tree below keeps the kit's fanout limit of
-8.
+A root buffer at the foot of the band, under the ``clk`` pin, drives a double-width TopMetal1 spine east and west along
+the band, two rows above the partitions, with a drop to each partition's ``clk`` pin. The band has no TopMetal1 supply
+metal outside the banks. The spine runs against the layer's preferred direction, so it is laid as fixed wiring of its
+net at the floorplan. Inside a partition a double-width Metal5 trunk runs from the pin to the first buffer level, and
+the tree below keeps the kit's fanout limit of 8.
 
-The top's own flops are balanced to the partitions' insertion delay, so that the one-flop-to-one-flop paths between the
-levels see little skew. Each bank's clock arrives no later than the clock of its read registers, so skew never shortens
-the read path. ``pclk`` and ``tck`` have small trees in the west column.
+The top's own flops hang on eight taps along the spine, one in the middle of each eighth of the length, and each tap
+roots a tree of its own over its stretch. One tree over the whole length clocked the top's registers 1.1 ns after the
+partitions' (2.92 against about 1.81 ns at the slow corner, run top-route-2). Each tap's tree is then delayed to the
+partitions' insertion delay by delay cells between the tap and its tree, so that the one-flop-to-one-flop paths
+between the levels see little skew. Each bank's clock arrives no later than the clock of its read registers, so skew
+never shortens the read path. ``pclk`` and ``tck`` have small trees at the west end of the band.
 
 Power grid
 ----------
@@ -1201,6 +1276,112 @@ ports reach flops inside the partitions. The top keeps about 0.5 ns of their ins
 south strip and its wire (estimate), so the partition's own ``coef_*`` budget is about 4.3 ns outside its pins. The
 partition's north pins connect to top flops across the channel, up to about 2.3 mm from the centre. With repeaters we
 plan about 5 ns outside the partition for them (estimate), leaving about 3.2 ns to the flop at the pin.
+
+Clock skew between the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every path between the levels runs from one flop to one flop, so the skew between a top register and a partition
+register comes straight off one path's margin. A top register clocked late shortens the setup of its paths into a
+partition and the hold of the paths back from it. A late partition register does the reverse. The limits below
+follow from the budget of those paths, with the figures of the between-level paths measured on the top of run
+top-signoff-3 (base-eco2-grid) and on the partition of run partition-route-8r, each with sign-off's parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term (ns)
+     - top to partition
+     - partition to top
+   * - period
+     - 8.49
+     - 8.49
+   * - setup uncertainty
+     - -0.25
+     - -0.25
+   * - clock-to-output of the launching register, and for a partition register its wire to the pin (slow)
+     - -0.93
+     - -1.13
+   * - longest top route between a register and a partition pin, 4.06 mm from the host bus register to P3 (slow)
+     - -4.51
+     - -4.51
+   * - partition pin to its register (slow)
+     - -0.57
+     -
+   * - setup of the capturing register (slow)
+     - -0.51
+     - -0.57
+   * - **setup margin for skew, slow**
+     - **1.72**
+     - **2.04**
+   * - shortest clock-to-output, and for a partition register its wire to the pin (fast / slow)
+     - 0.15 / 0.34
+     - 0.23 / 0.60
+   * - shortest top route, a register at the pin
+     - 0.005
+     - 0.005
+   * - partition pin to its register, shortest (fast / slow)
+     - 0.03 / 0.07
+     -
+   * - hold of the capturing scan flop, which is negative and so adds (fast / slow)
+     - 0.09 / 0.22
+     - 0.09 / 0.23
+   * - hold uncertainty
+     - -0.05
+     - -0.05
+   * - **hold margin for skew, fast / slow**
+     - **0.22 / 0.58**
+     - **0.27 / 0.78**
+
+A top register clocked late uses the setup margin of the top-to-partition paths and the hold margin of the
+partition-to-top paths, so the smaller of the two bounds it, and the same holds the other way round. The hold
+margins are the smaller ones at both corners. We keep them as limits rather than letting hold repair absorb a larger
+skew, because a delay cell costs about two and a half times at the slow corner what it gives at the fast corner
+(``sg13g2_dlygate4sd3_1`` on ``corr_done``, 0.81 ns against 0.33 ns). In top-signoff-3, where the top's tree is about
+0.8 ns late, P1's ``host_rdata`` paths into the host access registers carry up to 1.86 ns of such cells at the slow corner.
+
+The partition's north budget gives the top 5.0 ns outside its pins, counted from the mean arrival of the partition's
+registers, and 0.3 ns of it is skew between the two trees. The mean skew is held to that figure at both corners. A
+bank's clock must arrive no later than any of its read registers' clocks, or the SRAM read path loses its margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - slow (ns)
+     - fast (ns)
+     - from
+   * - top register after a partition register, worst pair
+     - 0.78
+     - 0.27
+     - hold of the partition-to-top paths
+   * - partition register after a top register, worst pair
+     - 0.58
+     - 0.22
+     - hold of the top-to-partition paths
+   * - mean skew between the top's registers and the partitions', either way
+     - 0.30
+     - 0.30
+     - partition's north budget
+   * - bank clock after its earliest read register
+     - 0
+     - 0
+     - SRAM read path
+
+An arrival is that of the rising edge of ``clk`` at a register's clock pin, midway between early and late, as
+sign-off's mean arrival and the views' clock tree paths count it. The worst pairs are taken over the port registers,
+which are those behind the partitions' north inputs and in front of their north outputs, and the top registers that
+drive and receive those pins. ``make check-clock-balance`` runs ``scripts/clock_balance.tcl`` on each level at both
+corners. The partition's run measures its own registers from its ``clk`` pin. The top's run estimates each
+partition's latest register as the arrival at its ``clk`` pin plus the view's insertion delay
+(``max_clock_tree_path``), and the rest below it by the spread that the partition's run measured. The view counts
+from a sharp edge at the pin. With the spine's 0.33 ns slew at the pins (slow, top-signoff-3) the partition's
+registers come about 0.15 ns later than that, so at the slow corner the estimate shows the top up to 0.15 ns later
+than it is.
+
+On top-signoff-3 and partition-route-8r the check fails at the top. The top's registers are 0.83 ns (slow) and
+0.36 ns (fast) after the partitions' on the mean, the worst pair is 1.24 ns and 0.65 ns, and the two correlation
+banks are clocked 0.10 and 0.02 ns (slow) after their earliest read registers. The partition passes at both corners,
+with its banks 0.53 to 0.65 ns (slow) ahead of their read registers.
 
 Verification
 ------------

@@ -57,7 +57,7 @@ if {[lsort $partitions] ne {0 1 2 3}} {
   set partitions {}
 }
 
-# Partitions in a row on the south strip, as drawn, west to east, with channels of at most 30 um in each pair.
+# Partitions in a row on the south strip, as drawn, west to east, with plain channels of at most 30 um between them.
 if {[llength $partitions] == 4} {
   set row_y [[$partition(0) getBBox] yMin]
   foreach index {0 1 2 3} {
@@ -72,7 +72,7 @@ if {[llength $partitions] == 4} {
       fail "partition $index is not east of partition [expr {$index - 1}]"
     }
   }
-  foreach {west east} {0 1 2 3} {
+  foreach {west east} {0 1 1 2 2 3} {
     set gap [um [expr {[[$partition($east) getBBox] xMin] - [[$partition($west) getBBox] xMax]}]]
     figure "channel P$west-P$east (um)" [format %.2f $gap] "0 to 30"
     if {$gap < 0 || $gap > 30.0} {
@@ -80,36 +80,57 @@ if {[llength $partitions] == 4} {
     }
   }
   set strip [um [expr {$row_y - [$core yMin]}]]
-  set channel [um [expr {[$core yMax] - [[$partition(0) getBBox] yMax]}]]
+  set band [um [expr {[$core yMax] - [[$partition(0) getBBox] yMax]}]]
+  set band_bottom [[$partition(0) getBBox] yMax]
   figure "south strip (um)" [format %.2f $strip] "about 10"
-  figure "north channel (um)" [format %.2f $channel] "about 70, at least 60"
+  figure "north band (um)" [format %.2f $band] "a bank and its pin strip, at least 220"
   if {$strip < 7.5 || $strip > 15.0} {
     fail "south strip is $strip um"
   }
-  if {$channel < 60.0} {
-    fail "north channel is $channel um"
+  if {$band < 220.0} {
+    fail "north band is $band um"
   }
-  set central_left [[$partition(1) getBBox] xMax]
-  set central_right [[$partition(2) getBBox] xMin]
 }
 
-# Both correlation banks turned by 90 degrees, side by side in the central region, pins facing each other.
+# Correlation banks as drawn (pins south) at the top of the band, the west one R0 and the east one mirrored (MY), each
+# over the channel between a pair of partitions and clear of every partition's north pin window.
 if {[llength $banks] != 2} {
   fail "[llength $banks] correlation banks, expected 2"
 } else {
   set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $banks]
-  foreach inst $banks expected {R90 MXR90} {
+  foreach inst $banks expected {R0 MY} pair {{0 1} {2 3}} {
     figure "bank [$inst getName]" [$inst getOrient] $expected
     if {[$inst getOrient] ne $expected} {
       fail "bank [$inst getName] is [$inst getOrient], not $expected"
     }
     set box [$inst getBBox]
-    if {[info exists central_left] && ([$box xMin] < $central_left || [$box xMax] > $central_right)} {
-      fail "bank [$inst getName] lies outside the central region"
+    if {[info exists band_bottom] && [$box yMin] < $band_bottom} {
+      fail "bank [$inst getName] reaches below the north band"
+    }
+    if {[llength $partitions] == 4} {
+      lassign $pair west east
+      set slot [expr {([[$partition($west) getBBox] xMax] + [[$partition($east) getBBox] xMin]) / 2.0}]
+      set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      figure "bank [$inst getName] off its slot (um)" [format %.2f [um [expr {$centre - $slot}]]] "within 50"
+      if {abs($centre - $slot) > 50.0 * $dbu} {
+        fail "bank [$inst getName] is not over the channel between partitions $west and $east"
+      }
+      foreach index {0 1 2 3} {
+        set xs {}
+        foreach iterm [$partition($index) getITerms] {
+          set pin_box [$iterm getBBox]
+          if {[$iterm getNet] ne "NULL" && [$pin_box yMax] >= [[$partition($index) getBBox] yMax] - 1000} {
+            lappend xs [$pin_box xMin] [$pin_box xMax]
+          }
+        }
+        if {[llength $xs] && [$box xMax] > [tcl::mathfunc::min {*}$xs] && [$box xMin] < [tcl::mathfunc::max {*}$xs]} {
+          fail "bank [$inst getName] lies over the north pin window of partition $index"
+        }
+      }
     }
   }
   if {[[[lindex $banks 0] getBBox] yMin] != [[[lindex $banks 1] getBBox] yMin]} {
-    fail "the banks do not stand side by side"
+    fail "the banks do not stand at one height"
   }
 }
 
@@ -129,16 +150,51 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $bank_area) / ($core_area - $partition_area)}]
-figure "utilization outside partitions (%)" [format %.1f $utilization] "54 +- 2"
-if {abs($utilization - 54.0) > 2.0} {
+figure "utilization outside partitions (%)" [format %.1f $utilization] "at least 53.5 (54 less rounding to rows)"
+if {$utilization < 53.5} {
   fail "utilization is [format %.1f $utilization]%"
+}
+set die_area [expr {$die_width * $die_height}]
+figure "die area (um2)" [format %.0f $die_area] "at most 5,824,000"
+if {$die_area > 5824000.0} {
+  fail "die area is [format %.0f $die_area] um2"
 }
 if {$unplaced} {
   fail "$unplaced cells are not placed"
 }
 
 # PIN SIDES
-# North: clk, rst_n, err_*, evt_*, with clk in the middle. South: coefN_* under partition N. West: the rest.
+# The partition whose scan pin a scan port reaches through buffers, following the signal: forward from a scan input,
+# back from a scan output
+proc scan_partition {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set forward [expr {[$bterm getIoType] eq "INPUT"}]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set along [expr {$forward ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+      if {$along && $master eq "vtt_partition" && [regexp {([0-3])$} [$inst getName] -> index]} {
+        return $index
+      }
+      if {![string match sg13g2_buf* $master]} {
+        continue
+      }
+      if {$forward && [$iterm isInputSignal]} {
+        set next [[$inst findITerm X] getNet]
+      } elseif {!$forward && [$iterm isOutputSignal]} {
+        set next [[$inst findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# North: clk, rst_n, err_*, evt_*, with clk in the middle, and the scan ports of partition N above it. South: coefN_*
+# under partition N. West, over the band: the rest.
 set pins_off 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -164,9 +220,21 @@ foreach bterm [$block getBTerms] {
         set on 0
       }
     }
+  } elseif {[regexp {^scan_(in|out)} $name] && [set index [scan_partition $block $name]] ne ""} {
+    set side "north above P$index"
+    set on [expr {[$box yMax] == [$die yMax]}]
+    if {[info exists partition($index)]} {
+      set partition_box [$partition($index) getBBox]
+      if {[$box xMin] < [$partition_box xMin] || [$box xMax] > [$partition_box xMax]} {
+        set on 0
+      }
+    }
   } else {
     set side west
     set on [expr {[$box xMin] == [$die xMin]}]
+    if {[info exists band_bottom] && [$box yMin] < $band_bottom} {
+      set on 0
+    }
   }
   if {!$on} {
     fail "port $name is not on its $side edge"

@@ -8,7 +8,10 @@ NETLIST_SIM = taskset -c 0-3 scripts/netlist_sim.sh
 # A level's final database is its ECO round's where that exists.
 latest = $(or $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb))),$(1)/3_place.odb)
 PARTITION_FINAL = $(if $(wildcard $(PARTITION_ECO_RESULTS)/6_final.odb),$(PARTITION_ECO_RESULTS),$(PARTITION_RESULTS))
-TOP_FINAL = $(if $(wildcard $(TOP_ECO_RESULTS)/6_final.odb),$(TOP_ECO_RESULTS),$(TOP_RESULTS))
+# The top's final database is its second ECO round's, which sign-off reads, else its first round's.
+TOP_SECOND_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/vtt_top/$(TOP_VARIANT)-eco2
+TOP_FINAL = $(or $(firstword $(wildcard $(addsuffix /6_final.odb,$(TOP_SECOND_ECO_RESULTS) $(TOP_ECO_RESULTS)))),$(TOP_RESULTS)/6_final.odb)
+TOP_FINAL := $(patsubst %/6_final.odb,%,$(TOP_FINAL))
 PARTITION_ODB ?= $(call latest,$(PARTITION_FINAL))
 TOP_ODB ?= $(call latest,$(TOP_FINAL))
 PARTITION_SYNTH ?= $(PARTITION_RESULTS)/1_2_yosys.v
@@ -28,77 +31,163 @@ $(CHECKS)/vtt_top_final.v: $(TOP_FINAL)/6_final.odb
 	mkdir -p $(CHECKS)
 	VTT_ODB=$< VTT_NETLIST=$@ $(CHECK_OPENROAD) scripts/netlist.tcl
 
-.PHONY: checks check-scan-partition check-scan-top check-scan-bad check-mbist-partition check-mbist-top \
-	check-mbist-bad check-four-state check-four-state-bad check-flat-timing check-flat-timing-trial \
+.PHONY: checks check-scan-partition check-scan-top check-scan-bad check-scan-bad-partition check-scan-bad-top \
+	check-mbist-partition check-mbist-top check-mbist-bad check-mbist-bad-partition check-mbist-bad-top \
+	check-four-state check-four-state-rtl check-four-state-partition check-four-state-top check-four-state-bad \
+	check-four-state-bad-partition check-four-state-bad-top check-flat-timing check-flat-timing-trial \
 	check-flat-timing-bad check-em check-em-partition check-em-top check-em-bad check-clock-trunk \
 	check-clock-trunk-partition check-clock-trunk-top check-clock-trunk-bad
 
-checks: check-scan-partition check-scan-top check-mbist-partition check-mbist-top check-four-state check-flat-timing check-em check-clock-trunk
+checks: check-scan-partition check-scan-top check-mbist-partition check-mbist-top check-four-state check-flat-timing \
+	check-em check-clock-trunk check-clock-balance check-floorplan-final check-top-floorplan-final
+
+# RECORDS
+# Every scan, MBIST and four-state run leaves record.txt in its folder: the netlists and databases it ran on, the
+# commit, and the testbench's result lines. A step that fails before the simulation writes a FAIL record naming it.
+start_record = mkdir -p $(CHECKS)/$(1) && rm -f $(CHECKS)/$(1)/record.txt
+step_failed = { echo "check      $(1)"; echo "result     FAIL, $(2)"; } > $(CHECKS)/$(1)/record.txt; exit 1
+
+# A netlist that the checks write is made here, and any other must exist.
+netlist_ready = $(if $(filter $(CHECKS)/%,$(1)),$(MAKE) --no-print-directory $(1),test -f $(1))
+
+# The database behind each final netlist, named in the records. A netlist given on the command line names none.
+netlist_source = $(if $(filter $(CHECKS)/vtt_partition_final.v,$(1)),$(PARTITION_FINAL)/6_final.odb)$(if \
+	$(filter $(CHECKS)/vtt_top_final.v,$(1)),$(TOP_FINAL)/6_final.odb)
+
+# A bad case passes only when its testbench reaches a FAIL verdict that holds the expected reason.
+# Arguments: folder, databases, testbench and its name, sources, reason.
+define bad_case
+if VTT_DATABASES="$(strip $(2))" $(NETLIST_SIM) $(CHECKS)/$(1) $(3) $(4); then \
+  echo "$(1): PASS on a bad input, so the check is broken" | tee -a $(CHECKS)/$(1)/record.txt; exit 1; \
+elif grep -q "$(strip $(5))" $(CHECKS)/$(1)/$(lastword $(3)).log && grep -q "^$(lastword $(3)): FAIL, vtt_" \
+  $(CHECKS)/$(1)/$(lastword $(3)).log; then \
+  echo "$(1): FAIL on the bad input ($(strip $(5))), as it must" | tee -a $(CHECKS)/$(1)/record.txt; \
+else echo "$(1): FAIL, but not for the expected reason ($(strip $(5)))" | tee -a $(CHECKS)/$(1)/record.txt; exit 1; fi
+endef
 
 # SCAN SHIFT
+# The netlists are written from each level's database, the chains traced there, and every chain shifted.
 check-scan-partition:
-	mkdir -p $(CHECKS)/scan-partition
-	@echo "scan_shift: vtt_partition from $(PARTITION_ODB)"
-	VTT_ODB=$(PARTITION_ODB) VTT_NETLIST=$(CHECKS)/scan-partition/vtt_partition.v $(CHECK_OPENROAD) scripts/netlist.tcl
+	$(call start_record,scan-partition)
+	VTT_ODB=$(PARTITION_ODB) VTT_NETLIST=$(CHECKS)/scan-partition/vtt_partition.v $(CHECK_OPENROAD) scripts/netlist.tcl \
+	  || { $(call step_failed,scan-partition,no netlist from $(PARTITION_ODB)); }
 	VTT_NETLISTS=$(CHECKS)/scan-partition/vtt_partition.v VTT_TOP=vtt_partition \
-	  VTT_CHAINS_OUT=$(CHECKS)/scan-partition/scan_chains.vh $(CHECK_OPENROAD) scripts/scan_chains.tcl
-	$(NETLIST_SIM) $(CHECKS)/scan-partition scripts/scan_shift_tb.v scan_shift $(CHECKS)/scan-partition/vtt_partition.v
+	  VTT_CHAINS_OUT=$(CHECKS)/scan-partition/scan_chains.vh $(CHECK_OPENROAD) scripts/scan_chains.tcl \
+	  || { $(call step_failed,scan-partition,chains not traced in $(PARTITION_ODB)); }
+	VTT_DATABASES=$(PARTITION_ODB) $(NETLIST_SIM) $(CHECKS)/scan-partition scripts/scan_shift_tb.v scan_shift \
+	  $(CHECKS)/scan-partition/vtt_partition.v
 
 check-scan-top:
-	mkdir -p $(CHECKS)/scan-top
-	@echo "scan_shift: vtt_top from $(TOP_ODB) with vtt_partition from $(PARTITION_ODB)"
-	VTT_ODB=$(TOP_ODB) VTT_NETLIST=$(CHECKS)/scan-top/vtt_top.v $(CHECK_OPENROAD) scripts/netlist.tcl
-	VTT_ODB=$(PARTITION_ODB) VTT_NETLIST=$(CHECKS)/scan-top/vtt_partition.v $(CHECK_OPENROAD) scripts/netlist.tcl
+	$(call start_record,scan-top)
+	VTT_ODB=$(TOP_ODB) VTT_NETLIST=$(CHECKS)/scan-top/vtt_top.v $(CHECK_OPENROAD) scripts/netlist.tcl \
+	  || { $(call step_failed,scan-top,no netlist from $(TOP_ODB)); }
+	VTT_ODB=$(PARTITION_ODB) VTT_NETLIST=$(CHECKS)/scan-top/vtt_partition.v $(CHECK_OPENROAD) scripts/netlist.tcl \
+	  || { $(call step_failed,scan-top,no netlist from $(PARTITION_ODB)); }
 	VTT_NETLISTS="$(CHECKS)/scan-top/vtt_partition.v $(CHECKS)/scan-top/vtt_top.v" VTT_TOP=vtt_top \
-	  VTT_CHAINS_OUT=$(CHECKS)/scan-top/scan_chains.vh $(CHECK_OPENROAD) scripts/scan_chains.tcl
-	$(NETLIST_SIM) $(CHECKS)/scan-top scripts/scan_shift_tb.v scan_shift -DVTT_TOP \
-	  $(CHECKS)/scan-top/vtt_partition.v $(CHECKS)/scan-top/vtt_top.v
+	  VTT_CHAINS_OUT=$(CHECKS)/scan-top/scan_chains.vh $(CHECK_OPENROAD) scripts/scan_chains.tcl \
+	  || { $(call step_failed,scan-top,chains not traced in $(TOP_ODB)); }
+	VTT_DATABASES="$(TOP_ODB) $(PARTITION_ODB)" $(NETLIST_SIM) $(CHECKS)/scan-top scripts/scan_shift_tb.v scan_shift \
+	  -DVTT_TOP $(CHECKS)/scan-top/vtt_partition.v $(CHECKS)/scan-top/vtt_top.v
 
-# The bad case takes the scan enable off one flop of chain 2, and the shift must fail.
-check-scan-bad:
-	mkdir -p $(CHECKS)/scan-bad
-	VTT_ODB=$(PARTITION_ODB) VTT_SCAN_REPORT=$(PARTITION_REPORTS)/scan_chains.txt \
-	  VTT_NETLIST=$(CHECKS)/scan-bad/vtt_partition.v $(CHECK_OPENROAD) tests/cases/scan_shift_bad.tcl
-	VTT_NETLISTS=$(CHECKS)/scan-bad/vtt_partition.v VTT_TOP=vtt_partition \
-	  VTT_CHAINS_OUT=$(CHECKS)/scan-bad/scan_chains.vh $(CHECK_OPENROAD) scripts/scan_chains.tcl
-	if $(NETLIST_SIM) $(CHECKS)/scan-bad scripts/scan_shift_tb.v scan_shift $(CHECKS)/scan-bad/vtt_partition.v; then \
-	  echo "check-scan-bad: the shift passed a broken chain"; exit 1; \
-	else echo "check-scan-bad: the shift failed on the broken chain, as it must"; fi
+# A flop near the middle of a chain (2 in the partition, 17 of the top's own) gets its scan enable tied low, and the
+# shift must fail on that chain.
+check-scan-bad: check-scan-bad-partition check-scan-bad-top
+
+check-scan-bad-partition:
+	$(call start_record,scan-bad-partition)
+	VTT_ODB=$(PARTITION_ODB) VTT_CHAIN=2 VTT_NETLIST=$(CHECKS)/scan-bad-partition/vtt_partition.v \
+	  $(CHECK_OPENROAD) tests/cases/scan_shift_bad.tcl
+	VTT_NETLISTS=$(CHECKS)/scan-bad-partition/vtt_partition.v VTT_TOP=vtt_partition \
+	  VTT_CHAINS_OUT=$(CHECKS)/scan-bad-partition/scan_chains.vh $(CHECK_OPENROAD) scripts/scan_chains.tcl
+	$(call bad_case,scan-bad-partition,$(PARTITION_ODB),scripts/scan_shift_tb.v scan_shift,\
+	  $(CHECKS)/scan-bad-partition/vtt_partition.v,scan_shift: chain 2 wrong at)
+
+check-scan-bad-top:
+	$(call start_record,scan-bad-top)
+	VTT_ODB=$(TOP_ODB) VTT_CHAIN=17 VTT_NETLIST=$(CHECKS)/scan-bad-top/vtt_top.v \
+	  $(CHECK_OPENROAD) tests/cases/scan_shift_bad.tcl
+	VTT_ODB=$(PARTITION_ODB) VTT_NETLIST=$(CHECKS)/scan-bad-top/vtt_partition.v $(CHECK_OPENROAD) scripts/netlist.tcl
+	VTT_NETLISTS="$(CHECKS)/scan-bad-top/vtt_partition.v $(CHECKS)/scan-bad-top/vtt_top.v" VTT_TOP=vtt_top \
+	  VTT_CHAINS_OUT=$(CHECKS)/scan-bad-top/scan_chains.vh $(CHECK_OPENROAD) scripts/scan_chains.tcl
+	$(call bad_case,scan-bad-top,$(TOP_ODB) $(PARTITION_ODB),scripts/scan_shift_tb.v scan_shift,\
+	  -DVTT_TOP $(CHECKS)/scan-bad-top/vtt_partition.v $(CHECKS)/scan-bad-top/vtt_top.v,scan_shift: chain 17 wrong at)
 
 # MEMORY BIST
-check-mbist-partition: $(filter $(CHECKS)/%,$(PARTITION_NETLIST))
-	@echo "mbist: vtt_partition from $(PARTITION_NETLIST)"
-	$(NETLIST_SIM) $(CHECKS)/mbist-partition scripts/mbist_tb.v mbist $(PARTITION_NETLIST)
+# The partition is started by its bist_start pin. The top is started from the TAP, and every run names its fails
+# over the TAP and MBIST_STATUS.
+check-mbist-partition:
+	$(call start_record,mbist-partition)
+	$(call netlist_ready,$(PARTITION_NETLIST)) || { $(call step_failed,mbist-partition,no netlist $(PARTITION_NETLIST)); }
+	VTT_DATABASES="$(call netlist_source,$(PARTITION_NETLIST))" $(NETLIST_SIM) $(CHECKS)/mbist-partition \
+	  scripts/mbist_tb.v mbist $(PARTITION_NETLIST)
 
-check-mbist-top: $(filter $(CHECKS)/%,$(PARTITION_NETLIST) $(TOP_NETLIST))
-	@echo "mbist: vtt_top from $(TOP_NETLIST) with vtt_partition from $(PARTITION_NETLIST)"
-	$(NETLIST_SIM) $(CHECKS)/mbist-top scripts/mbist_tb.v mbist -DVTT_TOP $(PARTITION_NETLIST) $(TOP_NETLIST)
+check-mbist-top:
+	$(call start_record,mbist-top)
+	$(call netlist_ready,$(PARTITION_NETLIST)) || { $(call step_failed,mbist-top,no netlist $(PARTITION_NETLIST)); }
+	$(call netlist_ready,$(TOP_NETLIST)) || { $(call step_failed,mbist-top,no netlist $(TOP_NETLIST)); }
+	VTT_DATABASES="$(call netlist_source,$(TOP_NETLIST)) $(call netlist_source,$(PARTITION_NETLIST))" \
+	  $(NETLIST_SIM) $(CHECKS)/mbist-top scripts/mbist_tb.v mbist -DVTT_TOP $(PARTITION_NETLIST) $(TOP_NETLIST)
 
-# The bad case ties one BIST write data bit of a coefficient bank low, and the partition's run must fail.
-check-mbist-bad:
-	mkdir -p $(CHECKS)/mbist-bad
-	VTT_ODB=$(PARTITION_RESULTS)/1_synth.odb VTT_NETLIST=$(CHECKS)/mbist-bad/vtt_partition.v \
+# In the partition, one BIST write data bit of a coefficient bank is tied low, so the clean run must fail. At the top,
+# the fail lines of partitions 1 and 2 are swapped, so the fault in partition 2 is reported for partition 1.
+check-mbist-bad: check-mbist-bad-partition check-mbist-bad-top
+
+check-mbist-bad-partition:
+	$(call start_record,mbist-bad-partition)
+	VTT_ODB=$(PARTITION_ODB) VTT_NETLIST=$(CHECKS)/mbist-bad-partition/vtt_partition.v \
 	  $(CHECK_OPENROAD) tests/cases/mbist_bad.tcl
-	if $(NETLIST_SIM) $(CHECKS)/mbist-bad scripts/mbist_tb.v mbist $(CHECKS)/mbist-bad/vtt_partition.v; then \
-	  echo "check-mbist-bad: MBIST passed a stuck data bit"; exit 1; \
-	else echo "check-mbist-bad: MBIST failed on the stuck data bit, as it must"; fi
+	$(call bad_case,mbist-bad-partition,$(PARTITION_ODB),scripts/mbist_tb.v mbist,\
+	  $(CHECKS)/mbist-bad-partition/vtt_partition.v,clean run: bist_fail is not low)
+
+check-mbist-bad-top:
+	$(call start_record,mbist-bad-top)
+	$(call netlist_ready,$(PARTITION_NETLIST))
+	VTT_ODB=$(TOP_ODB) VTT_NETLIST=$(CHECKS)/mbist-bad-top/vtt_top.v $(CHECK_OPENROAD) tests/cases/mbist_top_bad.tcl
+	$(call bad_case,mbist-bad-top,$(TOP_ODB) $(call netlist_source,$(PARTITION_NETLIST)),scripts/mbist_tb.v mbist,\
+	  -DVTT_TOP $(PARTITION_NETLIST) $(CHECKS)/mbist-bad-top/vtt_top.v,partition 2 bank 1 fault: MBIST_STATUS is not)
 
 # FOUR-STATE
-# The RTL and the synthesized netlists, each level alone and the top with its partitions.
-check-four-state:
+# The final netlists, each level alone and the top with its partitions, and the RTL.
+check-four-state: check-four-state-rtl check-four-state-partition check-four-state-top
+
+check-four-state-rtl:
 	$(NETLIST_SIM) $(CHECKS)/four-state-rtl-partition scripts/four_state_tb.v four_state $(RTL_FILES)
 	$(NETLIST_SIM) $(CHECKS)/four-state-rtl-top scripts/four_state_tb.v four_state -DVTT_TOP $(RTL_FILES)
-	$(NETLIST_SIM) $(CHECKS)/four-state-partition scripts/four_state_tb.v four_state $(PARTITION_SYNTH)
-	$(NETLIST_SIM) $(CHECKS)/four-state-top scripts/four_state_tb.v four_state -DVTT_TOP $(PARTITION_SYNTH) $(TOP_SYNTH)
 
-# The bad case takes the reset off the flop behind host_ready, and the run must fail.
-check-four-state-bad:
-	mkdir -p $(CHECKS)/four-state-bad
-	VTT_ODB=$(PARTITION_RESULTS)/1_synth.odb VTT_NETLIST=$(CHECKS)/four-state-bad/vtt_partition.v \
+check-four-state-partition:
+	$(call start_record,four-state-partition)
+	$(call netlist_ready,$(PARTITION_NETLIST)) \
+	  || { $(call step_failed,four-state-partition,no netlist $(PARTITION_NETLIST)); }
+	VTT_DATABASES="$(call netlist_source,$(PARTITION_NETLIST))" $(NETLIST_SIM) $(CHECKS)/four-state-partition \
+	  scripts/four_state_tb.v four_state $(PARTITION_NETLIST)
+
+check-four-state-top:
+	$(call start_record,four-state-top)
+	$(call netlist_ready,$(PARTITION_NETLIST)) || { $(call step_failed,four-state-top,no netlist $(PARTITION_NETLIST)); }
+	$(call netlist_ready,$(TOP_NETLIST)) || { $(call step_failed,four-state-top,no netlist $(TOP_NETLIST)); }
+	VTT_DATABASES="$(call netlist_source,$(TOP_NETLIST)) $(call netlist_source,$(PARTITION_NETLIST))" \
+	  $(NETLIST_SIM) $(CHECKS)/four-state-top scripts/four_state_tb.v four_state -DVTT_TOP $(PARTITION_NETLIST) \
+	  $(TOP_NETLIST)
+
+# The reset is taken off the flop behind host_ready in the partition and behind pready at the top, and the run must
+# find that output unknown.
+check-four-state-bad: check-four-state-bad-partition check-four-state-bad-top
+
+check-four-state-bad-partition:
+	$(call start_record,four-state-bad-partition)
+	VTT_ODB=$(PARTITION_ODB) VTT_PORT=host_ready VTT_NETLIST=$(CHECKS)/four-state-bad-partition/vtt_partition.v \
 	  $(CHECK_OPENROAD) tests/cases/four_state_bad.tcl
-	if $(NETLIST_SIM) $(CHECKS)/four-state-bad scripts/four_state_tb.v four_state $(CHECKS)/four-state-bad/vtt_partition.v; then \
-	  echo "check-four-state-bad: the run passed an unknown host_ready"; exit 1; \
-	else echo "check-four-state-bad: the run failed on the unknown host_ready, as it must"; fi
+	$(call bad_case,four-state-bad-partition,$(PARTITION_ODB),scripts/four_state_tb.v four_state,\
+	  $(CHECKS)/four-state-bad-partition/vtt_partition.v,four_state: host_ready is)
+
+check-four-state-bad-top:
+	$(call start_record,four-state-bad-top)
+	$(call netlist_ready,$(PARTITION_NETLIST))
+	VTT_ODB=$(TOP_ODB) VTT_PORT=pready VTT_NETLIST=$(CHECKS)/four-state-bad-top/vtt_top.v \
+	  $(CHECK_OPENROAD) tests/cases/four_state_bad.tcl
+	$(call bad_case,four-state-bad-top,$(TOP_ODB) $(call netlist_source,$(PARTITION_NETLIST)),\
+	  scripts/four_state_tb.v four_state,-DVTT_TOP $(PARTITION_NETLIST) $(CHECKS)/four-state-bad-top/vtt_top.v,\
+	  four_state: pready is)
 
 # FLAT TIMING
 # One sta session for each mode and corner, on the views that signoff writes for each level.

@@ -48,6 +48,22 @@ module vtt_four_state_tb;
         end
     endtask
 
+    // A word counts as unknown when any bit is.
+    task sample_word;
+        input            window;
+        input [31:0]     value;
+        input [8*16-1:0] name;
+        begin
+            if (window) begin
+                samples = samples + 1;
+                if (^value === 1'bx) begin
+                    if (unknown < 10) $display("four_state: %0s is %h at %0t ps", name, value, $time);
+                    unknown = unknown + 1;
+                end
+            end
+        end
+    endtask
+
 `ifdef VTT_TOP
     // DESIGN
     reg         err_valid = 1'b0;
@@ -114,6 +130,7 @@ module vtt_four_state_tb;
     always @(posedge pclk) begin
         sample(pclk_window, pready, "pready");
         sample(pclk_window, pslverr, "pslverr");
+        sample_word(pclk_window, prdata, "prdata");
     end
 
     always @(posedge tck) begin
@@ -280,6 +297,7 @@ module vtt_four_state_tb;
     wire        corr_done;
     wire        host_ready;
     wire        host_rvalid;
+    wire [31:0] host_rdata;
     wire        coef_ready;
     wire        coef_rsp_valid;
     wire        bist_done;
@@ -289,7 +307,7 @@ module vtt_four_state_tb;
         .clk(clk), .rst_n(rst_n), .partition_index(2'd1),
         .corr_valid(corr_valid), .corr_line(corr_line), .corr_slope(corr_slope), .corr_done(corr_done),
         .host_valid(host_valid), .host_write(host_write), .host_addr(host_addr), .host_wdata(host_wdata),
-        .host_ready(host_ready), .host_rvalid(host_rvalid), .host_rdata(),
+        .host_ready(host_ready), .host_rvalid(host_rvalid), .host_rdata(host_rdata),
         .coef_req_valid(coef_valid), .coef_req_ready(coef_ready), .coef_req_addr(coef_addr),
         .coef_rsp_valid(coef_rsp_valid), .coef_rsp_data(),
         .bist_start(bist_start), .bist_done(bist_done), .bist_fail(bist_fail),
@@ -301,6 +319,7 @@ module vtt_four_state_tb;
         sample(clk_window, corr_done, "corr_done");
         sample(clk_window, host_ready, "host_ready");
         sample(clk_window, host_rvalid, "host_rvalid");
+        sample_word(clk_window, host_rdata, "host_rdata");
         sample(clk_window, coef_ready, "coef_req_ready");
         sample(clk_window, coef_rsp_valid, "coef_rsp_valid");
         sample(clk_window, bist_done, "bist_done");

@@ -1,4 +1,4 @@
-// Memory BIST on a netlist: a clean run, then at the top a run with the injected fail.
+// Memory BIST on a netlist: clean runs and runs with a stuck cell, every bank's March counted.
 `timescale 1ns/1ps
 module vtt_mbist_tb;
 
@@ -6,6 +6,7 @@ module vtt_mbist_tb;
     localparam PCLK_PERIOD = 20.0;
     localparam TCK_PERIOD  = 50.0;
     localparam TIMEOUT     = 20000;         // clk cycles for one run
+    localparam MARCH_OPS   = 2560;          // March C- on 512 words: five writes and five reads a word
 
     reg clk = 1'b0;
     reg pclk = 1'b0;
@@ -19,17 +20,115 @@ module vtt_mbist_tb;
     always #(TCK_PERIOD / 2) tck = ~tck;
 
     integer failures = 0;
-    integer cycles;
-    real    started;
+    integer runs = 0;
 
     task check;
-        input       condition;
-        input [8*48-1:0] text;
+        input            condition;
+        input [8*96-1:0] text;
         begin
             if (!condition) begin
                 $display("mbist: %0s", text);
                 failures = failures + 1;
             end
+        end
+    endtask
+
+    // BANK COUNTS
+    // The run-time SRAM model counts BIST writes and reads. Every bank must see the whole March in every run.
+`ifdef VTT_TOP
+    localparam BANKS = 18;
+`else
+    localparam BANKS = 4;
+`endif
+
+    integer writes [0:BANKS-1];
+    integer reads [0:BANKS-1];
+    integer writes_before [0:BANKS-1];
+    integer reads_before [0:BANKS-1];
+    integer bank;
+
+`ifdef VTT_TOP
+    task read_counts;
+        begin
+            writes[0]  = dut.u_partition0.\g_bank[0].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_writes;
+            writes[1]  = dut.u_partition0.\g_bank[1].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_writes;
+            writes[2]  = dut.u_partition0.\g_bank[2].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_writes;
+            writes[3]  = dut.u_partition0.\g_bank[3].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_writes;
+            writes[4]  = dut.u_partition1.\g_bank[0].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_writes;
+            writes[5]  = dut.u_partition1.\g_bank[1].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_writes;
+            writes[6]  = dut.u_partition1.\g_bank[2].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_writes;
+            writes[7]  = dut.u_partition1.\g_bank[3].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_writes;
+            writes[8]  = dut.u_partition2.\g_bank[0].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_writes;
+            writes[9]  = dut.u_partition2.\g_bank[1].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_writes;
+            writes[10] = dut.u_partition2.\g_bank[2].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_writes;
+            writes[11] = dut.u_partition2.\g_bank[3].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_writes;
+            writes[12] = dut.u_partition3.\g_bank[0].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_writes;
+            writes[13] = dut.u_partition3.\g_bank[1].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_writes;
+            writes[14] = dut.u_partition3.\g_bank[2].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_writes;
+            writes[15] = dut.u_partition3.\g_bank[3].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_writes;
+            writes[16] = dut.\u_core.u_correlator.u_bank0.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_writes;
+            writes[17] = dut.\u_core.u_correlator.u_bank1.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_writes;
+            reads[0]  = dut.u_partition0.\g_bank[0].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_reads;
+            reads[1]  = dut.u_partition0.\g_bank[1].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_reads;
+            reads[2]  = dut.u_partition0.\g_bank[2].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_reads;
+            reads[3]  = dut.u_partition0.\g_bank[3].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_reads;
+            reads[4]  = dut.u_partition1.\g_bank[0].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_reads;
+            reads[5]  = dut.u_partition1.\g_bank[1].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_reads;
+            reads[6]  = dut.u_partition1.\g_bank[2].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_reads;
+            reads[7]  = dut.u_partition1.\g_bank[3].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_reads;
+            reads[8]  = dut.u_partition2.\g_bank[0].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_reads;
+            reads[9]  = dut.u_partition2.\g_bank[1].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_reads;
+            reads[10] = dut.u_partition2.\g_bank[2].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_reads;
+            reads[11] = dut.u_partition2.\g_bank[3].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_reads;
+            reads[12] = dut.u_partition3.\g_bank[0].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_reads;
+            reads[13] = dut.u_partition3.\g_bank[1].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_reads;
+            reads[14] = dut.u_partition3.\g_bank[2].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_reads;
+            reads[15] = dut.u_partition3.\g_bank[3].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_reads;
+            reads[16] = dut.\u_core.u_correlator.u_bank0.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_reads;
+            reads[17] = dut.\u_core.u_correlator.u_bank1.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_reads;
+        end
+    endtask
+`else
+    task read_counts;
+        begin
+            writes[0] = dut.\g_bank[0].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_writes;
+            writes[1] = dut.\g_bank[1].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_writes;
+            writes[2] = dut.\g_bank[2].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_writes;
+            writes[3] = dut.\g_bank[3].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_writes;
+            reads[0]  = dut.\g_bank[0].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_reads;
+            reads[1]  = dut.\g_bank[1].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_reads;
+            reads[2]  = dut.\g_bank[2].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_reads;
+            reads[3]  = dut.\g_bank[3].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.bist_reads;
+        end
+    endtask
+`endif
+
+    task counts_before;
+        begin
+            read_counts;
+            for (bank = 0; bank < BANKS; bank = bank + 1) begin
+                writes_before[bank] = writes[bank];
+                reads_before[bank] = reads[bank];
+            end
+        end
+    endtask
+
+    task counts_after;
+        integer whole;
+        begin
+            read_counts;
+            whole = 0;
+            for (bank = 0; bank < BANKS; bank = bank + 1) begin
+                if (writes[bank] - writes_before[bank] == MARCH_OPS
+                    && reads[bank] - reads_before[bank] == MARCH_OPS) begin
+                    whole = whole + 1;
+                end else begin
+                    $display("mbist: bank %0d saw %0d BIST writes and %0d reads, expected %0d each", bank,
+                             writes[bank] - writes_before[bank], reads[bank] - reads_before[bank], MARCH_OPS);
+                    failures = failures + 1;
+                end
+            end
+            $display("mbist: %0d of %0d banks saw the whole March", whole, BANKS);
         end
     endtask
 
@@ -43,6 +142,9 @@ module vtt_mbist_tb;
     wire [31:0] prdata;
     wire        pready;
     wire        pslverr;
+    reg         tms = 1'b1;
+    reg         tdi = 1'b0;
+    wire        tdo;
 
     vtt_top dut (
         .clk(clk), .rst_n(rst_n),
@@ -53,17 +155,19 @@ module vtt_mbist_tb;
         .coef3_req_valid(1'b0), .coef3_req_ready(), .coef3_req_addr(11'd0), .coef3_rsp_valid(), .coef3_rsp_data(),
         .pclk(pclk), .presetn(presetn), .psel(psel), .penable(penable), .pwrite(pwrite), .paddr(paddr),
         .pwdata(pwdata), .prdata(prdata), .pready(pready), .pslverr(pslverr),
-        .tck(tck), .trst_n(trst_n), .tms(1'b1), .tdi(1'b0), .tdo(),
+        .tck(tck), .trst_n(trst_n), .tms(tms), .tdi(tdi), .tdo(tdo),
         .test_mode(1'b0), .scan_en(1'b0), .scan_in(21'd0), .scan_out()
     );
 
     // APB
+    reg [31:0] read_data;
+    reg        error;
+
     task apb;
         input         write;
         input  [11:0] address;
         input  [31:0] data;
-        output [31:0] read_data;
-        output        error;
+        integer       wait_cycles;
         begin
             @(posedge pclk);
             #1;
@@ -75,34 +179,104 @@ module vtt_mbist_tb;
             #1;
             penable = 1'b1;
             @(posedge pclk);
-            while (pready !== 1'b1) @(posedge pclk);
+            wait_cycles = 0;
+            while (pready !== 1'b1 && wait_cycles < 2000) begin
+                @(posedge pclk);
+                wait_cycles = wait_cycles + 1;
+            end
             read_data = prdata;
             error = pslverr;
+            check(pready === 1'b1, "APB access never completed");
             #1;
             psel = 1'b0;
             penable = 1'b0;
         end
     endtask
 
-    reg [31:0] status;
-    reg        error;
-
-    // One run: start, poll MBIST_STATUS until done, return the status.
-    task run;
-        input [31:0] control;
+    // JTAG
+    // TMS and TDI change at the falling edge of tck, and tdo is taken at the rising edge, as a tester does.
+    task tms_step;
+        input value;
         begin
-            started = $realtime;
-            apb(1'b1, 12'h030, control, status, error);
-            check(error === 1'b0, "MBIST_CTRL write ended with pslverr");
-            cycles = 0;
-            status = 32'd0;
-            while (status[1] !== 1'b1 && cycles < TIMEOUT) begin
-                repeat (100) @(posedge clk);
-                cycles = cycles + 100;
-                apb(1'b0, 12'h034, 32'd0, status, error);
+            @(negedge tck);
+            tms = value;
+            @(posedge tck);
+        end
+    endtask
+
+    // From Run-Test/Idle through Select-IR or Select-DR, shift count bits LSB first, update, back to Run-Test/Idle.
+    task jtag_scan;
+        input             instruction;
+        input      [31:0] data_in;
+        input integer     count;
+        output reg [31:0] data_out;
+        integer           index;
+        begin
+            tms_step(1'b1);
+            if (instruction) tms_step(1'b1);
+            tms_step(1'b0);
+            tms_step(1'b0);
+            data_out = 32'd0;
+            for (index = 0; index < count; index = index + 1) begin
+                @(negedge tck);
+                tms = (index == count - 1);
+                tdi = data_in[index];
+                @(posedge tck);
+                data_out[index] = tdo;
             end
-            $display("mbist: MBIST_CTRL 0x%0h, MBIST_STATUS 0x%03h, seen %0.0f cycles after the write", control, status,
-                     ($realtime - started) / CLK_PERIOD);
+            tms_step(1'b1);
+            tms_step(1'b0);
+        end
+    endtask
+
+    reg [31:0] shifted;
+    reg [2:0]  tap_status;                // fail, done, busy as the MBIST register captures them
+
+    task tap_mbist_status;
+        begin
+            jtag_scan(1'b0, 32'd0, 3, shifted);
+            tap_status = shifted[2:0];
+        end
+    endtask
+
+    // RUN FROM THE TAP
+    // Update-DR with bit 0 set starts the run. The run counts as seen once the TAP has shown busy, since done still
+    // shows the last run until the start reaches the controller. Fail is read from a capture after the one that
+    // first shows done.
+    real    started;
+    integer cycles;
+    reg     busy_seen;
+
+    task tap_run;
+        begin
+            counts_before;
+            jtag_scan(1'b0, 32'h1, 3, shifted);
+            started = $realtime;
+            busy_seen = 1'b0;
+            cycles = 0;
+            tap_status = 3'b000;
+            while (!(busy_seen && tap_status[1] === 1'b1 && tap_status[0] === 1'b0) && cycles < TIMEOUT) begin
+                tap_mbist_status;
+                if (tap_status[0] === 1'b1) busy_seen = 1'b1;
+                cycles = ($realtime - started) / CLK_PERIOD;
+            end
+            tap_mbist_status;
+            check(busy_seen, "the TAP never showed the run busy");
+            check(tap_status[1] === 1'b1, "the TAP never showed the run done");
+            apb(1'b0, 12'h034, 32'd0);
+            check(error === 1'b0, "MBIST_STATUS read ended with pslverr");
+            runs = runs + 1;
+            $display("mbist: run %0d from the TAP, done after %0d cycles, TAP fail %b, MBIST_STATUS 0x%03h",
+                     runs, cycles, tap_status[2], read_data[9:0]);
+            counts_after;
+        end
+    endtask
+
+    // STUCK CELLS
+    task clear_faults;
+        begin
+            dut.u_partition2.\g_bank[1].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.stuck_address = -1;
+            dut.\u_core.u_correlator.u_bank1.u_macro .i_SRAM_1P_behavioral_bm_bist.stuck_address = -1;
         end
     endtask
 
@@ -114,19 +288,55 @@ module vtt_mbist_tb;
         trst_n = 1'b1;
         repeat (50) @(posedge pclk);
 
+        // TAP
+        // Test-Logic-Reset, Run-Test/Idle, the IDCODE, then the MBIST instruction.
+        repeat (5) tms_step(1'b1);
+        tms_step(1'b0);
+        jtag_scan(1'b0, 32'd0, 32, shifted);
+        $display("mbist: IDCODE 0x%08h", shifted);
+        check(shifted === 32'h1565_4001, "IDCODE is not 0x15654001");
+        jtag_scan(1'b1, 32'b1000, 4, shifted);
+        check(shifted[3:0] === 4'b0001, "the instruction register did not capture 0b0001");
+
         // CLEAN RUN
-        run(32'h1);
-        check(status[2:0] === 3'b010, "clean run: busy, done, fail not 0, 1, 0");
-        check(status[9:4] === 6'd0, "clean run: a bank or partition failed");
+        tap_run;
+        check(tap_status === 3'b010, "clean run: TAP busy, done, fail not 0, 1, 0");
+        check(read_data[9:0] === 10'h002, "clean run: MBIST_STATUS is not 0x002");
+
+        // PARTITION BANK
+        // Partition 2, bank 1: bit 21 of word 0x137 stuck at 1.
+        dut.u_partition2.\g_bank[1].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.stuck_mask = 32'h0020_0000;
+        dut.u_partition2.\g_bank[1].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.stuck_value = 32'hFFFF_FFFF;
+        dut.u_partition2.\g_bank[1].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.stuck_address = 9'h137;
+        tap_run;
+        clear_faults;
+        check(tap_status === 3'b110, "partition 2 bank 1 fault: TAP busy, done, fail not 0, 1, 1");
+        check(read_data[9:0] === 10'h046, "partition 2 bank 1 fault: MBIST_STATUS is not 0x046 (partition 2 alone)");
+
+        // CORRELATION BANK
+        // Correlation bank 1: bit 40 of word 0x0A2 stuck at 0.
+        dut.\u_core.u_correlator.u_bank1.u_macro .i_SRAM_1P_behavioral_bm_bist.stuck_mask = 64'h0000_0100_0000_0000;
+        dut.\u_core.u_correlator.u_bank1.u_macro .i_SRAM_1P_behavioral_bm_bist.stuck_value = 64'd0;
+        dut.\u_core.u_correlator.u_bank1.u_macro .i_SRAM_1P_behavioral_bm_bist.stuck_address = 9'h0A2;
+        tap_run;
+        clear_faults;
+        check(tap_status === 3'b110, "correlation bank 1 fault: TAP busy, done, fail not 0, 1, 1");
+        check(read_data[9:0] === 10'h206, "correlation bank 1 fault: MBIST_STATUS is not 0x206 (bank 1 alone)");
 
         // INJECTED FAIL
-        apb(1'b1, 12'h030, 32'h2, status, error);
-        run(32'h3);
-        check(status[2:0] === 3'b110, "inject run: busy, done, fail not 0, 1, 1");
-        check(status[9:4] === 6'b010000, "inject run: fail not on correlation bank 0 alone");
+        // MBIST_CTRL.INJECT set over APB, the run started from the TAP.
+        apb(1'b1, 12'h030, 32'h2);
+        tap_run;
+        check(tap_status === 3'b110, "INJECT: TAP busy, done, fail not 0, 1, 1");
+        check(read_data[9:0] === 10'h106, "INJECT: MBIST_STATUS is not 0x106 (correlation bank 0 alone)");
+        apb(1'b1, 12'h030, 32'h0);
 
-        if (failures == 0) $display("mbist: PASS, vtt_top clean run and injected fail on correlation bank 0");
-        else $display("mbist: FAIL, %0d checks", failures);
+        if (failures == 0) begin
+            $display("mbist: PASS, vtt_top, %0d runs from the TAP on all 18 banks, %0s", runs,
+                     "clean, then fails named on partition 2, correlation bank 1 and (INJECT) correlation bank 0");
+        end else begin
+            $display("mbist: FAIL, vtt_top, %0d checks", failures);
+        end
         $finish;
     end
 
@@ -146,28 +356,54 @@ module vtt_mbist_tb;
         .test_mode(1'b0), .scan_en(1'b0), .scan_in(4'd0), .scan_out()
     );
 
+    // RUN
+    // The done level still shows the last run for a few cycles after the start, so a run ends at a rising edge.
+    integer cycles;
+    reg     done_before;
+
+    task partition_run;
+        begin
+            counts_before;
+            @(posedge clk);
+            #1 bist_start = 1'b1;
+            @(posedge clk);
+            #1 bist_start = 1'b0;
+            cycles = 0;
+            done_before = 1'b1;
+            while (!(bist_done === 1'b1 && done_before === 1'b0) && cycles < TIMEOUT) begin
+                done_before = bist_done;
+                @(posedge clk);
+                cycles = cycles + 1;
+            end
+            repeat (2) @(posedge clk);
+            runs = runs + 1;
+            $display("mbist: run %0d, bist_done %b, bist_fail %b after %0d cycles", runs, bist_done, bist_fail, cycles);
+            check(bist_done === 1'b1, "bist_done never rose");
+            counts_after;
+        end
+    endtask
+
     initial begin
         repeat (10) @(posedge clk);
         #1 rst_n = 1'b1;
         repeat (10) @(posedge clk);
+        check(bist_done === 1'b0 && bist_fail === 1'b0, "bist_done or bist_fail is not low after reset");
 
         // CLEAN RUN
-        check(bist_done === 1'b0, "bist_done is not low after reset");
-        #1 bist_start = 1'b1;
-        @(posedge clk);
-        #1 bist_start = 1'b0;
-        cycles = 0;
-        while (bist_done !== 1'b1 && cycles < TIMEOUT) begin
-            @(posedge clk);
-            cycles = cycles + 1;
-        end
-        repeat (2) @(posedge clk);
-        $display("mbist: bist_done %b, bist_fail %b after %0d cycles", bist_done, bist_fail, cycles);
-        check(bist_done === 1'b1, "bist_done never rose");
-        check(bist_fail === 1'b0, "bist_fail is not low");
+        partition_run;
+        check(bist_fail === 1'b0, "clean run: bist_fail is not low");
 
-        if (failures == 0) $display("mbist: PASS, vtt_partition clean run in %0d cycles", cycles);
-        else $display("mbist: FAIL, %0d checks", failures);
+        // STUCK CELL
+        // Bank 3: bit 0 of word 0x1FF stuck at 0.
+        dut.\g_bank[3].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.stuck_mask = 32'h0000_0001;
+        dut.\g_bank[3].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.stuck_value = 32'h0;
+        dut.\g_bank[3].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.stuck_address = 9'h1FF;
+        partition_run;
+        dut.\g_bank[3].u_bank.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.stuck_address = -1;
+        check(bist_fail === 1'b1, "bank 3 fault: bist_fail is not high");
+
+        if (failures == 0) $display("mbist: PASS, vtt_partition, clean run and a failing run on the bank 3 fault");
+        else $display("mbist: FAIL, vtt_partition, %0d checks", failures);
         $finish;
     end
 `endif

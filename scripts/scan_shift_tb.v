@@ -4,8 +4,10 @@ module vtt_scan_shift_tb;
 
 `ifdef VTT_TOP
     localparam CHAINS = 21;
+    localparam LEVEL = "vtt_top";
 `else
     localparam CHAINS = 4;
+    localparam LEVEL = "vtt_partition";
 `endif
     localparam PERIOD = 40.0;
 
@@ -73,7 +75,7 @@ module vtt_scan_shift_tb;
     integer cycle;
     integer cycles;
     integer longest;
-    integer failed;
+    integer passed;
     reg     expected;
 
     initial begin
@@ -109,7 +111,8 @@ module vtt_scan_shift_tb;
                     checked[chain] = checked[chain] + 1;
                     if (scan_out[chain] !== expected) begin
                         if (errors[chain] < 3) begin
-                            $display("chain %0d: cycle %0d scan_out %b, expected %b", chain, cycle, scan_out[chain], expected);
+                            $display("scan_shift: chain %0d wrong at cycle %0d, scan_out %b, expected %b", chain, cycle,
+                                     scan_out[chain], expected);
                         end
                         errors[chain] = errors[chain] + 1;
                     end
@@ -118,14 +121,18 @@ module vtt_scan_shift_tb;
         end
 
         // RESULT
-        failed = (chains != CHAINS);
+        passed = 0;
         for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-            $display("chain %0d: %0d flops, out after %0d cycles, %0d bits checked, %0d wrong",
+            $display("scan_shift: chain %0d, %0d flops, out after %0d cycles, %0d bits checked, %0d wrong",
                      chain, length[chain], latency[chain], checked[chain], errors[chain]);
-            if (length[chain] <= 0 || errors[chain] != 0 || checked[chain] <= length[chain]) failed = 1;
+            if (length[chain] > 0 && errors[chain] == 0 && checked[chain] > length[chain]) passed = passed + 1;
         end
-        if (failed) $display("scan_shift: FAIL");
-        else $display("scan_shift: PASS, %0d chains, %0d shift cycles at %0.0f ns", CHAINS, cycles, PERIOD);
+        if (chains == CHAINS && passed == CHAINS) begin
+            $display("scan_shift: PASS, %0s, %0d chains, %0d shift cycles at %0.0f ns", LEVEL, CHAINS, cycles, PERIOD);
+        end else begin
+            $display("scan_shift: FAIL, %0s, %0d chains traced and %0d of %0d shifted correctly", LEVEL, chains, passed,
+                     CHAINS);
+        end
         $finish;
     end
 

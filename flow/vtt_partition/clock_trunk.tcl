@@ -133,6 +133,20 @@ foreach net [list $port_net $trunk_net] {
 set pin_box [[lindex [$port getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 / 5 * 5}]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 / 5 * 5}]
+
+# The drop from the pin ends in an east-west run to the root's input. Where the root's output lies between the drop
+# and the input, that run crossed the output's stack and shorted the two nets (LVS of run partition-route-9), so the
+# root is mirrored to put its input on the drop's side.
+set drop_x [free_x $pin_x $::strap_columns]
+set input_x [lindex [via_point [$root findITerm A]] 0]
+set output_x [lindex [via_point [$root findITerm X]] 0]
+if {($drop_x - $output_x) * ($input_x - $output_x) < 0} {
+  set mirrored [dict get {R0 MY MY R0 MX R180 R180 MX} [$root getOrient]]
+  set corner [list [[$root getBBox] xMin] [[$root getBBox] yMin]]
+  $root setOrient $mirrored
+  $root setLocation {*}$corner
+  puts "clock trunk: root [$root getName] mirrored to $mirrored, input toward the drop"
+}
 $port_net setNonDefaultRule [$block findNonDefaultRule metal5_trunk]
 set wire [odb::dbWire_create $port_net]
 set encoder [odb::new_dbWireEncoder]

@@ -59,10 +59,11 @@ set growth 1.26
 set core_area [expr {($scan_cell_area * $growth + $bank_area) / $target}]
 
 # OUTLINE
-# The partitions stand in a row inside the top, whose height follows theirs, so the core keeps the plan's proportion
-# (1,167 um high for 1,074 um wide). It must still hold two banks side by side with the north pins and keep-outs
-# between them.
-set aspect [expr {1167.0 / 1074.0}]
+# The four partitions span the top's length in one row under the top's north band (doc/plan.rst, top floorplan), so
+# the partition is wider than tall: the core keeps the band plan's proportion of 951 um high for 1,186 um wide. At
+# the old proportion (1,107.54 um tall) no 4:1 top at 54% left more than about 80 um above the partitions. The core
+# must still hold two banks side by side with the north pins and keep-outs between them.
+set aspect [expr {951.0 / 1186.0}]
 set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 set pin_gap 160.0

@@ -1,10 +1,12 @@
 # CLOCK SPINE
-# clk enters in the middle of the north edge. A root buffer in the north channel drives the spine, a double-width
-# TopMetal1 wire east and west along the channel with a drop to each partition's clk pin, and the input of the top's
-# own tree root beside it. TopMetal1 runs against its preferred direction here, which no router does over 2 mm, so
-# the spine is laid as pre-routed wiring of its net: the trunk and drops with the non-default rule, and stacked vias
-# down to the two buffers' Metal1 pins and to each partition pin. The net is kept special, with special wiring, so
-# that the global and detailed routers treat it as fixed metal, and dont_touch, so that no repair buffers it.
+# clk enters in the middle of the north edge. A root buffer at the foot of the band drives the spine, a double-width
+# TopMetal1 wire east and west along the band with a drop to each partition's clk pin, and eight taps, each the root
+# of the top's own tree for one eighth of the length. Local taps keep the top's trees shallow, so that the top's
+# registers can be clocked with the partitions' (one tree over the whole length clocked them 1.1 ns later in run
+# top-route-2). TopMetal1 runs against its preferred direction here, which no router does over 2 mm, so the spine is
+# laid as pre-routed wiring of its net: the trunk and drops with the non-default rule, and stacked vias down to the
+# buffers' Metal1 pins and to each partition pin. The net is kept special, with special wiring, so that the global
+# and detailed routers treat it as fixed metal, and dont_touch, so that no repair buffers it.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -25,8 +27,8 @@ foreach inst [$block getInsts] {
 set clock_net [[$block findBTerm clk] getNet]
 
 # BUFFERS
-# Both stand in the channel row two rows above the partitions, the root under the clk pin and the top tree's root
-# 19.2 um east of it.
+# All stand in the band's row two rows above the partitions: the root under the clk pin, the taps at the middles of
+# eight equal stretches of the core's length.
 set buffer_master [$db findMaster sg13g2_buf_16]
 set spine_row ""
 foreach row [$block getRows] {
@@ -40,33 +42,49 @@ set clk_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set middle [expr {([$clk_box xMin] + [$clk_box xMax]) / 2}]
 set site [[$spine_row getSite] getWidth]
 set root_x [expr {($middle - [um 6.0]) / $site * $site}]
-set top_x [expr {$root_x + [um 19.2]}]
-
+set core [$block getCoreArea]
+set tap_count 8
+set stretch [expr {double([$core dx]) / $tap_count}]
 set root [odb::dbInst_create $block $buffer_master clk_spine_root]
-set top_root [odb::dbInst_create $block $buffer_master clk_top_root]
-foreach inst [list $root $top_root] x [list $root_x $top_x] {
-  $inst setOrient [$spine_row getOrient]
-  $inst setLocation $x $row_y
-  $inst setPlacementStatus FIRM
+$root setOrient [$spine_row getOrient]
+$root setLocation $root_x $row_y
+$root setPlacementStatus FIRM
+set taps {}
+for {set index 0} {$index < $tap_count} {incr index} {
+  set x [expr {round(([$core xMin] + ($index + 0.5) * $stretch) / $site) * $site}]
+  if {abs($x - $root_x) < [um 20.0]} {
+    set x [expr {$root_x + [um 19.2]}]
+  }
+  set tap [odb::dbInst_create $block $buffer_master clk_top_tap$index]
+  $tap setOrient [$spine_row getOrient]
+  $tap setLocation $x $row_y
+  $tap setPlacementStatus FIRM
+  lappend taps $tap
 }
 
 # NETS
-# The port net keeps only the root buffer. Every other sink moves to the top tree's net, and the partition pins to
-# the spine.
+# The port net keeps only the root buffer and the partition pins move to the spine. The top's own sinks go to the
+# tap nearest them by x once they are placed (pre_cts.tcl); until then they hang on the middle tap.
 set spine [odb::dbNet_create $block clk_spine]
-set top_clock [odb::dbNet_create $block clk_top]
+set tap_nets {}
+foreach tap $taps {
+  lappend tap_nets [odb::dbNet_create $block [regsub {_tap} [$tap getName] {_}]]
+}
+set first_net [lindex $tap_nets [expr {$tap_count / 2}]]
 foreach iterm [$clock_net getITerms] {
   $iterm disconnect
   if {[lsearch -exact $partition_pins $iterm] >= 0} {
     $iterm connect $spine
   } else {
-    $iterm connect $top_clock
+    $iterm connect $first_net
   }
 }
 [$root findITerm A] connect $clock_net
 [$root findITerm X] connect $spine
-[$top_root findITerm A] connect $spine
-[$top_root findITerm X] connect $top_clock
+foreach tap $taps net $tap_nets {
+  [$tap findITerm A] connect $spine
+  [$tap findITerm X] connect $net
+}
 
 # RULE
 create_ndr -name clock_spine -width {TopMetal1 3.28} -spacing {TopMetal1 1.64}
@@ -83,7 +101,7 @@ vtt_spine_hold
 global_connect
 $spine setSpecial
 $spine setDoNotTouch 1
-foreach inst [list $root $top_root] {
+foreach inst [concat $root $taps] {
   $inst setDoNotTouch 1
 }
 puts [format "clock spine: root at x %.3f um" [expr {$root_x / 1000.0}]]

@@ -49,8 +49,13 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 # The placement optimizer after legalization stopped with 'bad optional access' on the first run.
 export ENABLE_DPO = 0
-export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_place.tcl
+# Repair keeps slew and capacitance 20% inside their limits: after detailed routing 12 repeaters drove up to 485 fF
+# against 300 fF and 18 pins saw slews up to 3.1 ns against 2.5 ns (run top-route-2), from wiring longer than the
+# repair's estimate.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SCAN_MAX_LENGTH = 1000
 
 # CLOCK TREE

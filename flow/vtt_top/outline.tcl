@@ -47,8 +47,8 @@ if {$partitions != 4 || $banks != 2} {
 # The partition's size is read from the LEF that the top is built with, so a new abstract moves the outline.
 set partition_width [expr {double([$partition_master getWidth]) / $dbu}]
 set partition_height [expr {double([$partition_master getHeight]) / $dbu}]
-set bank_width [expr {double([$bank_master getHeight]) / $dbu}]
-set bank_height [expr {double([$bank_master getWidth]) / $dbu}]
+set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
+set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 
 # CORE AREA
 # Utilization is (top cells + top banks) / (core - partitions), so the partitions enter at their full outline.
@@ -61,36 +61,32 @@ set core_area [expr {$partition_area + $top_area}]
 
 # OUTLINE
 # The die is 4:1, with the core one row in from the die edge, where the pins are. For a die of 4:1 the core height
-# solves (4 h + k) h = area, with k = 8 margin_y - 2 margin_x.
+# solves (4 h + k) h = area, with k = 8 margin_y - 2 margin_x. The height goes to the nearest row, which moves the
+# utilization by about half a point either way.
 set site 0.48
 set row 3.78
 set margin_x [expr {8 * $site}]
 set margin_y $row
 set k [expr {8 * $margin_y - 2 * $margin_x}]
 set height [expr {(-$k + sqrt($k * $k + 16 * $core_area)) / 8}]
-
-# The partitions stand on a strip of three rows for the canceller port buffers, and the north channel above them
-# carries the correction broadcast, host buses, BIST wires, scan and the clock spine. 70 um gives about 224 usable
-# tracks per horizontal layer pair; the core is made taller (and longer, to keep 4:1) if the area alone leaves less.
-# The height goes to the nearest row, which moves the utilization by about half a point either way.
-set strip [expr {3 * $row}]
-set channel_min 70.0
-set height [expr {max($height, $strip + $partition_height + $channel_min)}]
-set height [expr {max(round($height / $row), ceil(($strip + $partition_height + $channel_min) / $row)) * $row}]
+set height [expr {round($height / $row) * $row}]
 set die_height [expr {$height + 2 * $margin_y}]
 set die_width [expr {4 * $die_height}]
 set width [expr {floor(($die_width - 2 * $margin_x) / $site) * $site}]
 set margin_x [expr {($die_width - $width) / 2}]
-set channel [expr {$height - $strip - $partition_height}]
 
-# The length left over by the partitions and their two channels goes to the central region (banks, correlator,
-# tracker, scheduler) and the west column (APB, TAP, MBIST controller), in the plan's proportion of 580 to 71 um.
-set gap 20.16
-set left_over [expr {$width - 4 * $partition_width - 2 * $gap}]
-set central [expr {round(0.89 * $left_over / $site) * $site}]
-set west [expr {$left_over - $central}]
-if {$central < 2 * $bank_width + 60.0} {
-  error "outline: the central region of $central um can't hold two turned banks and their registers"
+# NORTH BAND
+# The partitions span the length in one row on a south strip of three rows, which holds the canceller port buffers.
+# Everything of the top's own stands in the band above them: both correlation banks, the logic and the clock spine.
+# The length left over by the partitions goes to the three plain channels between them.
+set strip [expr {3 * $row}]
+set band [expr {$height - $strip - $partition_height}]
+set gap [expr {floor(($width - 4 * $partition_width) / 3 / $site) * $site}]
+if {$gap < 10.0 || $gap > 30.0} {
+  error "outline: partition channels of $gap um, outside 10 to 30 um"
+}
+if {$band < $bank_height + 30.0} {
+  error "outline: the north band of $band um can't hold a bank with its pin strip"
 }
 set utilization [expr {($scan_cell_area * $growth + $bank_area) / ($width * $height - $partition_area)}]
 
@@ -103,8 +99,7 @@ lappend lines [format "core area %.0f + (%.0f x %.2f + %.0f) / %.2f = %.0f um2" 
   $growth $bank_area $target $core_area]
 lappend lines [format "core %.2f x %.2f um, die %.2f x %.2f um (%.3f:1)" $width $height $die_width $die_height \
   [expr {$die_width / $die_height}]]
-lappend lines [format "south strip %.2f um, north channel %.2f um, partition channels %.2f um" $strip $channel $gap]
-lappend lines [format "west column %.2f um, central region %.2f um" $west $central]
+lappend lines [format "south strip %.2f um, north band %.2f um, partition channels %.2f um" $strip $band $gap]
 lappend lines [format "utilization at placement, outside the partitions, %.1f%%" [expr {100 * $utilization}]]
 foreach line $lines {
   puts "outline: $line"
@@ -114,7 +109,6 @@ set text "# [join $lines "\n# "]\n"
 append text [format "export DIE_AREA = 0 0 %.2f %.2f\n" $die_width $die_height]
 append text [format "export CORE_AREA = %.2f %.2f %.2f %.2f\n" $margin_x $margin_y \
   [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
-append text [format "export VTT_WEST_COLUMN = %.2f\n" $west]
 append text [format "export VTT_PARTITION_GAP = %.2f\n" $gap]
 append text [format "export VTT_SOUTH_STRIP = %.2f\n" $strip]
 

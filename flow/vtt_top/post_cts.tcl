@@ -5,8 +5,15 @@ $spine setDoNotTouch 0
 foreach name $::vtt_spine_loads {
   [[$block findInst $name] findITerm clk] connect $spine
 }
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_top_tap[0-9]+$} [$inst getName]]} {
+    [$inst findITerm A] connect $spine
+    $inst setDoNotTouch 1
+    delete_clock [get_clocks [$inst getName]]
+  }
+}
 $spine setDoNotTouch 1
-puts "clock tree: partition clk pins back on the spine"
+puts "clock tree: partition clk pins and taps back on the spine"
 
 # CLOCK FANOUT
 # Liberty's fanout limit of 8 binds clock nets too, and the tree builder left the tck root buffer driving 16 loads

@@ -1,6 +1,4 @@
 source $::env(FLOW_LIB)/checks.tcl
-source $::env(TOP_DIR)/bank_straps.tcl
-source $::env(TOP_DIR)/feed_straps.tcl
 source $::env(TOP_DIR)/clock_spine.tcl
 
 # SUPPLIES

@@ -29,7 +29,12 @@ proc vtt_spine_lay {} {
   set dbu [$block getDbUnitsPerMicron]
   set spine [$block findNet clk_spine]
   set root [$block findInst clk_spine_root]
-  set top_root [$block findInst clk_top_root]
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clk_top_tap[0-9]+$} [$inst getName]]} {
+      lappend taps $inst
+    }
+  }
   set top_metal1 [$tech findLayer TopMetal1]
   set spine_rule [[$block findNonDefaultRule clock_spine] getLayerRule $top_metal1]
   set partition_pins {}
@@ -41,10 +46,14 @@ proc vtt_spine_lay {} {
   }
 
   # Height
-  # The spine runs at the height of the top root's input pin, over a Metal1 strip of the root's output that spans it.
-  lassign [lindex [vtt_spine_pin_boxes [$top_root findITerm A] Metal1] 0] ax0 ay0 ax1 ay1
+  # The spine runs at the height of the taps' input pins, over a Metal1 strip of the root's output that spans it.
+  lassign [lindex [vtt_spine_pin_boxes [[lindex $taps 0] findITerm A] Metal1] 0] ax0 ay0 ax1 ay1
   set spine_y [expr {($ay0 + $ay1) / 2 / 5 * 5}]
-  set top_tap_x [expr {($ax0 + $ax1) / 2 / 5 * 5}]
+  set tap_xs {}
+  foreach tap $taps {
+    lassign [lindex [vtt_spine_pin_boxes [$tap findITerm A] Metal1] 0] ax0 ay0 ax1 ay1
+    lappend tap_xs [expr {($ax0 + $ax1) / 2 / 5 * 5}]
+  }
   set root_tap_x ""
   foreach box [vtt_spine_pin_boxes [$root findITerm X] Metal1] {
     lassign $box x0 y0 x1 y1
@@ -57,7 +66,7 @@ proc vtt_spine_lay {} {
   }
 
   set stack_down {TopVia1EWNS Via4_YY Via3_YY Via2_YY Via1_YY}
-  set xs [list $root_tap_x $top_tap_x]
+  set xs [concat $root_tap_x $tap_xs]
   foreach iterm $partition_pins {
     set box [$iterm getBBox]
     lappend xs [expr {([$box xMin] + [$box xMax]) / 2 / 5 * 5}]
@@ -79,8 +88,8 @@ proc vtt_spine_lay {} {
     dict set junction $x [$encoder addPoint $x $spine_y]
   }
 
-  # Root output and top tree input
-  foreach x [list $root_tap_x $top_tap_x] iterm [list [$root findITerm X] [$top_root findITerm A]] {
+  # Root output and tap inputs
+  foreach x [concat $root_tap_x $tap_xs] iterm [concat [$root findITerm X] [lmap tap $taps {$tap findITerm A}]] {
     $encoder newPath [dict get $junction $x] ROUTED
     vtt_spine_stack $encoder $tech $stack_down
     $encoder addITerm $iterm

@@ -2,10 +2,8 @@
 TOP_WORK = $(CURDIR)/build/vtt_top
 TOP_CONFIG = $(CURDIR)/flow/vtt_top/config.mk
 TOP_VARIANT ?= base
-# At the specification's 54% the north channel holds too much of the top's logic for the nets that cross it, and
-# global routing overflowed by 38,724 (run top-grt-2). The outline is sized for 39%, which gives a channel of about
-# 125 um (run top-grt-5).
-TOP_UTILIZATION ?= 39
+# The specification's 54%, with every top cell in the north band above the partitions (doc/plan.rst, top floorplan).
+TOP_UTILIZATION ?= 54
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/vtt_top/$(TOP_VARIANT)
 TOP_LOGS = $(TOP_WORK)/logs/ihp-sg13g2/vtt_top/$(TOP_VARIANT)
 TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/vtt_top/$(TOP_VARIANT)
@@ -111,6 +109,11 @@ proof-top:
 check-top-floorplan:
 	VTT_ODB=$(TOP_RESULTS)/3_place.odb $(OPENROAD) scripts/check_top_floorplan.tcl
 
+# The same on the final database, where utilization counts every finished cell.
+.PHONY: check-top-floorplan-final
+check-top-floorplan-final:
+	VTT_ODB=$(TOP_ODB) $(OPENROAD) scripts/check_top_floorplan.tcl
+
 # The bad case moves a partition out of the row and widens its channel. The check must fail on it.
 check-top-floorplan-bad:
 	mkdir -p build/flowt
@@ -137,24 +140,3 @@ proof-top-bad:
 	  $(OPENROAD) flow/vtt_top/floorplan_proof.tcl; then \
 	  echo "proof-top passed a bad floorplan"; exit 1; \
 	else echo "proof-top failed on the bad floorplan, as it must"; fi
-
-# VIA GRID REPAIR
-# Lays off-grid generated via arrays of a finished top (GRID_SOURCE) again on the 5 nm grid (via_grid.tcl), in a flow
-# variant of its own, and makes its final report and GDS. For a top whose floorplan predates the fix in
-# bank_straps.tcl.
-GRID_SOURCE ?= $(TOP_ECO_RESULTS)
-GRID_VARIANT ?= $(notdir $(GRID_SOURCE))-grid
-GRID_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/vtt_top/$(GRID_VARIANT)
-GRID_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
-	WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(GRID_VARIANT) NUM_CORES=$(NUM_CORES)
-.PHONY: grid-top
-grid-top:
-	mkdir -p $(GRID_RESULTS)
-	rm -f $(GRID_RESULTS)/6_1_fill.odb
-	cp $(addprefix $(GRID_SOURCE)/,1_2_yosys.v 5_route.sdc outline.mk) $(GRID_RESULTS)/
-	$(GRID_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vtt_top/via_grid.tcl RUN_LOG_NAME_STEM=6_0_grid \
-	  VTT_ODB=$(GRID_SOURCE)/6_final.odb VTT_ECO_ODB=$(GRID_RESULTS)/6_1_fill.odb
-	test -f $(GRID_RESULTS)/6_1_fill.odb
-	cp $(GRID_RESULTS)/5_route.sdc $(GRID_RESULTS)/6_1_fill.sdc
-	$(GRID_ORFS) do-6_final.sdc do-6_report do-gds
-	$(call gds_partition_merge,$(GRID_RESULTS))
