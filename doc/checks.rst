@@ -2,46 +2,79 @@ Own checks
 ==========
 
 The installed ``signoff`` command signs off both levels. A few targets of the specification are outside what it
-measures, and we hold them with short scripts of our own. Each one prints a line starting with its name and ``PASS`` or
-``FAIL``, exits nonzero on failure, and has a ``-bad`` target that feeds it a broken input and passes only when the check
-fails. A missing input is a failure. The targets are in ``scripts/checks.mk``, and ``make -k checks`` runs them all.
+measures, and we hold them with short scripts of our own. Each check prints a line starting with its name and
+``PASS`` or ``FAIL``, exits nonzero on failure, and has a bad case that feeds it a broken input and passes only when
+the check fails. A missing input, an unread report and a crash are failures. The targets are in ``scripts/checks.mk``,
+``scripts/clock.mk`` and ``scripts/power.mk``, with the floorplan checks in the ``Makefile`` and
+``flow/vtt_top/top.mk``. ``make -k checks`` runs every target of the table below but ``power-reports``, and
+``make signoff`` runs it after the sign-off runs of both levels.
+
+Unless a target is given another input, each check takes the final database of its level: the ECO round's
+``6_final.odb`` where it exists (the top's second round, ``base-eco2``, first), else the latest stage of the base
+flow. The checks that read sign-off's views take them from ``build/signoff/vtt_partition`` and
+``build/signoff/vtt_top``.
 
 .. list-table::
    :header-rows: 1
 
    * - target
      - holds
-     - input
+     - runs on
+     - bad case
    * - ``check-scan-partition``, ``check-scan-top``
      - every chain shifts a pattern from ``scan_in`` to ``scan_out`` in exactly its length
-     - latest database of the level, written out as a netlist
+     - the final database of each level, written out as a netlist
+     - ``check-scan-bad``: one flop in the middle of chain 2 (partition) or 17 (top) has its scan enable tied low
    * - ``check-mbist-partition``, ``check-mbist-top``
-     - a clean run reports done and no fail, and an injected run reports the fail on correlation bank 0
-     - final netlists, else the synthesized ones
+     - a clean run passes, and each injected fault is reported on the right bank
+     - the final netlists, else the synthesized ones
+     - ``check-mbist-bad``: a BIST write data bit of a partition bank tied low, and at the top the fail lines of
+       partitions 1 and 2 swapped
    * - ``check-four-state``
      - no control output is X or Z once its domain's reset has acted
-     - RTL and synthesized netlists
+     - the RTL and the final netlists, each level alone and the top with its partitions
+     - ``check-four-state-bad``: the reset taken off the flop behind ``host_ready`` (partition) or ``pready`` (top)
    * - ``check-flat-timing``
-     - worst setup and hold slack across both levels, in every mode at both corners
-     - signoff's ``layout/final.v`` and ``parasitics/CORNER.spef`` of each level
+     - setup and hold across both levels in every mode at the slow and fast corners
+     - sign-off's ``layout/final.v`` and ``parasitics/CORNER.spef`` of each level
+     - ``check-flat-timing-bad``: a partition SPEF that does not exist
    * - ``check-em``
      - every supply segment and via within 60% of the LEF's DC limit at 1.25 times storm current
-     - signoff's ``layout/final.odb`` and ``ir/NET.current.csv``
+     - sign-off's ``layout/final.odb`` and ``ir/NET.current.csv`` of each level
+     - ``check-em-bad``: a Metal5 segment at twice its derated limit and one short line
    * - ``check-clock-trunk``
-     - the trunk from the root to the first buffer level is double width on its layer
-     - latest database of the level
+     - the trunk from the clock root to the first buffer level is double width on its layer
+     - the final database of each level
+     - ``check-clock-trunk-bad``: the trunk's rule narrowed to single width on a top floorplan with its spine
+   * - ``check-clock-balance``
+     - insertion delay and skew of ``clk`` within the plan's bounds, within each level and between them
+     - the final database of each level, at the slow and fast corners
+     - ``check-clock-balance-bad``: three delay cells in front of ``u_partition2``'s ``clk`` pin
+   * - ``check-floorplan-final``, ``check-top-floorplan-final``
+     - the floorplan, utilization and scan targets of each level on its finished database
+     - the partition's ECO round's ``6_final.odb``, the top's final database
+     - ``check-floorplan-bad``, ``check-top-floorplan-bad``, on the placed databases
+   * - ``power-reports``
+     - writes the power integrity report of each level, and refuses a run that lacks any of its inputs
+     - sign-off's run folder of each level and the electromigration check's log on it
+     - ``power-report-bad``: the partition's run with its IR check taken out of ``report.json``
 
-Partition utilization, keep-outs, pin sides and chain lengths are held by ``check-floorplan``, and the top's utilization
-and channels by ``check-top-floorplan``, so they are not repeated here.
+Three scripts measure the top's floorplan without a verdict of their own: ``scripts/unit_cells.tcl``,
+``scripts/cut_demand.tcl`` and ``scripts/congestion_map.py``. ``scripts/port_table.tcl`` writes the port table of
+the integration notes. They are described at the end.
 
 Netlist simulation
 ------------------
 
-Every simulation runs in Icarus on the kit's cell models and SRAM models, with ``FUNCTIONAL`` defined. The kit's flops
-have no clock-to-output delay in Icarus, so a flop at the end of a long clock branch can sample the new value of a flop
-on a shorter branch in the same time step. ``scripts/netlist_sim.sh`` therefore puts 100 ps on the ``Q`` and ``Q_N``
-outputs of every flop in a run-time copy of the model under ``build/checks``. On the partition after clock tree
-synthesis, the kit's model loses 287, 249 and 306 of 734 checked bits on chains 0 to 2, and the patched model loses none.
+Every simulation runs in Icarus on the kit's cell models and SRAM models, with ``FUNCTIONAL`` defined, through
+``scripts/netlist_sim.sh``, and leaves ``record.txt`` in its folder under ``build/checks``: the netlists and databases
+it ran on, the commit, and the testbench's result lines. A step that fails before the simulation writes a ``FAIL``
+record that names it.
+
+The kit's flops have no clock-to-output delay in Icarus, so a flop at the end of a long clock branch can sample the
+new value of a flop on a shorter branch in the same time step. The script therefore puts 100 ps on the ``Q`` and
+``Q_N`` outputs of every flop in a run-time copy of the model. A run-time copy of the SRAM model counts each bank's
+BIST writes and reads and can hold one cell stuck. Nothing changes while no cell is set stuck.
 
 Scan shift
 ----------
@@ -52,15 +85,46 @@ every clock runs at 40 ns, and every reset is pulsed once before shifting. Each 
 alternating bits, 256 bits with a one walking through 16-bit words, and then pseudo-random bits, for twice the longest
 chain plus 400 cycles. ``scan_out`` is strobed 1 ns before each rising edge and must equal the bit driven a chain's
 length earlier. A falling-edge flop at the end of a chain (the ``tdo`` flop) takes its bit in the same cycle as the flop
-before it, so it is not counted in the delay.
+before it, so it is not counted in the delay. The top's run holds all 21 chains and the partition's its four.
+
+In the bad case the trace still finds the chain whole, and the flop that loses its scan enable is the first from the
+middle of the chain whose functional input differs from its scan input. The shift must fail on that chain.
 
 Memory BIST
 -----------
 
-At the top, the testbench writes ``MBIST_CTRL`` = 0x1 over APB and polls ``MBIST_STATUS`` until done. The status must
-read 0x002. It then writes 0x2 and 0x3, and the status must read 0x106 (done, fail, and fail of correlation bank 0
-alone). The partition alone gets one ``bist_start`` pulse and must show ``bist_done`` high and ``bist_fail`` low within
-20,000 cycles.
+The partition alone gets one ``bist_start`` pulse and must show a rising ``bist_done`` with ``bist_fail`` low within
+20,000 cycles. A second run with bit 0 of word 0x1FF of bank 3 stuck at 0 must end with ``bist_fail`` high.
+
+At the top every run is started from the TAP. The testbench checks ``IDCODE`` (0x1565_4001), loads the ``MBIST``
+instruction, starts each run with Update-DR and polls the TAP's MBIST register until it shows done after busy. Fail is
+read from the capture after that, and the bank from ``MBIST_STATUS`` over APB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - TAP fail
+     - ``MBIST_STATUS``
+   * - clean
+     - 0
+     - 0x002
+   * - bit 21 of word 0x137 of partition 2's bank 1 stuck at 1
+     - 1
+     - 0x046, partition 2 alone
+   * - bit 40 of word 0x0A2 of correlation bank 1 stuck at 0
+     - 1
+     - 0x206, correlation bank 1 alone
+   * - ``MBIST_CTRL.INJECT`` set over APB
+     - 1
+     - 0x106, correlation bank 0 alone
+
+In every run, at both levels, every bank must see the whole March C-: 2,560 BIST writes and 2,560 reads on its 512
+words. A bank that a run skips fails the check even where the status looks right.
+
+The partition's bad case ties bit 5 of the BIST write data of a coefficient bank low, and the clean run must fail
+with ``bist_fail`` high. The top's bad case swaps the ``bist_fail`` lines of partitions 1 and 2 at their pins, and
+the run must fail because the fault in partition 2 is reported for partition 1.
 
 Four-state run
 --------------
@@ -69,7 +133,7 @@ The testbench drives every input to a known value and carries a short load: APB 
 all four channels, a queued correction, an IDCODE scan through the TAP, and then each reset alone in mid-traffic. The
 window of each domain opens eight cycles of its own clock after its reset is first released and stays open to the end,
 so the outputs are also checked while a later reset is asserted. Outputs are sampled at every rising edge of their
-clock.
+clock, and a data word counts as unknown when any bit is.
 
 .. list-table::
    :header-rows: 1
@@ -82,31 +146,31 @@ clock.
      - ``err_ready``, ``evt_valid``, ``coefN_req_ready``, ``coefN_rsp_valid``
    * - top
      - ``pclk``
-     - ``pready``, ``pslverr``
+     - ``pready``, ``pslverr``, ``prdata``
    * - top
      - ``tck``
      - ``tdo``
    * - partition
      - ``clk``
-     - ``corr_done``, ``host_ready``, ``host_rvalid``, ``coef_req_ready``, ``coef_rsp_valid``, ``bist_done``,
-       ``bist_fail``
+     - ``corr_done``, ``host_ready``, ``host_rvalid``, ``host_rdata``, ``coef_req_ready``, ``coef_rsp_valid``,
+       ``bist_done``, ``bist_fail``
 
 Flat timing
 -----------
 
 Each mode and corner gets its own ``sta`` session. The top's netlist is linked with the partition's, the top's SPEF is
-read, and the partition's SPEF is read once under each ``u_partitionN``. The top's SDC is read with ``SIGNOFF_MODE``
-set, and the clocks are propagated. A session fails on negative setup or hold slack, on any line from ``check_setup``
-(unconstrained endpoints, unclocked registers, loops), and on any driver without parasitics. The trial target
-``check-flat-timing-trial`` times the synthesized top with the placed partition and ideal clocks, and always ends in
-``FAIL`` because it has no parasitics.
+read, and the partition's SPEF is read once under each partition instance. The top's SDC is read with
+``SIGNOFF_MODE`` set, and the clocks are propagated. A session fails on negative setup or hold slack, on any line from
+``check_setup`` (unconstrained endpoints, unclocked registers, loops), and on any driver without parasitics other than
+one that drives nothing (the tree builder's dummy loads). The trial target ``check-flat-timing-trial`` times the
+synthesized top with the final partition and ideal clocks, and always ends in ``FAIL`` because it has no parasitics.
 
 Electromigration
 ----------------
 
 The limits are read from the technology LEF's ``DCCURRENTDENSITY AVERAGE`` lines, and any other form fails. Each current
-from signoff's file is scaled by 1.25 and compared with 0.6 times the limit of its wire (times the width, taken from the
-widest supply shape that holds both nodes) or its via array (times the cuts).
+from sign-off's file is scaled by 1.25 and compared with 0.6 times the limit of its wire (times the width, taken from
+the widest supply shape that holds both nodes) or its via array (times the cuts).
 
 .. list-table::
    :header-rows: 1
@@ -132,17 +196,151 @@ widest supply shape that holds both nodes) or its via array (times the cuts).
 
 The solver joins each cell to its rail through nodes on the cell's own pin, and those rows run at a slant between the
 rail and the pin. They are counted as cell rows and not held to a wire width. The two nodes of a via row can stand up to
-a few microns apart, so the via array is looked up in the box between them. A row that lands on no supply shape fails.
+a few microns apart, so the via array is looked up in the box between them. A stacked via's landing pads carry current
+along the via's extent, so each pad counts as a wire of the via's size on its metal layer. A row that lands on no
+supply shape fails.
 
 Clock trunks
 ------------
 
-The trunk is the net from the root buffer to the partitions' ``clk`` pins at the top, and in the partition the ``clk``
-port net with the outputs of the buffers on it. Every wire segment longer than 2 um must be on TopMetal1 at 3.28 um or
-more at the top, and on Metal5 at 0.4 um or more in the partition. Shorter pieces are via landings and jogs into pins.
+The trunk is the spine net from the root buffer to the partitions' ``clk`` pins at the top, and in the partition the
+``clk`` port net with the outputs of the buffers on it. Every wire segment longer than 2 um must be on TopMetal1 at
+3.28 um or more at the top, and on Metal5 at 0.4 um or more in the partition. Shorter pieces are via landings and jogs
+into pins.
+
+The bad case reads ``TRUNK_BAD_SOURCE``, a top database with the spine laid. The spine is now laid at the floorplan,
+so the top's ``2_floorplan.odb`` serves. The default, ``build/flowt/spine.odb``, was written by a target that the
+flow no longer has, so it is given on the command line.
+
+Clock balance
+-------------
+
+``scripts/clock_balance.tcl`` runs once for each level and corner (slow and fast), the partition first, and reports
+the insertion delay and skew of the rising edge of ``clk`` at every register. An arrival is taken midway between
+early and late, as sign-off's mean arrival and the views count it. The limits are those of Manning-VTT plan, section
+Clock skew between the levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - slow (ns)
+     - fast (ns)
+   * - top register after a partition register, worst pair of port registers
+     - 0.78
+     - 0.27
+   * - partition register after a top register, worst pair of port registers
+     - 0.58
+     - 0.22
+   * - mean skew between the top's registers and the partitions', either way
+     - 0.30
+     - 0.30
+   * - bank clock after its earliest read register
+     - 0
+     - 0
+
+The port registers are the registers behind the partitions' north inputs and in front of their north outputs
+(``corr_*``, ``host_*``, ``bist_*``), and at the top those that drive and receive those pins. The partition's run
+measures its own registers from its ``clk`` pin and writes their earliest, mean and latest arrival for the top's run
+at the same corner. The top's run takes each partition's latest register as the arrival at its ``clk`` pin plus the
+view's insertion delay (``max_clock_tree_path`` in the partition's Liberty), and the others below it by the spread
+that the partition's run measured. A bank's read registers are found through buffers and inverters on its data pins.
+
+Sign-off's SPEF of a level is read only when sign-off's ``layout/final.odb`` is the very database checked. Otherwise
+the script estimates parasitics from placement and says that every figure is an estimate. A check fails on a missing
+setting, file or Liberty value, on an arrivals file of another corner, on a database without registers or port
+registers, on a bank without read registers and on any driver without parasitics other than one that drives nothing.
+
+The bad case copies the top's final database and sign-off's slow SPEF of it, puts three ``sg13g2_dlygate4sd3_1`` in
+front of ``u_partition2``'s ``clk`` pin with a short wire on each new net, and must fail on a partition register
+after a top register in ``u_partition2``. It needs sign-off's layout to be the top database checked.
+
+Floorplans of the finished levels
+---------------------------------
+
+``check-floorplan-final`` runs ``scripts/check_floorplan.tcl`` on the partition's finished database. It holds
+utilization to 53% within 2 points (a placed database is held to 51%), the four banks flush with their corners with
+their pins facing the middle, the keep-outs, ``coef_*`` on the south edge and every other pin on the north edge inside
+the gap between the banks, and four scan chains of at most 1,000 flops traced from ``scan_out`` to ``scan_in``.
+
+``check-top-floorplan-final`` runs ``scripts/check_top_floorplan.tcl`` on the top's final database, where utilization
+counts every finished cell. It holds:
+
+- a 4:1 outline within 0.5% and a die of at most 5,824,000 um2;
+- the four partitions in a row on the south strip (7.5 to 15 um) as drawn, with channels of at most 30 um and a
+  band of at least 220 um above them;
+- the two correlation banks at one height in the band, the west one as drawn and the east one mirrored, each within
+  50 um of the middle of its channel and over none of the partitions' north pin windows;
+- utilization outside the partitions of at least 53.5% (54% less rounding to rows) and every cell placed;
+- every port on its edge (``coefN_*`` under partition N, the scan ports of chains 0 to 15 above their partition, the
+  west ports over the band) and ``clk`` within 1% of the middle of the north edge;
+- no signal pin, wire or special wire above TopMetal1;
+- six taps a rail from ``signoff/vtt_top.toml``, each on a TopMetal2 strap of its own rail, within 2% of the length of
+  even spacing;
+- chains 16 to 18 on ``clk``, 19 on ``pclk`` and 20 on ``tck``, each of one domain and at most 1,000 flops, chain 20
+  ending on the ``tdo`` flop, no TAP state or instruction flop in any chain, and chains 0 to 15 reaching their
+  partition's scan pins.
+
+The bad cases run the same scripts on the placed databases. In the partition bank 0 is turned to face north and moved
+40 um east into the middle band. At the top partition 1 is moved by (20, 30) um and the west bank flipped with its pins
+to the north.
+
+Power integrity reports
+-----------------------
+
+``make power-reports`` writes ``doc/power_vtt_partition.rst`` and ``doc/power_vtt_top.rst`` with
+``scripts/power_report.py``, from each level's sign-off run and the electromigration check's log on that run. The top's
+report also reads the partition's run, since the drops of the two levels add. Each report gives the power at the storm
+workload and where it comes from, the static drop of each rail with its share of the 2% and where it occurs, the
+electromigration figures by layer and via type, and the current of each supply tap.
+
+The generator writes nothing and fails on a run that lacks its power or IR check or their items, a figure it needs, a
+file of the IR solver or an unparsed line in one. It also fails when the activity window is not the storm's, when the
+tap currents do not add up to the run's power over the supply within 1%, when a hardened block has no Liberty among
+the power files or counts with another power than its own run's, and when the electromigration log has no verdict, is
+of another run or is older than the run. The bad case removes the IR check from a copy of the partition's
+``report.json``, and the generator must fail.
+
+Floorplan studies
+-----------------
+
+These scripts feed the plan's floorplan figures. They measure and do not judge, so they have no bad case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - measures
+     - runs on
+     - fails on
+   * - ``scripts/unit_cells.tcl``
+     - the top's own cells, flops and area by unit, with flops at the area of their scan twin, and the cells that
+       drive no pin
+     - a top database, such as the synthesized ``1_synth.odb`` for the plan's table
+     - no database, and a table that does not hold every cell
+   * - ``scripts/cut_demand.tcl``
+     - at vertical cuts through the band, the nets with placed pins on both sides against the Metal3 and Metal5
+       tracks that cross it above the partitions (Metal5 alone over a bank, less the bank grid's straps)
+     - a placed top database, cuts every 200 um or those in ``VTT_CUTS``
+     - a database without partitions
+   * - ``scripts/congestion_map.py``
+     - a picture of the overflow in a global-route congestion report, black free and red overflowed
+     - the report of a global route
+     - a report with violations of which no line could be read
+
+Port table
+----------
+
+``scripts/port_table.tcl`` prints the list-tables of the signal ports and the supply taps that stand in the
+integration notes. It fails on a port without a placed pin, on a pin that is on no edge of the die, on a missing or
+unparsed ``[power]`` source in ``signoff/vtt_top.toml`` (or ``VTT_SIGNOFF_CONFIG``), and on a tap that lands on no
+strap of its rail on the layer named.
 
 Results
 -------
+
+The results of the final build are not recorded here yet. The runs below were made on databases of run
+top-place-10, the north band floorplan at 54%, in ``build/vtt_top/results/ihp-sg13g2/vtt_top/base``.
 
 .. list-table::
    :header-rows: 1
@@ -150,47 +348,23 @@ Results
    * - check
      - ran on
      - result
-   * - scan shift, partition
-     - placed database, 4 chains of 469, 469, 469 and 467 flops
-     - PASS, 1,338 shift cycles
-   * - scan shift, partition
-     - database after clock tree synthesis, and the final database, 4 chains of 334 flops
-     - PASS, 1,068 shift cycles
-   * - scan shift, top
-     - placed top before legalization with the partition after clock tree synthesis, one tie cell renamed in a copy
-     - PASS, 21 chains (16 of 334, 3 of 978, 91 and 50 flops), 2,356 shift cycles
-   * - MBIST, partition
-     - synthesized netlist, the netlist after clock tree synthesis, and the final netlist
-     - PASS, done after 5,130 cycles
-   * - MBIST, top
-     - synthesized top with the synthesized, the clock tree and the final partition
-     - PASS, 0x002 clean and 0x106 injected
-   * - four-state, both levels
-     - RTL, and synthesized netlists
-     - PASS, 71,968 samples at the top and 5,361 in the partition
+   * - port table
+     - ``3_place.odb`` of top-place-10
+     - PASS: 379 signal ports in 220 rows, 95 on the north edge, 100 on the west and 184 on the south, and six taps
+       a rail, each on a 10 um TopMetal2 strap of its rail
+   * - port table, bad case
+     - a copy of that database with the pin of ``err_valid`` removed
+     - FAIL, ``port err_valid has no pin``, exit 1. A configuration with one VDD tap moved off its strap also fails
+   * - top floorplan
+     - ``3_place.odb`` of top-place-10, with ``scripts/check_top_floorplan.tcl`` as ``make check-top-floorplan``
+       runs it
+     - PASS: outline 4.000:1, die 5,816,007 um2, channels 26.40 um, south strip 11.34 um, band 234.36 um,
+       utilization 54.9%, chains 16 to 20 of 978, 978, 978, 91 and 50 flops
    * - clock trunk, top
-     - floorplan with the pre-routed spine (``make spine-top``)
-     - PASS, 3,917 um of TopMetal1 at 3.28 um
-   * - clock trunk, partition
-     - final database
-     - FAIL, 454.8 um of ``clk`` on Metal4 at 0.20 um and 31 um of ``clknet_0_clk`` at 0.20 um
-   * - flat timing, trial
-     - synthesized top with signoff's final partition netlist and its SPEF under each ``u_partitionN``, ideal clocks
-     - FAIL as it must, no top SPEF. The four partition copies were annotated, and 21,742 top drivers were not
-   * - electromigration, partition
-     - signoff's views and current files of the routed partition at the storm workload (11.6 mW)
-     - PASS, worst 0.21 of the derated limit (VDD, Metal1), vias at most 0.05
-   * - electromigration, partition
-     - the final database with OpenROAD's default activity (160 mW), an estimate only
-     - FAIL, Metal1 rails at 1.92 (VDD) and 2.60 (VSS) of the derated limit
-
-The top's netlist as written from its database has a tie cell and its net both named ``u_tap_scan_off``, which Verilog
-does not allow in one module, so ``check-scan-top`` fails on it until the flow names them apart. The partition's trunk
-rule is created with ``Metal4:0.4`` pairs, which ``create_ndr`` rejects (ODB-1009), so the rule keeps the default
-widths.
-
-The Metal1 rails carry the current between the strap vias, so they are the first layer to reach the limit. At the
-storm workload they have about five times the margin they need, and at fourteen times that power they would not hold.
-
-Flat timing and the top's electromigration have not run yet, because the top is not routed. Every ``-bad`` target was
-run and failed as it must.
+     - ``2_floorplan.odb`` of top-place-10, whose spine is laid at the floorplan
+     - FAIL: 4,296.1 um of TopMetal1 at 3.28 um, and 4 segments of 3.2 um on Metal5 at 0.20 um (12.8 um), longer
+       than the 2 um allowed for a via landing
+   * - clock trunk, bad case
+     - the same database with the spine's rule narrowed, ``TRUNK_BAD_SOURCE`` given
+     - FAIL, but on the same Metal5 segments as the unmodified floorplan, so the case shows nothing until the
+       floorplan passes

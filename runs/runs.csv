@@ -35,3 +35,6 @@ top-route-2,vtt_top,detailed route and final report,-0.82,-8.25,,67,0,,rebuilt a
 top-signoff-2,vtt_top,sign-off (first ECO round),-1.908,-2.03,-0.017,,1182720,,whole run on base-eco: fails drc (via4 off grid at the banks) lvs row and record; ir 0.43%/0.46% passes; clocks macros crossings pass
 top-eco-2,vtt_top,second ECO round (slack electrical clocks),-0.689,-17.5,0.051,,0,,base-eco2: hold met; 18 slew and 12 capacitance pins; fanout and clock slew met
 top-signoff-3,vtt_top,sign-off (second ECO round and via grid repair),-0.689,-17.5,0.051,,0,,whole run on base-eco2-grid: 27 passed; drc lvs ir macros clocks pass; open slack electrical goals; record failed (run without --record)
+top-grt-9,vtt_top,global route (stopped),0.00,0.00,0.10,10830,,,north band at 54% (die 4823.28 x 1205.82); stopped at iteration 20; overflow over both banks (Metal5 capacity 7 of 17 under the bank grid)
+top-grt-10,vtt_top,global route (stopped),0.00,0.00,0.10,6778,,,bank grid Metal5 at 60 um; stopped at iteration 20; Metal5 capacity over a bank 7 tracks a cell from the macro itself
+top-place-10,vtt_top,place (stopped),,,,,,,power-domain unit fences: GPL-0301 at 151% and thousands of cells over the banks and partitions; dropped

@@ -88,11 +88,12 @@ proc free_x {x columns} {
 
 # Path from a junction on Metal5, north-south between the strap columns and then east-west, ending in a stack onto
 # the pin.
-proc branch {encoder tech rule junction from iterm} {
+# With order along_first the branch runs east-west first and drops at the target instead.
+proc branch {encoder tech rule junction from iterm {order drop_first}} {
   set net_name [[$iterm getNet] getName]
   lassign $from x0 y0
   lassign [via_point $iterm] x1 y1
-  set xv [free_x $x0 $::strap_columns]
+  set xv [free_x [expr {$order eq "drop_first" ? $x0 : $x1}] $::strap_columns]
   $encoder newPath $junction ROUTED $rule
   set last $junction
   set points [list [list $x0 $y0]]
@@ -129,33 +130,10 @@ foreach net [list $port_net $trunk_net] {
   }
 }
 
-# Pin to root buffer
+# Clock pin
 set pin_box [[lindex [$port getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 / 5 * 5}]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 / 5 * 5}]
-
-# The drop from the pin ends in an east-west run to the root's input. Where the root's output lies between the drop
-# and the input, that run crossed the output's stack and shorted the two nets (LVS of run partition-route-9), so the
-# root is mirrored to put its input on the drop's side.
-set drop_x [free_x $pin_x $::strap_columns]
-set input_x [lindex [via_point [$root findITerm A]] 0]
-set output_x [lindex [via_point [$root findITerm X]] 0]
-if {($drop_x - $output_x) * ($input_x - $output_x) < 0} {
-  set mirrored [dict get {R0 MY MY R0 MX R180 R180 MX} [$root getOrient]]
-  set corner [list [[$root getBBox] xMin] [[$root getBBox] yMin]]
-  $root setOrient $mirrored
-  $root setLocation {*}$corner
-  puts "clock trunk: root [$root getName] mirrored to $mirrored, input toward the drop"
-}
-$port_net setNonDefaultRule [$block findNonDefaultRule metal5_trunk]
-set wire [odb::dbWire_create $port_net]
-set encoder [odb::new_dbWireEncoder]
-$encoder begin $wire
-$encoder newPath $metal5 ROUTED $trunk_rule
-set start [$encoder addPoint $pin_x $pin_y]
-$encoder addBTerm $port
-branch $encoder $tech $trunk_rule $start [list $pin_x $pin_y] [$root findITerm A]
-$encoder end
 
 # Root buffer to the first buffer level
 lassign [via_point [$root findITerm X]] root_x root_y
@@ -172,6 +150,60 @@ $encoder addITerm [$root findITerm X]
 foreach iterm $first_level {
   branch $encoder $tech $trunk_rule $start [list $root_x $root_y] $iterm
 }
+$encoder end
+
+# Pin to root buffer
+# The pin's branch takes the first of its two shapes that keeps a spacing of 0.42 um from every run and stack of the
+# root's output. A drop under the pin ended in an east-west run across the root's output stack, which stood under
+# the pin, and shorted the two nets (LVS of run partition-route-9).
+proc clear_of {segments others} {
+  foreach segment $segments {
+    lassign $segment xa ya xb yb
+    set box [list [expr {min($xa, $xb) - 620}] [expr {min($ya, $yb) - 620}] [expr {max($xa, $xb) + 620}] \
+      [expr {max($ya, $yb) + 620}]]
+    foreach other $others {
+      lassign $other ox0 oy0 ox1 oy1
+      if {$ox0 < [lindex $box 2] && $ox1 > [lindex $box 0] && $oy0 < [lindex $box 3] && $oy1 > [lindex $box 1]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set others {}
+foreach run $::trunk_runs {
+  lassign $run net_name xa ya xb yb
+  lappend others [list [expr {min($xa, $xb) - 200}] [expr {min($ya, $yb) - 200}] [expr {max($xa, $xb) + 200}] \
+    [expr {max($ya, $yb) + 200}]]
+}
+foreach stack $::trunk_stacks {
+  lassign $stack net_name x y
+  lappend others [list [expr {$x - 200}] [expr {$y - 200}] [expr {$x + 200}] [expr {$y + 200}]]
+}
+lassign [via_point [$root findITerm A]] input_x input_y
+set order ""
+foreach candidate {drop_first along_first} {
+  set xv [free_x [expr {$candidate eq "drop_first" ? $pin_x : $input_x}] $::strap_columns]
+  set segments [list [list $pin_x $pin_y $xv $pin_y] [list $xv $pin_y $xv $input_y] [list $xv $input_y $input_x $input_y]]
+  if {[clear_of $segments $others]} {
+    set order $candidate
+    break
+  }
+}
+if {$order eq ""} {
+  error "clock trunk: no clear path from the clk pin to the root's input"
+}
+puts "clock trunk: pin branch $order"
+
+$port_net setNonDefaultRule [$block findNonDefaultRule metal5_trunk]
+set wire [odb::dbWire_create $port_net]
+set encoder [odb::new_dbWireEncoder]
+$encoder begin $wire
+$encoder newPath $metal5 ROUTED $trunk_rule
+set start [$encoder addPoint $pin_x $pin_y]
+$encoder addBTerm $port
+branch $encoder $tech $trunk_rule $start [list $pin_x $pin_y] [$root findITerm A] $order
 $encoder end
 
 # TRUNK SHAPES

@@ -33,6 +33,8 @@ OUTLINE_MK = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 $(OUTLINE_MK:outline.mk=2_1_floorplan.odb): $(wildcard $(OUTLINE_MK))
 export POST_FLOORPLAN_TCL = $(TOP_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/floorplan.tcl
+# Width of the west end's pocket for the APB bridge, TAP and registers, which take about 55,000 um2 with scan flops.
+export VTT_WEST_POCKET ?= 350
 export MACRO_ROWS_HALO_X = 10.08
 export MACRO_ROWS_HALO_Y = 0.0
 export PDN_TCL = $(TOP_DIR)/pdn.tcl

@@ -38,7 +38,7 @@ if {[lsort [array names partition]] ne {0 1 2 3}} {
 set gap $::env(VTT_PARTITION_GAP)
 set partition_y [expr {$core_bottom + $::env(VTT_SOUTH_STRIP)}]
 foreach index {0 1 2 3} {
-  set partition_x($index) [snap [expr {$core_left + $index * ($partition_width + $gap)}] $site]
+  set partition_x($index) [snap [expr {$core_left + $::env(VTT_ROW_OFFSET) + $index * ($partition_width + $gap)}] $site]
   set name [$partition($index) getName]
   place_macro -macro_name $name -location [list $partition_x($index) $partition_y] -orientation R0 -exact
   puts [format "floorplan: partition %d %s at (%.2f, %.2f)" $index $name $partition_x($index) $partition_y]
@@ -98,6 +98,16 @@ foreach {west east} {0 1 1 2 2 3} {
   hard_blockage $block $dbu [expr {$partition_x($west) + $partition_width}] $partition_y $partition_x($east) \
     $band_bottom
 }
+
+# Over a bank only Metal5 runs east-west, and global routing saw 7 of its 17 tracks a cell there, so a bank column
+# carries about 350 nets. Left to itself the placer filled the west end with parts of the tracker and the correlator
+# and overflowed the column by 6,778 (runs top-grt-9 and top-grt-10). The west end keeps a pocket by the pins
+# (VTT_WEST_POCKET) for the APB bridge, TAP and registers, and four rows along the partitions for P0's pin
+# repeaters. The rest of it is kept free of cells, so that little but the register and host buses crosses bank 0's
+# column.
+set west_pocket $::env(VTT_WEST_POCKET)
+hard_blockage $block $dbu [expr {$core_left + $west_pocket}] [expr {$band_bottom + 4 * $row}] \
+  [expr {$bank_x(0) - $bank_keepout}] $core_top
 
 # PINS
 # North: clk in the middle of the edge with rst_n beside it, err_* west of them and evt_* east, over the correlator

@@ -11,11 +11,19 @@ proc box_um {box} {
   return [format "(%.2f, %.2f) to (%.2f, %.2f)" [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}]]
 }
 
-# TURNED BANKS: GRID
-# Every Metal4 supply pin of a turned bank must lie under a Metal5 strap with a Via4 array, and that strap must reach a
-# TopMetal1 strap through at least one TopVia1 array.
+# BANKS: GRID
+# Every Metal4 supply pin of a bank must be crossed by a Metal5 strap of its net with a Via4 array at the crossing,
+# and one such strap must reach a TopMetal1 strap through a TopVia1 array.
 set metal4 [$tech findLayer Metal4]
 set metal5 [$tech findLayer Metal5]
+set top_metal1 [$tech findLayer TopMetal1]
+
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || [$master getName] eq "vtt_partition"} {
@@ -33,13 +41,15 @@ foreach inst [$block getInsts] {
     set vias {}
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
+        set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
         if {[$sbox isVia]} {
           set via [$sbox getBlockVia]
-          if {$via ne "NULL"} {
-            lappend vias [[$via getViaParams] getCutLayer] [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+          if {$via eq "NULL"} {
+            set via [$sbox getTechVia]
           }
+          lappend vias [[$via getBottomLayer] getName] $box
         } elseif {[$sbox getTechLayer] eq $metal5} {
-          lappend straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+          lappend straps $box
         }
       }
     }
@@ -49,27 +59,21 @@ foreach inst [$block getInsts] {
       }
       incr pins
       set pin [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      lassign $pin x0 y0 x1 y1
-      set strap ""
-      foreach candidate $straps {
-        lassign $candidate sx0 sy0 sx1 sy1
-        if {$sx0 <= $x0 && $sy0 <= $y0 && $sx1 >= $x1 && $sy1 >= $y1} {
-          set strap $candidate
-        }
-      }
-      if {$strap eq ""} {
+      set crossing [lmap strap $straps {expr {[overlaps $pin $strap] ? [list $strap] : [continue]}}]
+      if {![llength $crossing]} {
         lappend failures "[$inst getName]/[[$iterm getMTerm] getName] pin [box_um $pin] has no Metal5 strap"
         continue
       }
-      lassign $strap sx0 sy0 sx1 sy1
       set lower 0
       set upper 0
-      foreach {cut via_box} $vias {
-        lassign $via_box vx0 vy0 vx1 vy1
-        if {[$cut getName] eq "Via4" && $vx0 >= $x0 && $vx1 <= $x1 && $vy0 >= $y0 && $vy1 <= $y1} {
-          incr lower
-        } elseif {[$cut getName] eq "TopVia1" && $vx0 >= $sx0 && $vx1 <= $sx1 && $vy0 >= $sy0 && $vy1 <= $sy1} {
-          incr upper
+      foreach strap $crossing {
+        set strap [lindex $strap 0]
+        foreach {bottom via_box} $vias {
+          if {$bottom eq "Metal4" && [overlaps $via_box $pin] && [overlaps $via_box $strap]} {
+            incr lower
+          } elseif {$bottom eq "Metal5" && [overlaps $via_box $strap]} {
+            incr upper
+          }
         }
       }
       if {$lower} {

@@ -78,13 +78,15 @@ set margin_x [expr {($die_width - $width) / 2}]
 # NORTH BAND
 # The partitions span the length in one row on a south strip of three rows, which holds the canceller port buffers.
 # Everything of the top's own stands in the band above them: both correlation banks, the logic and the clock spine.
-# The length left over by the partitions goes to the three plain channels between them.
+# The length left over by the partitions goes to the three plain channels between them, up to 30 um each, and what
+# a lower utilization leaves beyond that to the two ends of the row alike.
 set strip [expr {3 * $row}]
 set band [expr {$height - $strip - $partition_height}]
-set gap [expr {floor(($width - 4 * $partition_width) / 3 / $site) * $site}]
-if {$gap < 10.0 || $gap > 30.0} {
-  error "outline: partition channels of $gap um, outside 10 to 30 um"
+set gap [expr {min(30.0, floor(($width - 4 * $partition_width) / 3 / $site) * $site)}]
+if {$gap < 10.0} {
+  error "outline: partition channels of $gap um, under 10 um"
 }
+set row_offset [expr {$gap < 30.0 ? 0.0 : floor(($width - 4 * $partition_width - 3 * $gap) / 2 / $site) * $site}]
 if {$band < $bank_height + 30.0} {
   error "outline: the north band of $band um can't hold a bank with its pin strip"
 }
@@ -99,7 +101,8 @@ lappend lines [format "core area %.0f + (%.0f x %.2f + %.0f) / %.2f = %.0f um2" 
   $growth $bank_area $target $core_area]
 lappend lines [format "core %.2f x %.2f um, die %.2f x %.2f um (%.3f:1)" $width $height $die_width $die_height \
   [expr {$die_width / $die_height}]]
-lappend lines [format "south strip %.2f um, north band %.2f um, partition channels %.2f um" $strip $band $gap]
+lappend lines [format "south strip %.2f um, north band %.2f um, partition channels %.2f um, row offset %.2f um" \
+  $strip $band $gap $row_offset]
 lappend lines [format "utilization at placement, outside the partitions, %.1f%%" [expr {100 * $utilization}]]
 foreach line $lines {
   puts "outline: $line"
@@ -110,6 +113,7 @@ append text [format "export DIE_AREA = 0 0 %.2f %.2f\n" $die_width $die_height]
 append text [format "export CORE_AREA = %.2f %.2f %.2f %.2f\n" $margin_x $margin_y \
   [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
 append text [format "export VTT_PARTITION_GAP = %.2f\n" $gap]
+append text [format "export VTT_ROW_OFFSET = %.2f\n" $row_offset]
 append text [format "export VTT_SOUTH_STRIP = %.2f\n" $strip]
 
 # The file is rewritten only when the outline moves, so that make keeps the floorplan otherwise.

@@ -104,7 +104,9 @@ proc vtt_spine_lay {} {
     if {$pin_layer eq "TopMetal1"} {
       $encoder addPoint $x [expr {([$box yMin] + [$box yMax]) / 2}]
     } else {
-      set landing [$encoder addPoint $x [expr {$partition_top + round(2.0 * $dbu)}]]
+      # The stack lands 0.6 um above the partition's edge, so that the Metal5 jog into the pin stays within the
+      # 2 um that check_clock_trunk.tcl allows off TopMetal1.
+      set landing [$encoder addPoint $x [expr {$partition_top + round(0.6 * $dbu)}]]
       $encoder newPath $landing ROUTED
       vtt_spine_stack $encoder $tech [lrange $stack_down 0 [expr {5 - [string index $pin_layer end]}]]
       $encoder addPoint $x [expr {([$box yMin] + [$box yMax]) / 2}]

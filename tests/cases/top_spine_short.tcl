@@ -12,7 +12,7 @@ odb::dbSBox_create $swire [$tech findLayer TopMetal1] $x [expr {[$root yMin] - 2
 set metal5 [$tech findLayer Metal5]
 foreach swire [[$block findNet VSS] getSWires] {
   foreach sbox [$swire getWires] {
-    if {![$sbox isVia] && [$sbox getTechLayer] eq $metal5 && [$sbox getDY] > 2000 && [$sbox getDY] < 3000} {
+    if {![$sbox isVia] && [$sbox getTechLayer] eq $metal5 && [$sbox getDY] >= 2000 && [$sbox getDY] < 3000} {
       odb::dbSBox_destroy $sbox
       write_db $::env(VTT_BAD_ODB)
       puts "bad case: VDD strap across the spine at x [expr {$x / 1000.0}] um, one VSS bank strap removed"
