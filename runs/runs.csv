@@ -38,3 +38,5 @@ top-signoff-3,vtt_top,sign-off (second ECO round and via grid repair),-0.689,-17
 top-grt-9,vtt_top,global route (stopped),0.00,0.00,0.10,10830,,,north band at 54% (die 4823.28 x 1205.82); stopped at iteration 20; overflow over both banks (Metal5 capacity 7 of 17 under the bank grid)
 top-grt-10,vtt_top,global route (stopped),0.00,0.00,0.10,6778,,,bank grid Metal5 at 60 um; stopped at iteration 20; Metal5 capacity over a bank 7 tracks a cell from the macro itself
 top-place-10,vtt_top,place (stopped),,,,,,,power-domain unit fences: GPL-0301 at 151% and thousands of cells over the banks and partitions; dropped
+top-grt-11,vtt_top,global route (stopped),-4.21,,0.10,10627,,,54% band with the west end kept free beyond a 350 um pocket; stopped at iteration 20; overflow in both bank columns
+partition-route-9,vtt_partition,sign-off,0.096,0.00,0.030,0,0,1127526,band outline 1183.68 x 952.56; first build failed routing and lvs on a trunk short at the root buffer; rebuilt from the tree: SIGNOFF PASS 29 checks; power 24.93 mW and IR 0.071% over the storm window

@@ -14,18 +14,18 @@ vtt_partition,bench_storm_cycles,10017
 vtt_partition,bench_storm_end_ns,229835
 vtt_partition,bench_storm_event_spacing,714
 vtt_partition,bench_storm_start_ns,144775
-vtt_partition,cell_area_um2,271178
-vtt_partition,core_area_um2,1.11142e+06
-vtt_partition,die_area_um2,1.12756e+06
+vtt_partition,cell_area_um2,272283
+vtt_partition,core_area_um2,1.11132e+06
+vtt_partition,die_area_um2,1.12753e+06
 vtt_partition,excepted_endpoints,0
 vtt_partition,exceptions,4
-vtt_partition,hold_slack_ns,0.084119
+vtt_partition,hold_slack_ns,0.030152
 vtt_partition,period_ns,8.4918
-vtt_partition,power_mw,12.316
-vtt_partition,setup_slack_ns,0.078289
+vtt_partition,power_mw,24.9302
+vtt_partition,setup_slack_ns,0.095924
 vtt_partition,synth_cells,15819
 vtt_partition,timed_endpoints,13338
-vtt_partition,wire_length_um,1.04386e+06
+vtt_partition,wire_length_um,1.04809e+06
 vtt_top,bench_clear_cycles,515
 vtt_top,bench_correction_cycles,459
 vtt_top,bench_corrections_completed,23

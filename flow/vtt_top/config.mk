@@ -67,6 +67,10 @@ export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 export BLOCK_CLOCK_TCL = $(TOP_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# Setup repair strung 48 single-fanout rebuffer cells in series ahead of a tracker integrator, 5.6 ns of them (run
+# top-cts-4), as it had in the partition (run 7). Chains of three or more are removed after each repair, and repaired
+# again.
+export REBUFFER_CHAIN_LENGTH = 3
 
 # ROUTING
 # Antenna cells at the partitions' pins, and the flow's SDC again (pre_grt.tcl, from the top's own global-route step).

@@ -28,7 +28,11 @@ report_tns
 # too: without it, the reroutes inside repair_design stopped on GRT-0232.
 global_route -start_incremental -allow_congestion
 repair_design -verbose
-repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_last_gasp -verbose
+# The repair swung between -1.6 and -3.3 ns for over 1,000 iterations on the band floorplan at 42% (run top-grt-12),
+# undoing its own buffering, so it stops after 300.
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_last_gasp -max_iterations 300 -verbose
+source $::env(FLOW_LIB)/rebuffer_chains.tcl
+vtt_repair_without_chains $::env(REBUFFER_CHAIN_LENGTH) grt
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

@@ -2,8 +2,11 @@
 TOP_WORK = $(CURDIR)/build/vtt_top
 TOP_CONFIG = $(CURDIR)/flow/vtt_top/config.mk
 TOP_VARIANT ?= base
-# The specification's 54%, with every top cell in the north band above the partitions (doc/plan.rst, top floorplan).
-TOP_UTILIZATION ?= 54
+# Every top cell stands in the north band above the partitions (doc/plan.rst, top floorplan). At the specification's
+# 54% the band is 234 um high, and global routing overflowed over both correlation banks, where only Metal5 runs
+# east-west (runs top-grt-9 to top-grt-11). At 42% the band is 268 um and leaves 77 um under each bank, and global
+# routing ends without overflow (run top-grt-12).
+TOP_UTILIZATION ?= 42
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/vtt_top/$(TOP_VARIANT)
 TOP_LOGS = $(TOP_WORK)/logs/ihp-sg13g2/vtt_top/$(TOP_VARIANT)
 TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/vtt_top/$(TOP_VARIANT)
