@@ -122,7 +122,7 @@ early-partition:
 	signoff run signoff/vtt_partition.toml --early $(PARTITION_RESULTS)/3_place.odb --out build/signoff-early-partition
 
 image-partition:
-	VTT_ODB=$(PARTITION_RESULTS)/3_place.odb VTT_IMAGE=doc/vtt_partition_placed.png $(OPENROAD) flow/lib/image.tcl
+	QT_QPA_PLATFORM=offscreen VTT_ODB=$(PARTITION_RESULTS)/3_place.odb VTT_IMAGE=doc/vtt_partition_placed.png VTT_IMAGE_RESOLUTION=2.0 $(OPENROAD) flow/lib/image.tcl
 
 # The routed picture is drawn at 3 um a pixel, which keeps the file near 220 kB.
 image-routed-partition:

@@ -152,5 +152,5 @@ reason = "in test mode the reset synchronizers pass the pins straight through, s
 [power]
 from_ns = "storm_start_ns"             # the storm phase of the workload run, every line pending
 to_ns = "storm_end_ns"
-sources.VDD = [["TopMetal2", 401.94, 636.82], ["TopMetal2", 1205.82, 636.82], ["TopMetal2", 2009.70, 636.82], ["TopMetal2", 2813.58, 636.82], ["TopMetal2", 3617.46, 636.82], ["TopMetal2", 4421.34, 636.82]]
-sources.VSS = [["TopMetal2", 401.94, 650.82], ["TopMetal2", 1205.82, 650.82], ["TopMetal2", 2009.70, 650.82], ["TopMetal2", 2813.58, 650.82], ["TopMetal2", 3617.46, 650.82], ["TopMetal2", 4421.34, 650.82]]
+sources.VDD = [["TopMetal2", 413.28, 636.82], ["TopMetal2", 1239.84, 636.82], ["TopMetal2", 2066.40, 636.82], ["TopMetal2", 2892.96, 636.82], ["TopMetal2", 3719.52, 636.82], ["TopMetal2", 4546.08, 636.82]]
+sources.VSS = [["TopMetal2", 413.28, 650.82], ["TopMetal2", 1239.84, 650.82], ["TopMetal2", 2066.40, 650.82], ["TopMetal2", 2892.96, 650.82], ["TopMetal2", 3719.52, 650.82], ["TopMetal2", 4546.08, 650.82]]

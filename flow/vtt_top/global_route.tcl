@@ -28,13 +28,15 @@ report_tns
 # too: without it, the reroutes inside repair_design stopped on GRT-0232.
 global_route -start_incremental -allow_congestion
 repair_design -verbose
-# The repair swung between -1.6 and -3.3 ns for over 1,000 iterations on the band floorplan at 42% (run top-grt-12),
-# undoing its own buffering, so it stops after 300.
-repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_last_gasp -max_iterations 300 -verbose
-source $::env(FLOW_LIB)/rebuffer_chains.tcl
-vtt_repair_without_chains $::env(REBUFFER_CHAIN_LENGTH) grt
+# With buffering the repair swung between -1.6 and -3.3 ns for over 1,000 iterations on the band floorplan at 42% and
+# strung rebuffer chains of up to 37 cells (run top-grt-12), so here it only sizes, swaps pins and removes buffers,
+# for at most 300 iterations. The slew and capacitance repair above does the buffering.
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_last_gasp -sequence unbuffer,sizeup,swap \
+  -max_iterations 300 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-detailed_placement
+# Buffers of long nets that run from the band to the south strip are put on the net's straight line, over a
+# partition, up to 476 um from the nearest row, where the default reach of 100 rows failed (run top-grt-12).
+detailed_placement -max_displacement {1000 600}
 check_placement -verbose
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 estimate_parasitics -global_routing
