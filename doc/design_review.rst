@@ -162,8 +162,9 @@ check that must show it.
      - The partition's outline is part of the top's floorplan. The partition is reshaped at the same area to be wider
        and lower (1,183.68 x 952.56 um, banks at its corners), so that the four partitions span the length with plain
        channels and the top's logic stands in one band of about 234 um over the whole length.
-     - ``make views-partition`` and sign-off of the partition at its new outline (run partition-route-9); the top's
-       global route at 54% (run top-grt-9)
+     - ``make views-partition`` and sign-off of the partition at its new outline (run partition-route-9, SIGNOFF
+       PASS); the top's global route at 54% (runs top-grt-9 to top-grt-11, overflowed over the banks, see R18) and at
+       42% (run top-grt-12, no overflow)
    * - R17
      - critical
      - With both top banks side by side in the middle of the band (x 1,627 to 3,196 um), the north pin windows of P1 and
@@ -172,8 +173,8 @@ check that must show it.
      - Each bank stands over the channel between a pair of partitions (slots centred at x 1,201 and 3,621 um), where it
        covers the pair's inner north banks and none of their pin windows. The east bank is mirrored, so that the inner
        data halves of both face the correlator between them.
-     - ``make check-top-floorplan`` (banks over their slots, clear of every pin window); cut counts at each bank
-       column at the first global route (run top-grt-9)
+     - ``make check-top-floorplan`` (banks over their slots, clear of every pin window), which passes on them in run
+       top-grt-12; cut counts at each bank column at the first global route (run top-grt-9)
    * - R18
      - critical
      - A bank column of 1,569 um in the middle of the band splits the top's logic into halves of 383,000 um2 against
@@ -181,7 +182,9 @@ check that must show it.
        nets.
      - With the two slots the correlator, tracker and scheduler share the band between the banks, and the west and east
        bank columns carry about 260 and 170 nets.
-     - cut counts at each bank column at the first global route (run top-grt-9)
+     - cut counts at each bank column at the first global route (run top-grt-9). Not met at 54%: about 440 nets
+       crossed each column in every placement tried, against about 350 tracks, because the global router keeps 7 of
+       Metal5's 17 tracks a cell over the kit's SRAM (runs top-grt-9 to top-grt-11). Met at 42% (run top-grt-12)
 
 The first review also worked these through and found them sound: the field widths, both address maps, the count of 448
 coefficients for line 0, line 7 and across a partition boundary, the per-bank access order with odd D, the 240 and 464

@@ -875,6 +875,17 @@ straps, 569 tracks in all. ``scripts/cut_demand.tcl`` counts both on a placed da
 The bank columns are the tightest cuts, at 76% of their tracks before routing, so the global route of each floorplan
 is judged there first.
 
+As built
+~~~~~~~~
+
+The band did not route at 54%. Over a bank only Metal5 runs east-west, and the global router keeps 7 of its 17 tracks
+a cell over the kit's SRAM, whatever grid lies above it, so a bank column carries about 350 nets with the 43 um
+under the bank. Every placement tried put about 440 nets across each column, and global routing overflowed by 10,830,
+6,778 and 10,627 (runs top-grt-9 to top-grt-11; fences per unit in the placer were tried as well and failed, run
+top-place-10). The top is therefore built on the same band at 42%, the lowest utilization tried that routes: the die
+is 4,959.36 x 1,239.84 um, the band 268.38 um with 77 um under each bank, the channels 30 um, and global routing ends
+without overflow (run top-grt-12). The 54% outline stays open in ``signoff/pending``.
+
 Partition
 ~~~~~~~~~
 
