@@ -239,7 +239,10 @@ puts "eco: [llength $reset_nets] reset tree nets held"
 # REPAIR
 global_route -start_incremental -allow_congestion
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -verbose
+# As at global route, setup repair only sizes, swaps pins and removes buffers, for at most 300 iterations: with
+# buffering it swung for over 1,000 iterations on the band floorplan (run top-grt-12).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -sequence unbuffer,sizeup,swap \
+  -max_iterations 300 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 foreach net $reset_nets {
@@ -254,7 +257,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-detailed_placement
+detailed_placement -max_displacement {1000 600}
 foreach inst [$block getInsts] {
   if {[dict exists $statuses [$inst getName]]} {
     $inst setPlacementStatus [dict get $statuses [$inst getName]]
