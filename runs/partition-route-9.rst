@@ -56,3 +56,12 @@ power and IR over the storm window of the workload run, recorded with ``--record
 
 The verdict is SIGNOFF PASS with 29 checks passed. The power doubled because sign-off now averages over the storm
 window only, where the banks draw 4.7 mW against 1.2 mW over the whole run.
+
+Rebuild from an empty build folder
+----------------------------------
+
+The partition was rebuilt from the committed files (placement at four threads, the rest at six; ``make
+place-partition NUM_CORES=4``, ``make views-partition NUM_CORES=6``). Sign-off of the rebuilt eco variant gave SIGNOFF
+PASS with 30 checks, the command's antenna check now among them, and its record check found every figure recorded
+from this run equal (setup +0.095924 ns, hold +0.030152 ns, 24.93 mW). The power report regenerated from it is
+unchanged. Run top-route-3 describes the rebuild of the top on these views.

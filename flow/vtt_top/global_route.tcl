@@ -37,6 +37,18 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 # Buffers of long nets that run from the band to the south strip are put on the net's straight line, over a
 # partition, up to 476 um from the nearest row, where the default reach of 100 rows failed (run top-grt-12).
 detailed_placement -max_displacement {1000 600}
+
+# SECOND REPAIR AFTER LEGALIZATION
+# A repair buffer that lands on rows already full, under a bank or over a partition, is legalized up to 800 um away
+# along its row. In run top-route-3 that left 17 slew and capacitance misses (up to 6.2 ns against 2.5 ns) and one
+# register read path 1.3 ns worse, whose a22oi_1 then drove 0.22 pF to its buffer. The slew and capacitance repair
+# runs again on the legalized cells, setup sizing once more, and the new cells are legalized in their turn.
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_last_gasp -sequence unbuffer,sizeup,swap \
+  -max_iterations 100 -verbose
+detailed_placement -max_displacement {1000 600}
+repair_design -verbose
+detailed_placement -max_displacement {1000 600}
 check_placement -verbose
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -82,11 +82,14 @@ set margin_x [expr {($die_width - $width) / 2}]
 # a lower utilization leaves beyond that to the two ends of the row alike.
 set strip [expr {3 * $row}]
 set band [expr {$height - $strip - $partition_height}]
-set gap [expr {min(30.0, floor(($width - 4 * $partition_width) / 3 / $site) * $site)}]
+# The channel is a whole number of sites: 30 um is not, so the widest channel is 29.76 um (62 sites). A gap of 30.0
+# was rounded up to 30.24 um where the floorplan puts the partitions on sites (variant band42).
+set max_gap [expr {floor(30.0 / $site) * $site}]
+set gap [expr {min($max_gap, floor(($width - 4 * $partition_width) / 3 / $site) * $site)}]
 if {$gap < 10.0} {
   error "outline: partition channels of $gap um, under 10 um"
 }
-set row_offset [expr {$gap < 30.0 ? 0.0 : floor(($width - 4 * $partition_width - 3 * $gap) / 2 / $site) * $site}]
+set row_offset [expr {$gap < $max_gap ? 0.0 : floor(($width - 4 * $partition_width - 3 * $gap) / 2 / $site) * $site}]
 if {$band < $bank_height + 30.0} {
   error "outline: the north band of $band um can't hold a bank with its pin strip"
 }

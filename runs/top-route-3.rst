@@ -1,0 +1,66 @@
+Top route 3 (north band at 42%, rebuilt)
+========================================
+
+The build folder was lost, and both levels were rebuilt from the committed files. The partition came back equal to
+run partition-route-9 to the last digit (below). The top was built on the partition's hand-off views at 42%, the
+outline of run top-grt-12 with one change: a channel between partitions is a whole number of sites, so the widest is
+29.76 um (62 sites) and not 30.24 um, which the outline step had rounded 30 um up to. The die is 4,959.36 x 1,239.84
+um, the band 268.38 um, and the row starts 63.36 um from the west end of the core. The top ran at eight threads from
+synthesis on (variant ``base``).
+
+Partition rebuild
+-----------------
+
+``make place-partition NUM_CORES=4`` and ``make views-partition NUM_CORES=6``, then ``signoff run
+signoff/vtt_partition.toml -j 6``: SIGNOFF PASS, 30 checks passed (the command now also runs its antenna check).
+Its record check compares every recorded figure of run partition-route-9 in ``runs/signoff.csv`` and finds them
+equal: setup +0.095924 ns, hold +0.030152 ns, power 24.93 mW, die 1,127,526 um2. The own checks on the rebuilt
+partition pass: scan shift (4 chains, 1,068 shift cycles), MBIST (clean run and the bank 3 fault), four-state (6,127
+control output samples, none unknown), clock trunk (Metal5, 0.4 um), floorplan (53.2% finished) and
+electromigration.
+
+Probe on the planned partition views
+------------------------------------
+
+While the partition was routed, the top was taken through global route once against an abstract written from the
+partition's placed database and the planned timing arcs (scratch variant, not kept). Its clock tree balanced every
+tap within 0.14 ns of the partitions' 1.91 ns, with setup -0.01 ns on placement parasitics, and global route with
+repair ended at -0.47 ns (correlator multiplier stages). The flow's hold figure there, -0.79 ns at scan inputs of the
+March engine, read +0.10 ns when the same database was timed at the fast corner alone: with both corners loaded the
+flow mixes their clock latencies, as the closing notes of the sign-off command describe. The flow's hold figures
+below are therefore read as upper bounds of the miss, and sign-off's single-corner figures decide.
+
+Placement and clock tree
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup (ns)
+     - hold (ns)
+     - note
+   * - placement
+     - -0.13
+     -
+     - placement parasitics, ideal clocks
+   * - clock tree
+     - -0.40
+     - +0.10
+     - taps 0, 2, 3, 4 and 6 delayed to between 1.96 and 2.34 ns, against the partitions' 2.07 ns
+
+Global route
+------------
+
+Global routing ended without overflow (Metal2 32.9%, Metal3 36.4%, Metal5 27.4%). The repair on global-route
+parasitics then met its sizing limit at -0.346 ns (tracker integrators), and the legalization after it undid much
+of that: with a reach of 1,000 x 600 um, the legalizer moved cells up to 477 um along full rows, and the final
+figure was -1.63 ns with 47 slew and 36 capacitance misses. The worst path was a register read whose ``a22oi_1``
+then drove 0.22 pF to a wire buffer legalized 800 um west of it. A second slew and capacitance repair and a short
+setup sizing after legalization (``flow/vtt_top/global_route.tcl``) took the step to -0.86 ns (TNS -25.85 ns), with
+the tracker integrators worst (105 endpoints) and eight slew pins left, on nets whose buffers the second
+legalization moved again (up to 302 um).
+
+Row use in the band after global route, by 200 um column (cell width over row width): the rows under bank 0 (x 1,000
+to 1,600 um) hold 74 to 78%, the middle 59 to 68%, while the west end beyond the pocket and the east end beyond x
+4,400 um hold almost nothing. Legalization has no room near the cells that repair grows or adds.
