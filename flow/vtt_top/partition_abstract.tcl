@@ -20,8 +20,10 @@ proc keep_if_same {path} {
   file rename -force $path.new $path
 }
 
-set width 1074.24                      ;# 2,238 sites
-set height 1168.02                     ;# 309 rows
+# The band outline of the partition (doc/plan.rst, partition floorplan). The abstract of the earlier, taller outline
+# gave the top's outline step a band of 105.84 um on a clean checkout, where no partition views exist yet.
+set width 1183.68                      ;# 2,466 sites
+set height 952.56                      ;# 252 rows
 set pin_pitch 1.44
 set supply_pitch 75.6
 set supply_width 4.0
