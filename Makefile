@@ -43,7 +43,9 @@ endif
 PARTITION_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/vtt_partition/$(PARTITION_VARIANT)
 PARTITION_LOGS = $(PARTITION_WORK)/logs/ihp-sg13g2/vtt_partition/$(PARTITION_VARIANT)
 PARTITION_REPORTS = $(PARTITION_WORK)/reports/ihp-sg13g2/vtt_partition/$(PARTITION_VARIANT)
-PARTITION_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PARTITION_CONFIG) \
+# The flow's own make runs serially (-j1): under CI's parallel make it looked for 2_1_floorplan.sdc, a side product
+# of the floorplan step, before that step had ended, and stopped on a clean checkout.
+PARTITION_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PARTITION_CONFIG) \
 	WORK_HOME=$(PARTITION_WORK) FLOW_VARIANT=$(PARTITION_VARIANT) NUM_CORES=$(NUM_CORES) \
 	$(if $(LANES),VTT_LANES=$(LANES))
 
@@ -82,7 +84,7 @@ PARTITION_ECO_SOURCE ?= $(PARTITION_RESULTS)
 PARTITION_ECO_VARIANT ?= eco
 PARTITION_ECO_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/vtt_partition/$(PARTITION_ECO_VARIANT)
 PARTITION_ECO_PARASITICS = $(PARTITION_WORK)/eco-parasitics/$(PARTITION_ECO_VARIANT)
-PARTITION_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PARTITION_CONFIG) \
+PARTITION_ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PARTITION_CONFIG) \
 	WORK_HOME=$(PARTITION_WORK) FLOW_VARIANT=$(PARTITION_ECO_VARIANT) NUM_CORES=$(NUM_CORES)
 .PHONY: eco-partition
 eco-partition: finish-partition

@@ -17,7 +17,7 @@ PARTITION_HANDOFF ?= $(CURDIR)/build/vtt_partition/views
 PROVISIONAL_VIEWS = $(TOP_WORK)/abstract
 export PARTITION_VIEWS ?= $(if $(wildcard $(PARTITION_HANDOFF)/vtt_partition.lef),$(PARTITION_HANDOFF),$(PROVISIONAL_VIEWS))
 
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
 	WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=$(NUM_CORES)
 
 .PHONY: eco-top abstract-top synth-top outline-top floorplan-top place-top cts-top grt-top route-top finish-top proof-top check-top-floorplan \
@@ -79,7 +79,7 @@ TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/vtt_top/$(TOP_ECO_VARIANT)
 TOP_ECO_PARASITICS = $(TOP_WORK)/eco-parasitics/$(TOP_ECO_VARIANT)
 TOP_ECO_SPEF_SLOW ?= $(TOP_ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef
 TOP_ECO_SPEF_FAST ?= $(TOP_ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
-TOP_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+TOP_ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
 	WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_ECO_VARIANT) NUM_CORES=$(NUM_CORES)
 .PHONY: eco-top
 eco-top:
