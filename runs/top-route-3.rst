@@ -64,3 +64,39 @@ legalization moved again (up to 302 um).
 Row use in the band after global route, by 200 um column (cell width over row width): the rows under bank 0 (x 1,000
 to 1,600 um) hold 74 to 78%, the middle 59 to 68%, while the west end beyond the pocket and the east end beyond x
 4,400 um hold almost nothing. Legalization has no room near the cells that repair grows or adds.
+
+A lower placement density was tried beside it to give legalization room (scratch variant ``d62``, ``PLACE_DENSITY
+= 0.62`` in place of 0.72, from the same floorplan, six threads). Row use fell to 50 to 55% along the band, but the
+placer then pulled the tracker's loop state further west towards the register block (105 of its 464 flops within 250
+um of the west end) and spread the CORDIC from x 1,750 to 4,200 um: setup read -0.73 ns after placement (-0.13 at
+0.72) and -0.42 ns after the tree, and global routing, which had ended at once at 0.72, needed its congestion
+iterations. It was stopped there, and the route went on from the 0.72 placement.
+
+Detailed route
+--------------
+
+The detailed router reached 0 violations at its 9th stubborn-tile pass, about 75 minutes after it started. The
+flow's first antenna round then found 175 antenna violations, put in diodes and routed again from the start; that
+route converged slowly at the east end of bank 0 (x 1,620 to 1,800 um, Metal5 and Metal2 shorts among the nets
+that cross the bank on Metal5): 15,742 violations, then 1,807, 282, 248, 224, 216, 139, 101 and 36, about 8 to 15
+minutes an iteration. Its 11th iteration then stood at one tile on a single thread for over 30 minutes, and the
+step was stopped 2 hours 50 minutes after the route began. The flow now skips the antenna rounds after detailed
+routing (``SKIP_ANTENNA_REPAIR_POST_DRT``), and the route was started again from the same global route.
+
+Beside it, a copy of the clock-tree database was taken through global route with antenna repair before detailed
+routing (scratch variant ``ant``). The repair put in 5 diodes and 3 jumpers and ended at 0 antenna violations, and
+the step then stopped on the parasitics estimate that follows it (EST-0005, no global routes), so that route was
+not started and the change was dropped.
+
+Logic checks on the clock-tree netlist
+--------------------------------------
+
+``make check-scan-top check-mbist-top check-four-state-top`` took the top's latest database, the clock tree's
+``4_cts.odb``, with the partition's final netlist:
+
+- scan shift: PASS, 21 chains, 2,356 shift cycles at 40 ns, every bit at every scan output as sent;
+- MBIST: PASS, four runs from the TAP on all 18 banks, clean, then the fails named on partition 2, correlation bank
+  1 and (``MBIST_CTRL.INJECT``) correlation bank 0;
+- four-state: PASS, 74,737 control output samples, none X or Z.
+
+These are not yet the checks on the final netlist, which wait for the routed top.

@@ -83,6 +83,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # Setup is repaired at global route to this margin: sign-off read 0.6 ns worse than the flow's last report on run
 # top-route-1, and the ECO round on sign-off's parasitics takes what is left.
 export GRT_SETUP_MARGIN = 0.2
+# The flow's antenna rounds after detailed routing are skipped. In run top-route-3 the router reached 0 violations
+# in 75 minutes, and the first round (175 antenna violations) routed the top again from the start and had not
+# converged after 150 minutes (36 violations, one tile at the east end of bank 0 on a single thread). check_antennas
+# still reports what is left, and sign-off's antenna check judges it.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/post_drt.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/pre_report.tcl
 
