@@ -193,6 +193,7 @@ signoff:
 	signoff run signoff/vtt_top.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/vtt_top || failed=1; \
 	$(MAKE) --no-print-directory -k checks || failed=1; \
 	$(MAKE) --no-print-directory power-reports || failed=1; \
+	$(MAKE) --no-print-directory paths-reports || failed=1; \
 	exit $$failed
 
 # CI

@@ -6,7 +6,7 @@ measures, and we hold them with short scripts of our own. Each check prints a li
 ``PASS`` or ``FAIL``, exits nonzero on failure, and has a bad case that feeds it a broken input and passes only when
 the check fails. A missing input, an unread report and a crash are failures. The targets are in ``scripts/checks.mk``,
 ``scripts/clock.mk`` and ``scripts/power.mk``, with the floorplan checks in the ``Makefile`` and
-``flow/vtt_top/top.mk``. ``make -k checks`` runs every target of the table below but ``power-reports``, and
+``flow/vtt_top/top.mk``. ``make -k checks`` runs every target of the table below but ``power-reports`` and ``paths-reports``, and
 ``make signoff`` runs it after the sign-off runs of both levels.
 
 Unless a target is given another input, each check takes the final database of its level: the ECO round's
@@ -58,6 +58,11 @@ flow. The checks that read sign-off's views take them from ``build/signoff/vtt_p
      - writes the power integrity report of each level, and refuses a run that lacks any of its inputs
      - sign-off's run folder of each level and the electromigration check's log on it
      - ``power-report-bad``: the partition's run with its IR check taken out of ``report.json``
+   * - ``paths-reports``
+     - writes the three worst setup and hold paths of each mode and corner of each level (``doc/paths_LEVEL.rst``),
+       and refuses a missing report, a path without a slack and a report without a path
+     - sign-off's ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` of each level
+     - ``paths-report-bad``: a run folder without path reports
 
 Three scripts measure the top's floorplan without a verdict of their own: ``scripts/unit_cells.tcl``,
 ``scripts/cut_demand.tcl`` and ``scripts/congestion_map.py``. ``scripts/port_table.tcl`` writes the port table of

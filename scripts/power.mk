@@ -46,3 +46,23 @@ power-report-bad: $(EM_PARTITION_LOG)
 	if $(POWER_REPORT) --run $(POWER_BAD)/run --em $(POWER_BAD)/em_check.log --out $(POWER_BAD)/power.rst; then \
 	  echo "power-report-bad: the report was written without the IR section"; exit 1; \
 	else echo "power-report-bad: the generator failed on the missing IR section, as it must"; fi
+
+# WORST PATHS
+# The worst setup and hold paths of each mode and corner, from each level's sign-off run (scripts/paths_report.py).
+# The bad case points the generator at a run folder without path reports, and it must fail.
+PATHS_REPORT = python3 scripts/paths_report.py
+.PHONY: paths-reports paths-report-bad
+paths-reports: doc/paths_vtt_partition.rst doc/paths_vtt_top.rst
+
+doc/paths_vtt_partition.rst: $(PARTITION_SIGNOFF)/report.json scripts/paths_report.py
+	$(PATHS_REPORT) --run $(PARTITION_SIGNOFF) --label "$(or $(POWER_PARTITION_RUN),vtt_partition)" --out $@
+
+doc/paths_vtt_top.rst: $(TOP_SIGNOFF)/report.json scripts/paths_report.py
+	$(PATHS_REPORT) --run $(TOP_SIGNOFF) --label "$(or $(POWER_TOP_RUN),vtt_top)" --out $@
+
+paths-report-bad:
+	rm -rf $(CHECKS)/paths-bad
+	mkdir -p $(CHECKS)/paths-bad/run
+	if $(PATHS_REPORT) --run $(CHECKS)/paths-bad/run --label bad --out $(CHECKS)/paths-bad/paths.rst; then \
+	  echo "paths-report-bad: a page was written without path reports"; exit 1; \
+	else echo "paths-report-bad: the generator failed without path reports, as it must"; fi
