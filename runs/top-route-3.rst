@@ -100,3 +100,46 @@ Logic checks on the clock-tree netlist
 - four-state: PASS, 74,737 control output samples, none X or Z.
 
 These are not yet the checks on the final netlist, which wait for the routed top.
+
+Route without the antenna rounds
+--------------------------------
+
+Started again from the same global route at eight threads, the router repeated its first route to the violation
+(20,205, 9,573, 8,781, 702, ... 29, 0) and ended at 0 violations after 77 minutes. ``check_antennas`` then reported
+175 nets (199 pins) over the antenna rule, which the flow now leaves standing. ``make finish-top`` wrote the final
+database and the merged GDS (``doc/vtt_top_routed.png``).
+
+Sign-off timing and layout checks
+---------------------------------
+
+``signoff run signoff/vtt_top.toml -j 12 --only parasitics,slack,electrical,clocks,routing,antenna -D
+results=build/vtt_top/results/ihp-sg13g2/vtt_top/base`` (its own output folder; a partial run, no verdict):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - setup, slow corner, func and bist
+     - -2.835 ns, 242 of 6,819 endpoints, TNS -122.4 ns; worst ``u_apb.reg_addr[4]`` to
+       ``u_core.u_registers.reg_rdata[7]`` (the register read select)
+   * - recovery, slow corner
+     - -0.236 ns, 14 endpoints, from the core reset synchronizer to the tracker's integrators
+   * - hold, every mode and corner
+     - +0.065 ns
+   * - shift setup
+     - +3.721 ns
+   * - slew and capacitance, slow corner
+     - 40 slew pins (worst ``_34335_/C`` 4.43 ns against 2.507 ns) and 31 capacitance pins (worst
+       ``place12225/X`` 918.6 fF against 600 fF): the nets whose buffers legalization moved at global route
+   * - port skew
+     - 0.869 ns against 0.5 ns at one port register (``u_core.u_correlator.stage5_product_c[0]``)
+   * - routing
+     - 2 shorts on Metal4, VDD and VSS against the clock spine's via stacks at (2,474.34, 977.34) and (2,800.14,
+       977.34) um: the band's supply via stacks land on the root buffer's and a tap's stacks at this die length
+   * - antenna
+     - 175 nets over the rule (worst ratio 639.7 against 200)
+   * - parasitics
+     - pass
+
+The worst setup and hold paths of each mode and corner are in ``doc/paths_vtt_top.rst``.

@@ -19,11 +19,11 @@ record check found every figure equal to those recorded from run partition-route
 
 The top stands on the north band floorplan at 42% utilization, the lowest tried that routes: three placements of the
 same band at the specification's 54% overflowed global routing over both correlation banks (runs top-grt-9 to
-top-grt-11). It was rebuilt from synthesis on the partition's final views with the flow scripts of commit 3122be5 (run
-top-route-3) and routes globally
-without overflow, at setup -0.86 ns on the flow's estimate. Its detailed route reached 0 violations; the flow's antenna round after it (175 antenna violations) routed the top again, and that reroute had not converged after 2 hours 50 minutes (36 violations at its 11th iteration). The route was started again without the flow's antenna rounds and was running when these figures were written. The top has therefore no sign-off run on this
-floorplan. Its last sign-off (top-signoff-3, on the earlier floorplan of top-route-2) is superseded and its figures
-are not repeated here. Every miss stands in `signoff/pending`.
+top-grt-11). It was rebuilt from synthesis on the partition's final views (run top-route-3, flow scripts of commit
+3122be5 with the antenna rounds after routing skipped, commit cb3520e) and routed to 0 router violations; no ECO round
+was run on it. Sign-off's timing and layout checks on it read setup -2.835 ns, hold +0.065 ns, 40 slew and 31
+capacitance pins, 175 antenna nets and two shorts between supply and clock-spine via stacks. @@WHOLE@@ Every miss
+stands in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -37,12 +37,14 @@ are not repeated here. Every miss stands in `signoff/pending`.
 | partition electromigration at 1.25 x storm current | <= 60% of the LEF's DC limit | 0.240 of the derated limit (VSS Metal1) | `make check-em-partition` on the same run |
 | partition utilization, finished | 53% | 53.2% | `make check-floorplan-final` |
 | partition scan shift, MBIST, four-state | pass | 4 chains shift; clean MBIST run and the bank 3 fault found; no control output unknown | `make check-scan-partition check-mbist-partition check-four-state-partition` |
-| top sign-off | SIGNOFF PASS | not run on the band floorplan | top-route-3 |
+| top sign-off | SIGNOFF PASS | whole run @@VERDICT@@ | top-signoff-4 on top-route-3 |
 | top scan shift, MBIST, four-state | pass | on the clock-tree netlist with the partition's final netlist: 21 chains shift (2,356 cycles); clean MBIST run from the TAP on all 18 banks, and the faults named on partition 2, correlation bank 1 and correlation bank 0; 74,737 control output samples, none unknown. Not yet on the routed netlist | `make check-scan-top check-mbist-top check-four-state-top` on top-route-3's 4_cts.odb |
-| top setup, slow corner | >= 0 ns | -0.86 ns at global route (flow's estimate; tracker integrators, register reads) | top-route-3 |
-| top hold | >= 0 ns | +0.10 ns after the clock tree; the flow's later figures mix corners (a probe read -0.79 ns with both corners loaded and +0.10 ns at the fast corner alone) | top-route-3 |
-| top slew, capacitance | Liberty limits | eight slew pins at global route, on nets whose buffers legalization moved | top-route-3 |
-| top routing | clean | global route without overflow; detailed route 0 violations before the antenna round; the antenna round's reroute at 36 violations after 11 iterations, not ended | top-route-3 |
+| top setup, slow corner, func and bist | >= 0 ns | -2.835 ns, 242 endpoints (register read select, `reg_addr` to `reg_rdata`); recovery -0.236 ns (reset to the tracker's integrators); -0.86 ns at global route on the flow's estimate | sign-off timing checks on top-route-3 |
+| top hold, every mode and corner | >= 0 ns | +0.065 ns | same |
+| top slew, capacitance | Liberty limits | 40 slew and 31 capacitance pins at the slow corner, on nets whose buffers legalization moved at global route | same |
+| top port skew | 0.5 ns | 0.869 ns at one register (`stage5_product_c[0]`) | same |
+| top antennas | check_antennas clean | 175 nets over the rule; the flow's antenna rounds after routing are skipped | same |
+| top routing | clean | 0 router violations; sign-off finds 2 shorts on Metal4 between the supply via stacks and the clock spine's stacks (root buffer and a tap) | same |
 | top utilization, (top cells + banks) / (core - partitions) | 54% | 43.0% at placement (die 4,959.36 x 1,239.84 um); 54% overflowed global routing by 6,778 to 10,830 | top-route-3; top-grt-9 to top-grt-11 |
 | plain channels between partitions | <= 30 um | 29.76 um | `make check-top-floorplan` on top-route-3 |
 | top outline | 4:1 | 4.000:1 | same |
@@ -58,15 +60,21 @@ are not repeated here. Every miss stands in `signoff/pending`.
 planned 17,500. The specification's bound at one lane is 464 cycles.
 
 Open, by class:
-- Top routing and sign-off: the antenna round's reroute had not ended, and the route was started again without the
-  flow's antenna rounds (``SKIP_ANTENNA_REPAIR_POST_DRT``). The top's sign-off run, its routed picture, and the own checks that read the routed top (clock balance, flat timing, electromigration, final-netlist scan, MBIST and four-state) wait for it. The reroute stalls at the east end of bank 0, where the nets that cross the bank on Metal5 meet the bank's pins.
+- Top layout: two shorts on Metal4 where the band's supply via stacks land on the clock spine's stacks (root buffer
+  and one tap; pdn.tcl keeps its stacks clear of the spine's trunk but not of these drops at this die length), and 175
+  antenna nets, since the flow's antenna rounds after routing are skipped (the first round's reroute stalled at bank
+  0 for over two hours). Neither is fixed.
+- Top electrical: 40 slew and 31 capacitance pins on nets whose repair buffers legalization moved up to 477 um at
+  global route; one port register 0.869 ns off the port skew bound.
 - Top timing: the tracker's loop state (integrators and slope accumulators) is placed along 1,750 um of the band,
   pulled west by the register block's readback of the slope accumulators, and the register read path spans the same
-  stretch. Legalization after each repair moves repair buffers hundreds of micrometres along the full rows under bank
-  0 and in the middle of the band. A lower placement density (0.62) spread the loop state further and congested global
-  routing (run top-route-3). Not closed.
-- Top floorplan: utilization 42% against 54% (three band placements at 54% overflowed); the top's clock balance and
-  flat timing are not measured on the routed band top.
+  stretch; sign-off's worst path (-2.835 ns) is that register read. Legalization after each repair moves repair
+  buffers hundreds of micrometres along the full rows under bank 0 and in the middle of the band. A lower placement
+  density (0.62) spread the loop state further and congested global routing (run top-route-3). Not closed.
+- Top floorplan: utilization 42% against 54% (three band placements at 54% overflowed).
+- Own checks on the routed top (clock balance, flat timing, electromigration, final-netlist scan, MBIST and
+  four-state) have not run; scan, MBIST and four-state pass on its clock-tree netlist.
+- No ECO round was run on the band top.
 - Release 1.0 needs a clean `make signoff` at both levels, which has not been run.
 
 ## Layout of the repository
