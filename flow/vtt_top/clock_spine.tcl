@@ -45,6 +45,54 @@ set root_x [expr {($middle - [um 6.0]) / $site * $site}]
 set core [$block getCoreArea]
 set tap_count 8
 set stretch [expr {double([$core dx]) / $tap_count}]
+# The spine's via stacks drop through Metal4 onto each buffer's pins, so no buffer may stand under a Metal4 supply
+# stripe: at the 42% die the root stood over the VDD stripe of the P1-P2 channel and tap 4 under a VSS stripe of the
+# band, and sign-off found both stacks shorted to the supplies (run top-route-3). A buffer moves east by whole sites,
+# then west, until it keeps 0.5 um from every Metal4 supply stripe that crosses its row.
+proc vtt_metal4_stripes {block row_y row_top} {
+  set stripes {}
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "Metal4"} {
+          continue
+        }
+        if {[$box yMax] > $row_y && [$box yMin] < $row_top} {
+          lappend stripes [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  return $stripes
+}
+
+proc vtt_clear_x {x width site stripes} {
+  set margin [um 0.5]
+  for {set step 0} {$step < 200} {incr step} {
+    foreach candidate [list [expr {$x + $step * $site}] [expr {$x - $step * $site}]] {
+      set clear 1
+      foreach stripe $stripes {
+        lassign $stripe x0 x1
+        if {$candidate - $margin < $x1 && $candidate + $width + $margin > $x0} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return $candidate
+      }
+    }
+  }
+  error "clock spine: no place clear of the Metal4 supply stripes near x [expr {$x / 1000.0}] um"
+}
+
+set buffer_width [$buffer_master getWidth]
+set stripes [vtt_metal4_stripes $block $row_y [expr {$row_y + [[$spine_row getSite] getHeight]}]]
+set root_x [vtt_clear_x $root_x $buffer_width $site $stripes]
 set root [odb::dbInst_create $block $buffer_master clk_spine_root]
 $root setOrient [$spine_row getOrient]
 $root setLocation $root_x $row_y
@@ -55,6 +103,7 @@ for {set index 0} {$index < $tap_count} {incr index} {
   if {abs($x - $root_x) < [um 20.0]} {
     set x [expr {$root_x + [um 19.2]}]
   }
+  set x [vtt_clear_x $x $buffer_width $site $stripes]
   set tap [odb::dbInst_create $block $buffer_master clk_top_tap$index]
   $tap setOrient [$spine_row getOrient]
   $tap setLocation $x $row_y
