@@ -44,3 +44,4 @@ top-grt-12,vtt_top,global route,-2.09,-73.91,0.10,0,,,band at 42% (variant band4
 top-route-3,vtt_top,global route,-0.86,-25.85,-1.07,0,,,rebuilt at 42% with 29.76 um channels; legalization after repair moved cells up to 477 um (-0.35 before it; -1.63 after); second repair after legalization; flow hold mixes corners (fast corner alone +0.10 in the probe)
 top-route-3-d62,vtt_top,global route (stopped),-0.42,,0.10,,,,PLACE_DENSITY 0.62 probe: -0.73 after placement and -0.42 after the tree; global route needed congestion iterations; stopped and dropped
 top-route-3,vtt_top,route (sign-off timing checks),-2.835,-122.4,0.065,0,2,6148813,route without antenna rounds: 0 router violations; sign-off: 2 spine/supply shorts on Metal4, 175 antenna nets, 40 slew and 31 capacitance pins, port skew 0.869 ns, recovery -0.236 ns
+top-signoff-4,vtt_top,sign-off,-2.835,-122.4,0.065,0,2,6148813,SIGNOFF FAIL 21 passed; failed routing (2 spine/supply shorts) antenna (175) ir (on the shorted grid) drc (2 NW.b1) lvs (VDD-VSS-clk_spine) clocks (port skew 0.869); open slack electrical goals

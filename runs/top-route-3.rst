@@ -143,3 +143,31 @@ results=build/vtt_top/results/ihp-sg13g2/vtt_top/base`` (its own output folder; 
      - pass
 
 The worst setup and hold paths of each mode and corner are in ``doc/paths_vtt_top.rst``.
+
+Whole sign-off run (top-signoff-4)
+----------------------------------
+
+``signoff run signoff/vtt_top.toml -j 12 --record -D results=build/vtt_top/results/ihp-sg13g2/vtt_top/base``. Beside
+the figures above: LVS finds one short, VDD with VSS with ``clk_spine``, which is the two Metal4 shorts joined
+through the spine, and the static IR check, on that shorted grid, reads 3.21% (VDD) and 6.85% (VSS) against 0.64%;
+neither IR figure describes the grid. Bench, gate-level simulation, equivalence, RTL proof, crossings, macros, grid,
+placement, power, coverage and mutants pass. DRC finds two markers of NW.b1 (p-well width between n-wells of different nets) at (1,265.84, 1,044.08) and (3,692.72, 1,044.08) um, beside the banks; their cause was not read. The verdict is SIGNOFF FAIL, 21 passed; failed routing, antenna, ir, drc, lvs and clocks; open slack, electrical and goals.
+
+Cause of the shorts and the fix
+-------------------------------
+
+The spine's via stacks drop from TopMetal1 through Metal4 onto the root's and the taps' pins. At the 42% die the root
+(x 2,473.44 um) stood over the VDD Metal4 stripe of the P1-P2 channel (x 2,472.34 to 2,474.54 um), and of the eight
+taps, four stood under band stripes (taps 1, 3, 4 and 6); two of those five buffers had a pin stack on the stripe.
+``flow/vtt_top/clock_spine.tcl`` now moves each spine buffer by whole sites until it keeps 0.5 um from every Metal4
+supply stripe across its row. On a floorplan of the same synthesis (scratch variant ``spinefix``) the root moved to
+x 2,475.36 um and no spine buffer stands under a Metal4 supply stripe (five on this run's final database, by the same
+count). The top has not been rebuilt with it.
+
+Own checks on the routed top
+----------------------------
+
+On ``6_final.odb``: scan shift PASS (21 chains, 2,356 cycles), MBIST PASS (clean run, then fails named on partition 2,
+correlation bank 1 and correlation bank 0), four-state PASS (74,737 samples), clock trunk PASS (TopMetal1 3.28 um over
+4,368.7 um, 6.4 um of Metal5 jogs), floorplan: utilization 45.9% finished and die area fail, every other item passes.
+Clock balance, flat timing and electromigration were not run.

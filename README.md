@@ -22,7 +22,9 @@ same band at the specification's 54% overflowed global routing over both correla
 top-grt-11). It was rebuilt from synthesis on the partition's final views (run top-route-3, flow scripts of commit
 3122be5 with the antenna rounds after routing skipped, commit cb3520e) and routed to 0 router violations; no ECO round
 was run on it. Sign-off's timing and layout checks on it read setup -2.835 ns, hold +0.065 ns, 40 slew and 31
-capacitance pins, 175 antenna nets and two shorts between supply and clock-spine via stacks. @@WHOLE@@ Every miss
+capacitance pins, 175 antenna nets and two shorts between supply stripes and clock-spine via stacks, which short VDD to VSS
+in LVS and make the IR figures meaningless. The whole sign-off run (top-signoff-4, recorded) reads SIGNOFF FAIL with 21 checks passed, bench, gate-level simulation, equivalence, crossings and power among them; DRC finds two NW.b1 markers beside the banks (1,265.84 and 3,692.72 um, y 1,044.08 um), whose cause was not read. The spine's buffers are now kept clear of the Metal4 stripes
+(commit a163c63, checked on a floorplan), and the top is not rebuilt with it. Every miss
 stands in `signoff/pending`.
 
 | target | specification | measured | run |
@@ -37,15 +39,18 @@ stands in `signoff/pending`.
 | partition electromigration at 1.25 x storm current | <= 60% of the LEF's DC limit | 0.240 of the derated limit (VSS Metal1) | `make check-em-partition` on the same run |
 | partition utilization, finished | 53% | 53.2% | `make check-floorplan-final` |
 | partition scan shift, MBIST, four-state | pass | 4 chains shift; clean MBIST run and the bank 3 fault found; no control output unknown | `make check-scan-partition check-mbist-partition check-four-state-partition` |
-| top sign-off | SIGNOFF PASS | whole run @@VERDICT@@ | top-signoff-4 on top-route-3 |
-| top scan shift, MBIST, four-state | pass | on the clock-tree netlist with the partition's final netlist: 21 chains shift (2,356 cycles); clean MBIST run from the TAP on all 18 banks, and the faults named on partition 2, correlation bank 1 and correlation bank 0; 74,737 control output samples, none unknown. Not yet on the routed netlist | `make check-scan-top check-mbist-top check-four-state-top` on top-route-3's 4_cts.odb |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; failed routing, antenna, ir, drc, lvs, clocks; open slack, electrical, goals (recorded with `--record`) | top-signoff-4 on top-route-3 |
+| top scan shift, MBIST, four-state | pass | on the routed netlist with the partition's final netlist: 21 chains shift (2,356 cycles); clean MBIST run from the TAP on all 18 banks, and the faults named on partition 2, correlation bank 1 and correlation bank 0; 74,737 control output samples, none unknown | `make check-scan-top check-mbist-top check-four-state-top` on top-route-3's 6_final.odb |
 | top setup, slow corner, func and bist | >= 0 ns | -2.835 ns, 242 endpoints (register read select, `reg_addr` to `reg_rdata`); recovery -0.236 ns (reset to the tracker's integrators); -0.86 ns at global route on the flow's estimate | sign-off timing checks on top-route-3 |
 | top hold, every mode and corner | >= 0 ns | +0.065 ns | same |
 | top slew, capacitance | Liberty limits | 40 slew and 31 capacitance pins at the slow corner, on nets whose buffers legalization moved at global route | same |
 | top port skew | 0.5 ns | 0.869 ns at one register (`stage5_product_c[0]`) | same |
 | top antennas | check_antennas clean | 175 nets over the rule; the flow's antenna rounds after routing are skipped | same |
-| top routing | clean | 0 router violations; sign-off finds 2 shorts on Metal4 between the supply via stacks and the clock spine's stacks (root buffer and a tap) | same |
-| top utilization, (top cells + banks) / (core - partitions) | 54% | 43.0% at placement (die 4,959.36 x 1,239.84 um); 54% overflowed global routing by 6,778 to 10,830 | top-route-3; top-grt-9 to top-grt-11 |
+| top DRC | clean | 2 markers of NW.b1 (p-well width between n-wells of different nets) at x 1,265.84 and 3,692.72 um, y 1,044.08 um, beside the banks; cause not read | top-signoff-4 |
+| top routing, LVS | clean | 0 router violations; sign-off finds 2 shorts on Metal4 between supply stripes and the clock spine's via stacks (root buffer and tap 4), which LVS reads as VDD with VSS with `clk_spine` | top-signoff-4 |
+| top static IR drop at 1.25 x storm power | <= 0.64% | not measured: 3.21% (VDD) and 6.85% (VSS) read on the shorted grid | top-signoff-4 |
+| top utilization, (top cells + banks) / (core - partitions) | 54% | 45.9% finished, 43.0% at placement (die 4,959.36 x 1,239.84 um); 54% overflowed global routing by 6,778 to 10,830 | `make check-top-floorplan-final` on top-route-3; top-grt-9 to top-grt-11 |
+| clock trunks, double width | TopMetal1 (top), Metal5 (partition) | top spine 3.28 um on TopMetal1 over 4,368.7 um (6.4 um of Metal5 jogs), partition trunk 0.4 um on Metal5 | `make check-clock-trunk-top check-clock-trunk-partition` |
 | plain channels between partitions | <= 30 um | 29.76 um | `make check-top-floorplan` on top-route-3 |
 | top outline | 4:1 | 4.000:1 | same |
 | top scan chains | <= 1,000 flops, one domain | chains 16 to 18 of 978 on `clk`, 19 of 91 on `pclk`, 20 of 50 on `tck` | same |
@@ -60,8 +65,10 @@ stands in `signoff/pending`.
 planned 17,500. The specification's bound at one lane is 464 cycles.
 
 Open, by class:
-- Top layout: two shorts on Metal4 where the band's supply via stacks land on the clock spine's stacks (root buffer
-  and one tap; pdn.tcl keeps its stacks clear of the spine's trunk but not of these drops at this die length), and 175
+- Top layout: two shorts on Metal4 where the clock spine's via stacks drop onto the root buffer and tap 4, which stood
+  under Metal4 supply stripes at this die length (LVS: VDD with VSS with `clk_spine`; the IR check is not
+  meaningful on that grid). clock_spine.tcl now moves spine buffers clear of the stripes; a rebuild of the top from
+  its floorplan is needed. 175
   antenna nets, since the flow's antenna rounds after routing are skipped (the first round's reroute stalled at bank
   0 for over two hours). Neither is fixed.
 - Top electrical: 40 slew and 31 capacitance pins on nets whose repair buffers legalization moved up to 477 um at
@@ -72,8 +79,8 @@ Open, by class:
   buffers hundreds of micrometres along the full rows under bank 0 and in the middle of the band. A lower placement
   density (0.62) spread the loop state further and congested global routing (run top-route-3). Not closed.
 - Top floorplan: utilization 42% against 54% (three band placements at 54% overflowed).
-- Own checks on the routed top (clock balance, flat timing, electromigration, final-netlist scan, MBIST and
-  four-state) have not run; scan, MBIST and four-state pass on its clock-tree netlist.
+- Own checks on the routed top: scan shift, MBIST, four-state, clock trunk pass; clock balance, flat timing and
+  electromigration have not run (electromigration and the power report would read the shorted grid).
 - No ECO round was run on the band top.
 - Release 1.0 needs a clean `make signoff` at both levels, which has not been run.
 
