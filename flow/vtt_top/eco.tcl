@@ -58,6 +58,11 @@ foreach inst [$block getInsts] {
 source $::env(TOP_DIR)/spine_wire.tcl
 vtt_spine_hold
 
+# BAND SUPPLY LINKS
+# A database routed before the links existed gets them here (band_supply.tcl); one that has them is left as it is.
+source $::env(TOP_DIR)/band_supply.tcl
+vtt_band_supply_links
+
 set before [net_signatures $block]
 set statuses {}
 set masters {}
@@ -308,8 +313,18 @@ foreach net $reset_nets {
 }
 puts "eco: [llength $reset_nets] reset tree nets held"
 
+# OUTPUT PORT BUFFERS
+source $::env(TOP_DIR)/port_buffers.tcl
+puts "eco: [vtt_buffer_output_ports $block sg13g2_buf_4] output ports buffered"
+
 # REPAIR
+# Repair reads the parasitics of the global routes. With sign-off's parasitics alone, every net that repair made or
+# changed had none (EST-0027, wire load models), and the first round left a buf_1 driving 1.84 mm of the scheduler's
+# corr_slope[13] at 3.76 ns of slew and 597 fF (run top-signoff-5).
 global_route -start_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10 -verbose
 # As at global route, setup repair only sizes, swaps pins and removes buffers, for at most 300 iterations: with
 # buffering it swung for over 1,000 iterations on the band floorplan (run top-grt-12).

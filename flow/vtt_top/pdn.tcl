@@ -31,10 +31,11 @@ add_pdn_connect -grid top -layers {Metal1 Metal4}
 add_pdn_connect -grid top -layers {Metal4 TopMetal2}
 
 # TopMetal2 pairs run the whole length: a narrow pair over the south strip, pairs at an even pitch over the
-# partitions, and three over the band. The band's lowest pair stands 22 um above the partitions, 6 um clear of the
+# partitions, and three over the band. The band's lowest pair stands 26 um above the partitions, 10 um clear of the
 # spine, which runs on TopMetal1 two rows above them, and its highest just inside the core's top edge. With the pair
 # 40 um up, the grid generator filled the gap below the banks with a TopMetal2 channel strap of its own, whose stacked
-# vias landed 1.5 um from the spine.
+# vias landed 1.5 um from the spine. At 22 um the links of band_supply.tcl that pass under the lowest strap had room
+# for one row of cuts between the spine and that strap; at 26 um they have three.
 add_pdn_stripe -grid top -layer TopMetal2 -width 3.0 -spacing 2.0 -pitch 100.0 -number_of_straps 1 -offset 0.5 \
   -starts_with POWER
 set first [expr {round(($partition_bottom + 40.0) * 100) / 100.0}]
@@ -43,7 +44,7 @@ set pairs [expr {int(ceil(($last - $first) / 100.0))}]
 set pitch [expr {round(($last - $first) / $pairs / 0.01) * 0.01}]
 add_pdn_stripe -grid top -layer TopMetal2 -width 10.0 -spacing 4.0 -pitch $pitch -number_of_straps [expr {$pairs + 1}] \
   -offset [expr {$first - $core_bottom}] -starts_with POWER
-set band_first [expr {round(($partition_top + 22.0) * 100) / 100.0}]
+set band_first [expr {round(($partition_top + 26.0) * 100) / 100.0}]
 set band_last [expr {$core_top - 26.0}]
 set band_pitch [expr {round(($band_last - $band_first) / 2 / 0.01) * 0.01}]
 add_pdn_stripe -grid top -layer TopMetal2 -width 10.0 -spacing 4.0 -pitch $band_pitch -number_of_straps 3 \
