@@ -922,8 +922,18 @@ A partition has Metal1 rails, Metal5 straps and TopMetal1 straps. The Metal5 str
 pins, and the TopMetal1 straps are the partition's supply pins. The top has TopMetal2 straps along the long axis that
 carry supply only. VDD and VSS each enter from the chip grid at six TopMetal2 taps spaced evenly along the length, and
 drop through TopVia2 to the partitions' TopMetal1 and to the top's own grid. Over the turned correlation banks the top
-lays Metal5 straps along each Metal4 supply pin, joined to it by Via4, and crosses them with TopMetal1 straps. The north
-channel's rows take their supply from the TopMetal2 straps through stacked vias at a wide pitch, clear of the clock spine.
+lays Metal5 straps along each Metal4 supply pin, joined to it by Via4, and crosses them with TopMetal1 straps. The
+band's rows take their supply from the band's three TopMetal2 pairs through Metal4 straps and stacked vias, clear of
+the clock spine.
+
+The band's straps take their current from the partitions' supply pins, since the straps over the partitions and over
+the band all run east-west and would otherwise meet only where a Metal4 strap runs through a channel or an end strip
+(80.6 mV of drop on VSS in run top-route-4). A TopMetal2 link runs north over each of the partitions' 96 VDD and 96
+VSS pins, joined to it by TopVia2 cuts, and reaches the band above the spine. There a TopMetal1 strap of the link's
+width runs north across the band and joins each band strap of its net; for VSS it also carries the link under the
+band's lowest strap, which is VDD. The TopMetal1 straps keep the spacing to the spine, the banks' straps and the via
+stacks of the Metal4 straps, moving sideways with a TopMetal2 jog where they must (``flow/vtt_top/band_supply.tcl``,
+run top-pwr-1).
 
 The drops of the two levels add, so the 2% static IR limit at 1.25 times storm power is shared between them:
 

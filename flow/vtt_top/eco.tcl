@@ -318,11 +318,15 @@ source $::env(TOP_DIR)/port_buffers.tcl
 puts "eco: [vtt_buffer_output_ports $block sg13g2_buf_4] output ports buffered"
 
 # REPAIR
-# Repair reads the parasitics of the global routes. With sign-off's parasitics alone, every net that repair made or
-# changed had none (EST-0027, wire load models), and the first round left a buf_1 driving 1.84 mm of the scheduler's
-# corr_slope[13] at 3.76 ns of slew and 597 fF (run top-signoff-5).
+# With sign-off's parasitics alone, every net that repair made or changed had none (EST-0027, wire load models), and
+# the first round left a buf_1 driving 1.84 mm of the scheduler's corr_slope[13] at 3.76 ns of slew and 597 fF (run
+# top-signoff-5). So the nets are first estimated from placement, which sets the estimate that repair keeps up to date
+# on the nets it changes, and sign-off's parasitics are then read again over the rest. Estimates from the global
+# routes failed here (RSZ-0074: the incremental global routes of a routed net did not reach all of its pins).
 global_route -start_incremental -allow_congestion
-estimate_parasitics -global_routing
+estimate_parasitics -placement
+read_spef -corner slow $::env(VTT_SPEF_SLOW)
+read_spef -corner fast $::env(VTT_SPEF_FAST)
 report_worst_slack -max
 report_worst_slack -min
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10 -verbose
