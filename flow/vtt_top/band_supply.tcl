@@ -128,15 +128,37 @@ proc vtt_band_supply_links {} {
     error "band supply: no vtt_partition instance"
   }
 
-  # A database that has its links already (one routed after them) is left as it is.
+  # A database that has its links already (one routed after them) keeps them, but a jog narrower than TopMetal2's
+  # minimum width grows south to that width. With the band's lowest strap 22 um above the partitions, the jogs were
+  # one row of cuts tall, 1.9 um, and sign-off's DRC found 53 of them under TM2.a (run top-signoff-6).
+  set laid 0
   foreach swire [[$block findNet VDD] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [$box getTechLayer] eq $top_metal2 && [$box getDY] > [$box getDX] &&
           [$box yMax] > $partition_top} {
-        puts "band supply: links already laid"
-        return
+        set laid 1
       }
     }
+  }
+  if {$laid} {
+    set minimum [$top_metal2 getWidth]
+    set mended 0
+    foreach name {VDD VSS} {
+      foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [$box getTechLayer] ne $top_metal2 || [$box getDY] >= $minimum ||
+              [$box yMin] < $partition_top} {
+            continue
+          }
+          odb::dbSBox_create $swire $top_metal2 [$box xMin] [expr {[$box yMax] - $minimum - [vtt_band_um 0.1]}] \
+            [$box xMax] [$box yMax] STRIPE
+          odb::dbSBox_destroy $box
+          incr mended
+        }
+      }
+    }
+    puts "band supply: links already laid, $mended jogs grown to the minimum width"
+    return
   }
 
   # The highest TopMetal2 strap of each net over the partitions, and its straps over the band from south to north
@@ -231,6 +253,8 @@ proc vtt_band_supply_links {} {
       set top [expr {$band_floor - $metal2_space}]
       set joined $top
     }
+    # A jog is at least TopMetal2's minimum width tall.
+    set jog_bottom [expr {min($strap_bottom, $top - [$top_metal2 getWidth] - [vtt_band_um 0.1])}]
     foreach pin $pins {
       lassign $pin px0 px1 pin_top owner
       if {$owner ne $name} {
@@ -269,7 +293,7 @@ proc vtt_band_supply_links {} {
           set s1 [expr {$x1 + $shift}]
           set j0 [expr {min($x0, $s0)}]
           set j1 [expr {max($x1, $s1)}]
-          if {$step > 0 && ![vtt_band_clear $metal2_boxes $j0 $strap_bottom $j1 [expr {$top - [vtt_band_um 1.0]}] \
+          if {$step > 0 && ![vtt_band_clear $metal2_boxes $j0 $jog_bottom $j1 [expr {$top - [vtt_band_um 1.0]}] \
               $metal2_space $name]} {
             break
           }
@@ -307,8 +331,8 @@ proc vtt_band_supply_links {} {
       if {$s0 != $x0} {
         set j0 [expr {min($x0, $s0)}]
         set j1 [expr {max($x1, $s1)}]
-        odb::dbSBox_create $swire $top_metal2 $j0 $strap_bottom $j1 $top STRIPE
-        lappend metal2_boxes [list $j0 $strap_bottom $j1 $top $name]
+        odb::dbSBox_create $swire $top_metal2 $j0 $jog_bottom $j1 $top STRIPE
+        lappend metal2_boxes [list $j0 $jog_bottom $j1 $top $name]
         incr jogs
       }
       incr cuts [vtt_band_cuts $swire $via [expr {$centre / 5 * 5}] $first_cut [expr {$pin_top - [vtt_band_um 0.05]}]]

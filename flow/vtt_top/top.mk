@@ -100,6 +100,20 @@ eco-top:
 	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report do-gds
 	$(call gds_partition_merge,$(TOP_ECO_RESULTS))
 
+# SUPPLY ECO
+# The band's supply links laid or mended on a finished top (TOP_ECO_SOURCE), written to a flow variant of its own
+# (TOP_ECO_VARIANT) whose final report and GDS the flow then makes. Signals keep their wiring.
+.PHONY: supply-eco-top
+supply-eco-top:
+	mkdir -p $(TOP_ECO_RESULTS)
+	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb
+	cp $(addprefix $(TOP_ECO_SOURCE)/,1_2_yosys.v 5_route.sdc outline.mk 6_1_fill.sdc) $(TOP_ECO_RESULTS)/
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vtt_top/supply_eco.tcl RUN_LOG_NAME_STEM=6_0_supply \
+	  VTT_ODB=$(TOP_ECO_SOURCE)/6_1_fill.odb VTT_ECO_ODB=$(TOP_ECO_RESULTS)/6_1_fill.odb
+	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report do-gds
+	$(call gds_partition_merge,$(TOP_ECO_RESULTS))
+
 # HAND-OFF VIEWS
 # Abstract LEF with its pins' antenna figures, Liberty and SPEF for each corner and the netlist from the final top (the
 # second ECO round), each corner in a session of its own; the SDC of each mode as the timer reads it; the merged GDS.
