@@ -50,3 +50,8 @@ top-route-4-grt,vtt_top,global route (scratch),-0.81,-49.7,,0,,,first global rou
 top-route-4,vtt_top,global route,0.15,0.00,0.04,0,,,variant clk: taps balanced on every register (1.99 to 2.21 ns against 2.07 ns); three repair rounds +0.08 +0.13 +0.15 ns; legalization moves at most 36 um
 top-route-4,vtt_top,sign-off (whole run; no ECO round),-1.978,-110.3,,,0,6148813,variant clk: SIGNOFF FAIL 21 passed; routing drc lvs clocks pass but for their pending rows; ir 3.17%/6.72% on a grid free of shorts; 165 antenna nets; 6 slew and 25 capacitance pins; recovery -0.324 ns; not recorded
 top-signoff-5,vtt_top,sign-off (first ECO round; recorded),-0.657,-4.65,,,0,6148813,variant clk-eco: SIGNOFF FAIL 21 passed; routing drc lvs clocks find nothing and failed only on their pending rows (removed since); open antenna (22) ir (3.17%/6.72%) slack electrical (25 slew 19 capacitance) goals; recovery and hold met
+top-pwr-1,vtt_top,IR trial on clk-eco (links alone),,,,,,,sign-off's power and IR checks alone on clk-eco with 2.2 um links (96 VDD 69 VSS): VDD 8.21 mV (0.684%) VSS 10.5 mV (0.876%)
+top-pwr-2,vtt_top,IR trial on clk-eco (links with TopMetal1 straps),,,,,,,5.9 um links and TopMetal1 straps across the band (96 VDD 69 VSS): VDD 5.43 mV (0.453%) VSS 8.44 mV (0.704%)
+top-pwr-3,vtt_top,IR trial on clk-eco (straps with jogs),,,,,,,as top-pwr-2 with jogs (96 VDD 95 VSS): VDD 5.43 mV (0.453%) VSS 5.67 mV (0.473%); make check-em-top passes (worst 0.573 of the derated limit)
+top-signoff-6,vtt_top,sign-off (second ECO round),-0.788,-3.70,0.056,,53,6148813,variant clk-eco2: SIGNOFF FAIL 24 passed; ir 0.453%/0.472% (met); DRC 53 TM2.a at the links' 1.9 um jogs; 2 antenna nets; 2 slew 12 capacitance pins; tracker shift_line to integrate_value after a resized buffer's net was rerouted at 381 fF
+top-signoff-7,vtt_top,sign-off (supply ECO on the second round; recorded),-0.788,-3.70,0.056,,0,6148813,variant clk-eco2s: SIGNOFF FAIL 25 passed; DRC LVS routing clocks grid power pass; ir 0.453%/0.472% met (failed only on its stale pending row); open antenna (2) slack electrical (2 slew 12 capacitance) goals; make check-em-top passes (0.570)

@@ -220,7 +220,9 @@ def power_of(run):
     if abs(listed + blocks_mw - figure(run, "power_mw")) > 0.001 * figure(run, "power_mw"):
         fail(f"run {run['name']}: instances.tsv ({listed:.3f} mW) and the hardened blocks ({blocks_mw:.3f} mW) "
              f"do not add to power_mw {figure(run, 'power_mw'):.3f}")
-    if abs(measured - figure(run, "power_mw")) > 0.006:
+    # The item prints the figure rounded, so it must agree to within half of its last digit.
+    digits = found.group(1).split(".")[1] if "." in found.group(1) else ""
+    if abs(measured - figure(run, "power_mw")) > 0.5 * 10 ** -len(digits) + 1e-9:
         fail(f"run {run['name']}: the power item's {measured} mW is not power_mw")
     return {"mw": figure(run, "power_mw"), "status": run["report"]["checks"]["power"].get("status", "no status"),
             "workload": found.group(2), "mode": found.group(3),

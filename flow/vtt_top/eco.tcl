@@ -270,6 +270,90 @@ dict for {tap mean} [vtt_tap_register_means] {
     [$last getName] [lindex $best 1] $tap_target]
 }
 
+# BANK CLOCKS
+# A correlation bank must be clocked no later than the earliest register that reads its data, so that skew never
+# shortens the read path. The tree step hangs each bank's clock on a chain of delay buffers sized on placement
+# parasitics, and on sign-off's parasitics bank 0 came 0.087 ns after its earliest read register (run top-route-4,
+# make check-clock-balance). A late bank's clock pin moves up the chain, one buffer at a time, until its arrival,
+# predicted as its own less the buffers' delays that it skips, is at least 0.01 ns before that register.
+proc vtt_bank_read_registers {inst} {
+  set registers {}
+  foreach iterm [$inst getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set queue [list [list [$iterm getNet] 0]]
+    while {[llength $queue]} {
+      set queue [lassign $queue entry]
+      lassign $entry net depth
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set cell [$load getInst]
+        if {[$cell findITerm CLK] ne "NULL"} {
+          lappend registers $cell
+        } elseif {$depth < 2 && [string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+          lappend queue [list [[$cell findITerm X] getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+proc vtt_early_bank_clocks {block} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock [$inst findITerm A_CLK]
+    set registers [vtt_bank_read_registers $inst]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [llength $registers] == 0} {
+      continue
+    }
+    set name [$inst getName]
+    set bank [vtt_arrival [get_pins $name/A_CLK]]
+    set earliest ""
+    foreach register $registers {
+      set arrival [vtt_arrival [get_pins [$register getName]/CLK]]
+      if {$earliest eq "" || $arrival < $earliest} {
+        set earliest $arrival
+      }
+    }
+    set predicted $bank
+    set net [$clock getNet]
+    set target $net
+    for {set level 0} {$level < 3 && $predicted > $earliest - 0.01} {incr level} {
+      set driver [$target getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+        break
+      }
+      set buffer [$driver getInst]
+      set input [[$buffer findITerm A] getNet]
+      if {$input eq "NULL" || [$input isSpecial]} {
+        break
+      }
+      set skipped [expr {[vtt_arrival [get_pins [$buffer getName]/X]] - [vtt_arrival [get_pins [$buffer getName]/A]]}]
+      set predicted [expr {$predicted - $skipped}]
+      set target $input
+    }
+    if {$target eq $net} {
+      puts [format "eco: %s clock at %.3f ns, its %d read registers from %.3f ns, unchanged" $name $bank \
+        [llength $registers] $earliest]
+      continue
+    }
+    $clock disconnect
+    $clock connect $target
+    incr moved
+    puts [format "eco: %s clock at %.3f ns, its %d read registers from %.3f ns; moved from %s to %s, about %.3f ns" \
+      $name $bank [llength $registers] $earliest [$net getName] [$target getName] $predicted]
+  }
+  return $moved
+}
+puts "eco: [vtt_early_bank_clocks $block] bank clock pins moved"
+
 # RESET TREE
 # The first round (run top-eco-1) left a recovery miss of -1.242 ns on the reset tree, which met before it. The nets
 # from each reset synchronizer through its buffers to the registers' reset pins are held unchanged through the
