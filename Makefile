@@ -179,23 +179,31 @@ include scripts/clock.mk
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS with their ECO rounds (two at the top) and their hand-off views, then the
-# sign-off run of each level and the project's own checks. Every step runs even when one before it fails, and the target fails if any did.
+# sign-off run of each level and the project's own checks. Every step runs even when one before it fails, and the
+# target fails if any did. Results repeat at a fixed thread count, so each stage runs at the count that its recorded
+# run used: the partition's placement at four threads and its later stages at six, the top's stages through global
+# route at seven and its later stages at twelve.
+PARTITION_PLACE_CORES ?= 4
+PARTITION_CORES ?= 6
+TOP_PLACE_CORES ?= 7
+TOP_CORES ?= 12
 SIGNOFF_OUT = $(CURDIR)/build/signoff
 .PHONY: signoff
 signoff:
 	failed=0; \
-	$(MAKE) --no-print-directory finish-partition || failed=1; \
-	$(MAKE) --no-print-directory views-partition || failed=1; \
-	$(MAKE) --no-print-directory finish-top || failed=1; \
-	$(MAKE) --no-print-directory eco-top || failed=1; \
-	$(MAKE) --no-print-directory eco-top TOP_ECO_SOURCE=$(TOP_WORK)/results/ihp-sg13g2/vtt_top/base-eco \
-	  TOP_ECO_VARIANT=base-eco2 || failed=1; \
-	$(MAKE) --no-print-directory views-top || failed=1; \
-	signoff run signoff/vtt_partition.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/vtt_partition || failed=1; \
-	signoff run signoff/vtt_top.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/vtt_top || failed=1; \
-	$(MAKE) --no-print-directory -k checks || failed=1; \
-	$(MAKE) --no-print-directory power-reports || failed=1; \
-	$(MAKE) --no-print-directory paths-reports || failed=1; \
+	$(MAKE) --no-print-directory place-partition NUM_CORES=$(PARTITION_PLACE_CORES) || failed=1; \
+	$(MAKE) --no-print-directory views-partition NUM_CORES=$(PARTITION_CORES) || failed=1; \
+	$(MAKE) --no-print-directory grt-top NUM_CORES=$(TOP_PLACE_CORES) || failed=1; \
+	$(MAKE) --no-print-directory finish-top NUM_CORES=$(TOP_CORES) || failed=1; \
+	$(MAKE) --no-print-directory eco-top NUM_CORES=$(TOP_CORES) || failed=1; \
+	$(MAKE) --no-print-directory eco-top NUM_CORES=$(TOP_CORES) \
+	  TOP_ECO_SOURCE=$(TOP_WORK)/results/ihp-sg13g2/vtt_top/base-eco TOP_ECO_VARIANT=base-eco2 || failed=1; \
+	$(MAKE) --no-print-directory views-top NUM_CORES=$(TOP_CORES) || failed=1; \
+	signoff run signoff/vtt_partition.toml -j $(TOP_CORES) --out $(SIGNOFF_OUT)/vtt_partition || failed=1; \
+	signoff run signoff/vtt_top.toml -j $(TOP_CORES) --out $(SIGNOFF_OUT)/vtt_top || failed=1; \
+	$(MAKE) --no-print-directory -k checks TOP_SIGNOFF=$(SIGNOFF_OUT)/vtt_top || failed=1; \
+	$(MAKE) --no-print-directory power-reports TOP_SIGNOFF=$(SIGNOFF_OUT)/vtt_top || failed=1; \
+	$(MAKE) --no-print-directory paths-reports TOP_SIGNOFF=$(SIGNOFF_OUT)/vtt_top || failed=1; \
 	exit $$failed
 
 # CI

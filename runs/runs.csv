@@ -55,3 +55,5 @@ top-pwr-2,vtt_top,IR trial on clk-eco (links with TopMetal1 straps),,,,,,,5.9 um
 top-pwr-3,vtt_top,IR trial on clk-eco (straps with jogs),,,,,,,as top-pwr-2 with jogs (96 VDD 95 VSS): VDD 5.43 mV (0.453%) VSS 5.67 mV (0.473%); make check-em-top passes (worst 0.573 of the derated limit)
 top-signoff-6,vtt_top,sign-off (second ECO round),-0.788,-3.70,0.056,,53,6148813,variant clk-eco2: SIGNOFF FAIL 24 passed; ir 0.453%/0.472% (met); DRC 53 TM2.a at the links' 1.9 um jogs; 2 antenna nets; 2 slew 12 capacitance pins; tracker shift_line to integrate_value after a resized buffer's net was rerouted at 381 fF
 top-signoff-7,vtt_top,sign-off (supply ECO on the second round; recorded),-0.788,-3.70,0.056,,0,6148813,variant clk-eco2s: SIGNOFF FAIL 25 passed; DRC LVS routing clocks grid power pass; ir 0.453%/0.472% met (failed only on its stale pending row); open antenna (2) slack electrical (2 slew 12 capacitance) goals; make check-em-top passes (0.570)
+top-grt-13,vtt_top,global route (clean rebuild; links in the floorplan),-1.07,-102.10,0.07,0,,,variant links at seven threads: band supply links laid in the floorplan stage; repair rounds -0.80 to -1.67 -2.95 -1.07 ns as on the earlier band variant; legalization moves up to 438.5 um; dropped
+top-route-5,vtt_top,global route (clean rebuild; links in the ECO round),0.14,0.00,0.01,0,,,variant late (now base) at seven threads: repair rounds -0.80 to +0.05 +0.03 +0.14 ns; legalization moves at most 105.8 um

@@ -42,6 +42,9 @@ export TAPCELL_TCL = $(TOP_DIR)/rows.tcl
 export VTT_BANK_ROW_GAP = 2.0
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_DIR)/post_pdn.tcl
+# The band's supply links (band_supply.tcl) are laid in the floorplan (1) or in the first ECO round on the routed top
+# (0).
+export VTT_FLOORPLAN_LINKS ?= 0
 export MAX_ROUTING_LAYER = TopMetal1
 
 # PLACEMENT
