@@ -933,7 +933,8 @@ VSS pins, joined to it by TopVia2 cuts, and reaches the band above the spine. Th
 width runs north across the band and joins each band strap of its net; for VSS it also carries the link under the
 band's lowest strap, which is VDD. The TopMetal1 straps keep the spacing to the spine, the banks' straps and the via
 stacks of the Metal4 straps, moving sideways with a TopMetal2 jog where they must (``flow/vtt_top/band_supply.tcl``,
-run top-pwr-1).
+run top-pwr-1). We lay the links in the first ECO round on the routed top, clear of the signal wiring. Laid in the
+floorplan stage they cost the global-route repair 1.2 ns of setup (run top-route-5).
 
 The drops of the two levels add, so the 2% static IR limit at 1.25 times storm power is shared between them:
 

@@ -48,3 +48,6 @@ Detailed route
 --------------
 
 ``make finish-top NUM_CORES=12`` on ``base``.
+The router ended at 0 violations in 59 minutes (``5_2_route``, 3,559 s), with 178 antenna nets left by
+``check_antennas`` for the ECO round. The flow's final report read setup -1.15 ns, TNS -7.42 ns, on its own
+parasitic estimates.
