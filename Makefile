@@ -178,7 +178,7 @@ include scripts/power.mk
 include scripts/clock.mk
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS with their ECO rounds (two at the top) and their hand-off views, then the
+# Both levels from a clean checkout to GDS with their ECO rounds (three at the top) and their hand-off views, then the
 # sign-off run of each level and the project's own checks. Every step runs even when one before it fails, and the
 # target fails if any did. Results repeat at a fixed thread count, so each stage runs at the count that its recorded
 # run used: the partition's placement at four threads and its later stages at six, the top's stages through global
@@ -198,6 +198,8 @@ signoff:
 	$(MAKE) --no-print-directory eco-top NUM_CORES=$(TOP_CORES) || failed=1; \
 	$(MAKE) --no-print-directory eco-top NUM_CORES=$(TOP_CORES) \
 	  TOP_ECO_SOURCE=$(TOP_WORK)/results/ihp-sg13g2/vtt_top/base-eco TOP_ECO_VARIANT=base-eco2 || failed=1; \
+	$(MAKE) --no-print-directory eco-top NUM_CORES=$(TOP_CORES) ECO_DONT_USE=sg13g2_buf_1 \
+	  TOP_ECO_SOURCE=$(TOP_WORK)/results/ihp-sg13g2/vtt_top/base-eco2 TOP_ECO_VARIANT=base-eco3 || failed=1; \
 	$(MAKE) --no-print-directory views-top NUM_CORES=$(TOP_CORES) || failed=1; \
 	signoff run signoff/vtt_partition.toml -j $(TOP_CORES) --out $(SIGNOFF_OUT)/vtt_partition || failed=1; \
 	signoff run signoff/vtt_top.toml -j $(TOP_CORES) --out $(SIGNOFF_OUT)/vtt_top || failed=1; \

@@ -51,3 +51,37 @@ Detailed route
 The router ended at 0 violations in 59 minutes (``5_2_route``, 3,559 s), with 178 antenna nets left by
 ``check_antennas`` for the ECO round. The flow's final report read setup -1.15 ns, TNS -7.42 ns, on its own
 parasitic estimates.
+
+The flow's final report also stopped short of sign-off on its first try: sign-off's parasitics check found a net
+without parasitics (``clock_delay_clk_top_tap713340``), whose name is also that of the delay cell it drives, so that
+a SPEF node of the net read as a pin of the cell. ``insert_buffer`` gives a delay cell and its net one counter. The
+top's final report now renames such a net (``pre_report.tcl``: two nets on this route), and the report and GDS steps
+were run again on the same routed database.
+
+First ECO round
+---------------
+
+``make eco-top NUM_CORES=12`` (variant ``base-eco``). Sign-off's parasitics of the route read setup -1.84 ns, TNS
+-115.9 ns, hold +0.03 ns. The round put in 363 antenna diodes, laid the band's supply links, moved one register
+clock pin off a branch net, sized the last delay cell of taps 1, 2, 5 and 6 again (their registers read 2.37 to
+2.49 ns against 2.23 ns), buffered 67 nets and sized 27 cells for slew, capacitance and fanout, sized 47 cells and
+swapped 22 pins for setup (-0.99 to -0.22 ns on its estimate, 3 endpoints left) and put in one hold buffer. It
+routed 460 nets again to 0 violations; the router's antenna check found 18 nets. The flow's final report read
+-0.02 ns.
+
+Sign-off of the first round (``signoff run signoff/vtt_top.toml -j 3 -D results=.../base-eco --out
+build/signoff-base-eco``, not recorded)::
+
+    SIGNOFF FAIL vtt_top (not signed off): 26 passed; failed: record; open: antenna, slack, electrical, goals
+
+- DRC (862 rules), LVS, routing, grid, clocks, power and IR pass: static drop 0.452% on VDD (5.43 mV) and 0.454% on
+  VSS (5.45 mV) against 0.64%, with the links laid in the round.
+- setup -0.502 ns at the slow corner in func and bist (``u_core.u_tracker.shift_line[1]`` to ``integrate_value[7]``),
+  147 of 6,820 endpoints, TNS -26.24 ns; recovery -0.164 ns on 14 endpoints (``u_reset_sync.second_stage`` to the
+  correlator's stage-3 registers); hold +0.014 ns.
+- electrical: bank 0's A_WEN at a slew of 0.601 ns against 0.595 ns, 8 capacitance pins at the slow corner (worst
+  fanout13534/X 342.7 fF against 300 fF), bank 0's A_DOUT[5] at 66.6 fF against 64 fF at the typical corner, and
+  one input port without a buffer (scan_in[17], which reaches the first register of its chain directly; the flow
+  buffers its inputs before scan stitching).
+- 18 antenna nets (worst net13520 on Metal3 at a ratio of 494 against 200).
+- record fails only on the figures that changed from top-signoff-7.

@@ -413,6 +413,11 @@ read_spef -corner slow $::env(VTT_SPEF_SLOW)
 read_spef -corner fast $::env(VTT_SPEF_FAST)
 report_worst_slack -max
 report_worst_slack -min
+# A round can be kept from the smallest buffers (ECO_DONT_USE). The second round of run top-route-5 put a buf_1 on the
+# register read select, whose net came back from the reroute at 461 fF, and setup fell from -0.50 to -1.53 ns.
+if {$::env(ECO_DONT_USE) ne ""} {
+  set_dont_use [get_lib_cells $::env(ECO_DONT_USE)]
+}
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10 -verbose
 # As at global route, setup repair only sizes, swaps pins and removes buffers, for at most 300 iterations: with
 # buffering it swung for over 1,000 iterations on the band floorplan (run top-grt-12).
