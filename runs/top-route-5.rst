@@ -85,3 +85,40 @@ build/signoff-base-eco``, not recorded)::
   buffers its inputs before scan stitching).
 - 18 antenna nets (worst net13520 on Metal3 at a ratio of 494 against 200).
 - record fails only on the figures that changed from top-signoff-7.
+
+Second ECO round
+----------------
+
+``make eco-top NUM_CORES=12 TOP_ECO_SOURCE=.../base-eco TOP_ECO_VARIANT=base-eco2``. On sign-off's parasitics of the
+first round the repair found 181 setup endpoints from -0.502 ns. It put in 45 antenna diodes, buffered 33 nets for
+slew and capacitance (10 buffers), sized 19 cells and swapped 20 pins for setup (-0.055 ns on its estimate), put in
+11 hold buffers and routed 144 nets again, to 0 violations and 4 antenna nets.
+
+Sign-off (``--out build/signoff-base-eco2``, not recorded): SIGNOFF FAIL, 26 passed; record failed, and antenna,
+slack, electrical and goals are open. DRC, LVS, routing, clocks and IR (0.452% / 0.454%) pass, and recovery is met.
+Setup fell to -1.533 ns on 146 endpoints (TNS -35.8 ns), on the register read select::
+
+    5  461.3690  2.3826  1.6251  4.6863 v fanout13553/X (sg13g2_buf_1)
+    8   16.5762  0.1509  1.0319  5.7183 v fanout13552/X (sg13g2_buf_1)
+
+The round's capacitance repair had split ``u_apb.reg_addr[2]``'s inverted fanout with two buf_1 cells on placement
+estimates, and the rerouted net loads the first with 461 fF (slew 2.38 ns). The same buffers give 6 of the slew and
+7 of the capacitance pins. Input port ``scan_in[17]`` still meets its first scan register with no buffer. A third
+round therefore repairs without sg13g2_buf_1 (``ECO_DONT_USE``).
+
+Third ECO round
+---------------
+
+``make eco-top NUM_CORES=12 TOP_ECO_SOURCE=.../base-eco2 TOP_ECO_VARIANT=base-eco3 ECO_DONT_USE=sg13g2_buf_1``. The
+repair read -1.53 ns, -0.507 ns after slew and capacitance repair (31 nets, 5 buffers, 2 cells sized), and -0.002 ns
+on 1 endpoint after sizing 16 cells and swapping 16 pins; 15 antenna diodes and 1 hold buffer went in. The router
+took 82 nets again to 0 violations and found no antenna net. The flow's final report read -0.07 ns.
+
+Sign-off of this round, stopped before DRC and LVS once the port fix below was ready (``build/signoff-base-eco3-partial``):
+setup -0.576 ns on 112 endpoints (TNS -12.9 ns, the register read select), recovery and hold met, no slew pin,
+6 capacitance pins at the slow corner, all on correlation bank outputs (worst bank 0's A_DOUT[5] at 73.9 fF against
+64 fF), no antenna net, and ``scan_in[17]`` still without a buffer. The round was therefore run again with
+``ECO_BUFFER_INPUT_PORTS=1``, which gives every input port that meets anything but a buffer a sg13g2_buf_4 of its own
+(21 ports, ``err_data`` inputs ahead of their hold delay cells among them). Its repair was the same, it routed 123
+nets to 0 violations and no antenna net, and the flow read -0.03 ns. That run is ``base-eco3``, the top's final
+database; the run without the port buffers is kept as ``base-eco3-nop``.

@@ -109,3 +109,6 @@ export ECO_HOLD_MARGIN = 0.05
 export ECO_SLEW_MARGIN = 30
 # Cells that a round may not use, such as sg13g2_buf_1 in the third round (make signoff).
 export ECO_DONT_USE ?=
+# Input ports that meet logic get a buffer of their own in the third round (make signoff), where sign-off's
+# port_buffers check found scan_in[17] after the second.
+export ECO_BUFFER_INPUT_PORTS ?= 0

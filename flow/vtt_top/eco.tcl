@@ -400,6 +400,9 @@ puts "eco: [llength $reset_nets] reset tree nets held"
 # OUTPUT PORT BUFFERS
 source $::env(TOP_DIR)/port_buffers.tcl
 puts "eco: [vtt_buffer_output_ports $block sg13g2_buf_4] output ports buffered"
+if {$::env(ECO_BUFFER_INPUT_PORTS)} {
+  puts "eco: [vtt_buffer_input_ports $block sg13g2_buf_4] input ports buffered"
+}
 
 # REPAIR
 # With sign-off's parasitics alone, every net that repair made or changed had none (EST-0027, wire load models), and

@@ -45,3 +45,57 @@ proc vtt_buffer_output_ports {block master_name} {
   global_connect
   return $count
 }
+
+# INPUT PORT BUFFERS
+# An input port whose net reaches logic other than a buffer gets a buffer of its own next to the port, which takes
+# every load of the port but its antenna diodes. After two rounds, scan_in[17] still reached the first register of its
+# chain with no buffer (run top-route-5, sign-off's port_buffers check).
+proc vtt_buffer_input_ports {block master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set core [$block getCoreArea]
+  set margin [expr {10 * [$block getDbUnitsPerMicron]}]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads {}
+    set logic 0
+    foreach iterm [$net getITerms] {
+      set cell [[$iterm getInst] getMaster]
+      if {[string match sg13g2_antenna* [$cell getName]]} {
+        continue
+      }
+      lappend loads $iterm
+      if {![string match sg13g2_buf_* [$cell getName]]} {
+        set logic 1
+      }
+    }
+    if {!$logic} {
+      continue
+    }
+    set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+    set name [string trimright "port_buffer_$name" _]
+    set buffer [odb::dbInst_create $block $master $name]
+    set load_net [odb::dbNet_create $block ${name}_net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $load_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $load_net
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "port buffer: $name takes [llength $loads] loads of [$bterm getName]"
+    incr count
+  }
+  global_connect
+  return $count
+}
