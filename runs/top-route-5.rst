@@ -122,3 +122,11 @@ setup -0.576 ns on 112 endpoints (TNS -12.9 ns, the register read select), recov
 (21 ports, ``err_data`` inputs ahead of their hold delay cells among them). Its repair was the same, it routed 123
 nets to 0 violations and no antenna net, and the flow read -0.03 ns. That run is ``base-eco3``, the top's final
 database; the run without the port buffers is kept as ``base-eco3-nop``.
+
+Its sign-off stopped at the parasitics check: ``port_buffer_err_data_4_net`` and ``port_buffer_err_data_30_net``
+had no wiring. The round had made the port buffers before the incremental global route started, and the two that
+legalization left where they stood were never taken by it, while the detailed router counts no violation for a net
+without guides. The port buffers are now made after the incremental start, and the ECO's routing session stops on
+any signal net without wiring (``vtt_check_routed`` in ``flow/lib/checks.tcl``). On the database with the two open
+nets (kept as ``base-eco3-open``) the check fails and names both; on ``base-eco3-nop`` it passes. The third round was
+run a third time with that order.

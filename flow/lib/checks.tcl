@@ -116,3 +116,23 @@ proc vtt_check_placement {} {
   vtt_check_macros
   puts "VTT-CHECK placement: check_placement is clean"
 }
+
+# UNROUTED NETS
+# Every signal net with a driver and a load must have wiring after detailed routing. The router counts no violation
+# for a net that global routing never took.
+proc vtt_check_routed {} {
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [$net getWire] ne "NULL"} {
+      continue
+    }
+    lappend unrouted [$net getName]
+  }
+  if {[llength $unrouted]} {
+    vtt_fail "routing (signal nets without wiring)" $unrouted
+  }
+  puts "routing: every signal net has wiring"
+}

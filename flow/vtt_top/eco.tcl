@@ -397,13 +397,6 @@ foreach net $reset_nets {
 }
 puts "eco: [llength $reset_nets] reset tree nets held"
 
-# OUTPUT PORT BUFFERS
-source $::env(TOP_DIR)/port_buffers.tcl
-puts "eco: [vtt_buffer_output_ports $block sg13g2_buf_4] output ports buffered"
-if {$::env(ECO_BUFFER_INPUT_PORTS)} {
-  puts "eco: [vtt_buffer_input_ports $block sg13g2_buf_4] input ports buffered"
-}
-
 # REPAIR
 # With sign-off's parasitics alone, every net that repair made or changed had none (EST-0027, wire load models), and
 # the first round left a buf_1 driving 1.84 mm of the scheduler's corr_slope[13] at 3.76 ns of slew and 597 fF (run
@@ -411,6 +404,16 @@ if {$::env(ECO_BUFFER_INPUT_PORTS)} {
 # on the nets it changes, and sign-off's parasitics are then read again over the rest. Estimates from the global
 # routes failed here (RSZ-0074: the incremental global routes of a routed net did not reach all of its pins).
 global_route -start_incremental -allow_congestion
+
+# PORT BUFFERS
+# Made after the incremental start, so that global routing takes their nets. Made before it, two of 21 input port
+# buffers that legalization left in place were never routed (third round of run top-route-5).
+source $::env(TOP_DIR)/port_buffers.tcl
+puts "eco: [vtt_buffer_output_ports $block sg13g2_buf_4] output ports buffered"
+if {$::env(ECO_BUFFER_INPUT_PORTS)} {
+  puts "eco: [vtt_buffer_input_ports $block sg13g2_buf_4] input ports buffered"
+}
+
 estimate_parasitics -placement
 read_spef -corner slow $::env(VTT_SPEF_SLOW)
 read_spef -corner fast $::env(VTT_SPEF_FAST)
