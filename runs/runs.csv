@@ -57,3 +57,7 @@ top-signoff-6,vtt_top,sign-off (second ECO round),-0.788,-3.70,0.056,,53,6148813
 top-signoff-7,vtt_top,sign-off (supply ECO on the second round; recorded),-0.788,-3.70,0.056,,0,6148813,variant clk-eco2s: SIGNOFF FAIL 25 passed; DRC LVS routing clocks grid power pass; ir 0.453%/0.472% met (failed only on its stale pending row); open antenna (2) slack electrical (2 slew 12 capacitance) goals; make check-em-top passes (0.570)
 top-grt-13,vtt_top,global route (clean rebuild; links in the floorplan),-1.07,-102.10,0.07,0,,,variant links at seven threads: band supply links laid in the floorplan stage; repair rounds -0.80 to -1.67 -2.95 -1.07 ns as on the earlier band variant; legalization moves up to 438.5 um; dropped
 top-route-5,vtt_top,global route (clean rebuild; links in the ECO round),0.14,0.00,0.01,0,,,variant late (now base) at seven threads: repair rounds -0.80 to +0.05 +0.03 +0.14 ns; legalization moves at most 105.8 um
+top-route-5,vtt_top,detailed route and final report,-1.15,-7.42,,0,0,,0 router violations in 59 minutes at twelve threads; 178 antenna nets; a net sharing its name with a delay cell had no SPEF parasitics until the final report renamed it
+top-signoff-8a,vtt_top,sign-off (first ECO round; not recorded),-0.502,-26.24,0.014,,0,6148813,variant base-eco: SIGNOFF FAIL 26 passed; drc lvs routing clocks ir (0.452%/0.454%) pass; recovery -0.164 ns; 18 antenna nets; 1 slew 8 capacitance pins; scan_in[17] unbuffered
+top-signoff-8b,vtt_top,sign-off (second ECO round; not recorded),-1.533,-35.77,0.060,,0,6148813,variant base-eco2: SIGNOFF FAIL 26 passed; a buf_1 from the round's capacitance repair on the register read select at 461 fF after the reroute; 6 slew 7 capacitance pins; 4 antenna nets
+top-signoff-8,vtt_top,sign-off (third ECO round; recorded),-0.580,-8.15,0.060,,0,6148813,variant base-eco3 (no buf_1; input port buffers): SIGNOFF FAIL 26 passed; failed only antenna on its stale pending row (0 nets; row removed); drc lvs routing clocks ir pass; 6 capacitance pins on bank outputs; flat timing -0.707 ns

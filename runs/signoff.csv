@@ -41,16 +41,16 @@ vtt_top,bench_storm_cycles,10017
 vtt_top,bench_storm_end_ns,229835
 vtt_top,bench_storm_event_spacing,714
 vtt_top,bench_storm_start_ns,144775
-vtt_top,cell_area_um2,427226
+vtt_top,cell_area_um2,428552
 vtt_top,core_area_um2,6.10186e+06
 vtt_top,die_area_um2,6.14881e+06
-vtt_top,excepted_endpoints,6836
+vtt_top,excepted_endpoints,6846
 vtt_top,exceptions,18
-vtt_top,hold_slack_ns,0.055995
+vtt_top,hold_slack_ns,0.06011
 vtt_top,max_delays_ns,53
 vtt_top,period_ns,8.4918
-vtt_top,power_mw,149.613
-vtt_top,setup_slack_ns,-0.78775
+vtt_top,power_mw,149.606
+vtt_top,setup_slack_ns,-0.579774
 vtt_top,synth_cells,20713
-vtt_top,timed_endpoints,30176
-vtt_top,wire_length_um,2.54431e+06
+vtt_top,timed_endpoints,30181
+vtt_top,wire_length_um,2.54814e+06

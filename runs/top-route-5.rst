@@ -130,3 +130,68 @@ without guides. The port buffers are now made after the incremental start, and t
 any signal net without wiring (``vtt_check_routed`` in ``flow/lib/checks.tcl``). On the database with the two open
 nets (kept as ``base-eco3-open``) the check fails and names both; on ``base-eco3-nop`` it passes. The third round was
 run a third time with that order.
+
+That run (``base-eco3``) added the same 21 port buffers, repaired the same way, routed 123 nets to 0 violations
+(``routing: every signal net has wiring``) and found no antenna net; the flow read -0.04 ns.
+
+Sign-off (top-signoff-8)
+------------------------
+
+``signoff run signoff/vtt_top.toml -j 12 --out build/signoff/vtt_top --record``::
+
+    SIGNOFF FAIL vtt_top (not signed off): 26 passed; failed: antenna; open: slack, electrical, goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first round (``base-eco``)
+     - second round (``base-eco2``)
+     - third round (``base-eco3``)
+   * - setup, slow, func and bist
+     - -0.502 ns, 147 endpoints, TNS -26.24
+     - -1.533 ns, 146 endpoints, TNS -35.77
+     - -0.580 ns, 92 endpoints, TNS -8.15
+   * - recovery
+     - -0.164 ns, 14 endpoints
+     - met
+     - met
+   * - hold, worst
+     - +0.014 ns
+     - +0.060 ns
+     - +0.060 ns
+   * - slew / capacitance pins, slow corner
+     - 1 / 8
+     - 6 / 7
+     - 0 / 6
+   * - antenna nets
+     - 18
+     - 4
+     - 0
+   * - port buffers
+     - scan_in[17]
+     - scan_in[17]
+     - clean
+   * - static drop, VDD / VSS
+     - 0.452% / 0.454%
+     - 0.452% / 0.454%
+     - 0.452% / 0.454%
+   * - DRC, LVS, routing, clocks
+     - clean
+     - clean
+     - clean
+
+The antenna check failed only on the pending row ``vtt_top:antenna:*``, under which nothing failed; the row is
+removed. The capacitance pins left are correlation bank outputs (bank 0's A_DOUT[5] at 73.9 fF, bank 1's A_DOUT[1]
+at 73.88 fF, against 64 fF). The worst setup path is still the register read select::
+
+    5  475.9917  1.2173  0.7726  3.8313 v fanout13553/X (sg13g2_buf_2)
+    1   52.2874  0.9883  1.1266  8.1240 v _29980_/Y (sg13g2_nand4_1)
+    1   76.7901  1.0940  1.2632  9.3872 ^ _29981_/Y (sg13g2_a22oi_1)
+
+Own checks on ``base-eco3`` and top-signoff-8: scan shift through 21 chains, MBIST from the TAP (clean, and faults
+named on partition 2 and both correlation banks), four-state, clock balance at both corners (top registers 1.905 to
+2.267 ns at the slow corner, banks 0.177 and 0.033 ns before their read registers), electromigration (worst 0.573,
+a VDD Metal1 rail) and the clock trunk pass. Flat timing fails on setup, -0.707 ns in func and bist at the slow
+corner; hold (+0.030 ns) and shift are met. The floorplan check fails on utilization (45.8%) and die area alone.
+The partition's own checks on its rebuilt database pass as before.
