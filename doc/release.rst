@@ -53,9 +53,9 @@ Verdicts
      - SIGNOFF PASS, 30 checks; the record check found all 29 recorded figures of run partition-route-9 again
      - nothing
    * - ``vtt_top``
-     - SIGNOFF FAIL, 26 passed (top-signoff-8, recorded). The antenna check failed only on a pending row that nothing
-       failed under, which is removed; a second whole run with the committed list passed antenna and gave the same
-       figures
+     - SIGNOFF OPEN, 28 passed, not signed off. The recorded run (top-signoff-8) failed its antenna check only on a
+       pending row that nothing failed under; with the row removed, a second whole run gave OPEN, and its record
+       check found all 30 recorded figures again
      - slack, electrical, goals
 
 The top's figures at sign-off: setup -0.580 ns at the slow corner in func and bist (92 of 6,820 endpoints, TNS

@@ -195,3 +195,10 @@ named on partition 2 and both correlation banks), four-state, clock balance at b
 a VDD Metal1 rail) and the clock trunk pass. Flat timing fails on setup, -0.707 ns in func and bist at the slow
 corner; hold (+0.030 ns) and shift are met. The floorplan check fails on utilization (45.8%) and die area alone.
 The partition's own checks on its rebuilt database pass as before.
+
+With the antenna row removed, a second whole run on ``base-eco3`` (``--out build/signoff-top-check``, not
+recorded)::
+
+    SIGNOFF OPEN vtt_top (not signed off): 28 passed; open: slack, electrical, goals
+
+and its record check found all 30 figures of top-signoff-8 again.

@@ -27,8 +27,8 @@ DRC, LVS, routing, grid, antenna, clocks, power and IR checks pass, and so do th
 balance, scan, MBIST, four-state and clock trunk checks. Open are setup (-0.580 ns on 92 endpoints, the register read
 select), 6 capacitance pins on correlation bank outputs, flat timing (-0.707 ns) and the die area goal. Every miss
 stands in `signoff/pending`. Sign-off of top-signoff-8 failed its antenna check only on a pending row that nothing
-failed under; the row is removed, and a second whole run with the committed list (`build/signoff-top-check`) gives
-the same figures with antenna passed.
+failed under. With that row removed, a second whole run on the same database gives `SIGNOFF OPEN vtt_top (not signed
+off): 28 passed; open: slack, electrical, goals`, and its record check finds all 30 recorded figures again.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -41,7 +41,7 @@ the same figures with antenna passed.
 | partition electromigration at 1.25 x storm current | <= 60% of the LEF's DC limit | 0.240 of the derated limit | `make check-em-partition` |
 | partition utilization, finished | 53% | 53.2% | `make check-floorplan-final` |
 | partition scan shift, MBIST, four-state | pass | 4 chains shift; clean MBIST and the bank 3 fault named; no control output unknown | `make check-scan-partition check-mbist-partition check-four-state-partition` |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; open slack, electrical, goals (antenna failed only on its stale pending row, removed since) | top-signoff-8 on `base-eco3`, recorded |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed; open slack, electrical, goals | top-signoff-8 on `base-eco3` (recorded), and its repeat with the committed pending list |
 | top setup, slow corner, func and bist | >= 0 ns | -0.580 ns, 92 endpoints, TNS -8.15 ns; -0.502 ns after the first round, -1.533 ns after the second | top-signoff-8; `runs/top-route-5.rst` |
 | top recovery | >= 0 ns | met | top-signoff-8 |
 | top hold, every mode and corner; shift setup | >= 0 ns | hold +0.060 ns (fast corner); shift setup +4.888 ns | top-signoff-8, `doc/paths_vtt_top.rst` |
