@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of Manning-VTT is the commit that adds this note, tagged ``v1.0``. It holds the frozen RTL (commit
+Release 1.0 of Manning-VTT is the commit tagged ``v1.0``. It holds the frozen RTL (commit
 033b6a8), the flow of both levels with three ECO rounds at the top, the sign-off configurations and the project's own
 checks. The partition is signed off. The top is not, and its misses are listed below and in ``signoff/pending``.
 
