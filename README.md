@@ -111,4 +111,4 @@ SG13G2 kit.
 It runs `make ci`: the top's design, bench, coverage and mutant checks and the partition's design and bench checks;
 the partition through global placement with its stage checks (unconstrained endpoint, unmatched constraint, illegal
 macro, unconnected supply), the floorplan and scan check and its failing case; and `signoff run --early` on both levels.
-It passed in about 13 minutes on a clean clone of commit 504b697, with an empty HOME and no build folder. Until commit 170b247 the build folder's link was part of the repository, so every clone, CI's too, shared one build folder, and earlier CI times did not start from an empty build.
+It passed in about 3 minutes on a clean clone of commit a58f9f1, with an empty HOME and no build folder, on an otherwise idle machine (13 minutes on commit 504b697 beside flow runs). Until commit 170b247 the build folder's link was part of the repository, so every clone, CI's too, shared one build folder, and earlier CI times did not start from an empty build.
