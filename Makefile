@@ -193,19 +193,20 @@ signoff:
 	failed=0; \
 	$(MAKE) --no-print-directory place-partition NUM_CORES=$(PARTITION_PLACE_CORES) || failed=1; \
 	$(MAKE) --no-print-directory views-partition NUM_CORES=$(PARTITION_CORES) || failed=1; \
-	$(MAKE) --no-print-directory grt-top NUM_CORES=$(TOP_PLACE_CORES) || failed=1; \
-	$(MAKE) --no-print-directory finish-top NUM_CORES=$(TOP_CORES) || failed=1; \
-	$(MAKE) --no-print-directory eco-top NUM_CORES=$(TOP_CORES) || failed=1; \
-	$(MAKE) --no-print-directory eco-top NUM_CORES=$(TOP_CORES) \
+	test -f $(PARTITION_HANDOFF)/vtt_partition.lef || exit 1; \
+	$(MAKE) --no-print-directory grt-top PARTITION_VIEWS=$(PARTITION_HANDOFF) NUM_CORES=$(TOP_PLACE_CORES) || failed=1; \
+	$(MAKE) --no-print-directory finish-top PARTITION_VIEWS=$(PARTITION_HANDOFF) NUM_CORES=$(TOP_CORES) || failed=1; \
+	$(MAKE) --no-print-directory eco-top PARTITION_VIEWS=$(PARTITION_HANDOFF) NUM_CORES=$(TOP_CORES) || failed=1; \
+	$(MAKE) --no-print-directory eco-top PARTITION_VIEWS=$(PARTITION_HANDOFF) NUM_CORES=$(TOP_CORES) \
 	  TOP_ECO_SOURCE=$(TOP_WORK)/results/ihp-sg13g2/vtt_top/base-eco TOP_ECO_VARIANT=base-eco2 || failed=1; \
-	$(MAKE) --no-print-directory eco-top NUM_CORES=$(TOP_CORES) ECO_DONT_USE=sg13g2_buf_1 ECO_BUFFER_INPUT_PORTS=1 \
+	$(MAKE) --no-print-directory eco-top PARTITION_VIEWS=$(PARTITION_HANDOFF) NUM_CORES=$(TOP_CORES) ECO_DONT_USE=sg13g2_buf_1 ECO_BUFFER_INPUT_PORTS=1 \
 	  TOP_ECO_SOURCE=$(TOP_WORK)/results/ihp-sg13g2/vtt_top/base-eco2 TOP_ECO_VARIANT=base-eco3 || failed=1; \
-	$(MAKE) --no-print-directory views-top NUM_CORES=$(TOP_CORES) || failed=1; \
+	$(MAKE) --no-print-directory views-top PARTITION_VIEWS=$(PARTITION_HANDOFF) NUM_CORES=$(TOP_CORES) || failed=1; \
 	signoff run signoff/vtt_partition.toml -j $(TOP_CORES) --out $(SIGNOFF_OUT)/vtt_partition || failed=1; \
 	signoff run signoff/vtt_top.toml -j $(TOP_CORES) --out $(SIGNOFF_OUT)/vtt_top || failed=1; \
-	$(MAKE) --no-print-directory -k checks TOP_SIGNOFF=$(SIGNOFF_OUT)/vtt_top || failed=1; \
-	$(MAKE) --no-print-directory power-reports TOP_SIGNOFF=$(SIGNOFF_OUT)/vtt_top || failed=1; \
-	$(MAKE) --no-print-directory paths-reports TOP_SIGNOFF=$(SIGNOFF_OUT)/vtt_top || failed=1; \
+	$(MAKE) --no-print-directory -k checks PARTITION_VIEWS=$(PARTITION_HANDOFF) TOP_SIGNOFF=$(SIGNOFF_OUT)/vtt_top || failed=1; \
+	$(MAKE) --no-print-directory power-reports PARTITION_VIEWS=$(PARTITION_HANDOFF) TOP_SIGNOFF=$(SIGNOFF_OUT)/vtt_top || failed=1; \
+	$(MAKE) --no-print-directory paths-reports PARTITION_VIEWS=$(PARTITION_HANDOFF) TOP_SIGNOFF=$(SIGNOFF_OUT)/vtt_top || failed=1; \
 	exit $$failed
 
 # CI

@@ -47,6 +47,14 @@ export POST_PDN_TCL = $(TOP_DIR)/post_pdn.tcl
 export VTT_FLOORPLAN_LINKS ?= 0
 export MAX_ROUTING_LAYER = TopMetal1
 
+# PARASITIC ESTIMATES
+# With VTT_CORNER_RC = 1 every estimate takes each corner's wire values as sign-off extracts them, and TopMetal1 from
+# the technology LEF (layer_rc.tcl); with 0 the platform's one nominal set, without TopMetal1.
+VTT_CORNER_RC ?= 0
+ifeq ($(VTT_CORNER_RC),1)
+export LAYER_PARASITICS_FILE = $(TOP_DIR)/layer_rc.tcl
+endif
+
 # PLACEMENT
 # At 0.60 the placer spread the tracker and scheduler along the whole north channel (4.3 mm), and their paths missed
 # by 1.6 ns after repair. A higher density keeps each unit together; timing-driven placement weights the long nets.

@@ -21,7 +21,11 @@ set ::env(VTT_FLOW_SCAN_FREE) 1
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $platform/setRC.tcl
+}
 source $::env(FASTROUTE_TCL)
 read_spef -corner slow $::env(VTT_SPEF_SLOW)
 read_spef -corner fast $::env(VTT_SPEF_FAST)

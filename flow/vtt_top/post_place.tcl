@@ -1,6 +1,12 @@
 source $::env(FLOW_LIB)/checks.tcl
 source $::env(TOP_DIR)/reload_sdc.tcl
 
+# The flow's detailed placement step reads the platform's wire values again after loading the design, over those of
+# LAYER_PARASITICS_FILE, so this step reads them once more.
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+}
+
 # TIMING REPAIR
 # The placer is not timing-driven here, so setup is repaired once on the legal placement, which is legalized again.
 estimate_parasitics -placement
