@@ -115,6 +115,8 @@ export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.05
 # Slews are repaired to 30% inside their limit on extracted parasitics, for the reason given at GRT_SLEW_MARGIN.
 export ECO_SLEW_MARGIN = 30
+# Setup repair moves of a round. Buffering is left out by default, for the reason given in eco.tcl.
+export ECO_SETUP_SEQUENCE ?= unbuffer,sizeup,swap
 # Cells that a round may not use, such as sg13g2_buf_1 in the third round (make signoff).
 export ECO_DONT_USE ?=
 # Input ports that meet logic get a buffer of their own in the third round (make signoff), where sign-off's

@@ -429,9 +429,10 @@ if {$::env(ECO_DONT_USE) ne ""} {
   set_dont_use [get_lib_cells $::env(ECO_DONT_USE)]
 }
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10 -verbose
-# As at global route, setup repair only sizes, swaps pins and removes buffers, for at most 300 iterations: with
-# buffering it swung for over 1,000 iterations on the band floorplan (run top-grt-12).
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -sequence unbuffer,sizeup,swap \
+# As at global route, setup repair by default only sizes, swaps pins and removes buffers (ECO_SETUP_SEQUENCE), for
+# at most 300 iterations: with buffering and no bound it swung for over 1,000 iterations on the band floorplan (run
+# top-grt-12).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -sequence $::env(ECO_SETUP_SEQUENCE) \
   -max_iterations 300 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
