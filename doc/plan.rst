@@ -886,6 +886,13 @@ top-place-10). The top is therefore built on the same band at 42%, the lowest ut
 is 4,959.36 x 1,239.84 um, the band 268.38 um with 77 um under each bank, the channels 29.76 um (62 sites), and
 global routing ends without overflow (runs top-grt-12 and top-route-3). The 54% outline stays open in ``signoff/pending``.
 
+We also counted a band with a bank at each end, so that no bank column lies between the logic and most of its
+partitions, and did not build it. Each bank has 217 signal nets (129 of its 346 signal pins are tied), spread evenly
+along its 784 um pin edge, and all of them would run toward the correlator in the middle. A bank at the west end
+would also cover P0's north pin window, and the APB, TAP and test ports of the west edge (about 100 nets) would pass
+under it. At the bank column's inner edge that is about 217 + 117 + 100 = 434 nets against the same 350 tracks, no
+fewer than the slots over the channels carry today.
+
 Partition
 ~~~~~~~~~
 

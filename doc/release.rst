@@ -1,44 +1,38 @@
 Release 1.0
 ===========
 
-Release 1.0 of Manning-VTT is the commit tagged ``v1.0``. It holds the frozen RTL (commit
-033b6a8), the flow of both levels with three ECO rounds at the top, the sign-off configurations and the project's own
-checks. The partition is signed off. The top is not, and its misses are listed below and in ``signoff/pending``.
+Release 1.0 of Manning-VTT is commit a8d0cb8. It holds the frozen RTL (commit 033b6a8), the flow of both levels with
+three ECO rounds at the top, the sign-off configurations and the project's own checks. The partition is signed off.
+The top is not, and its misses are listed below and in ``signoff/pending``.
 
 How the figures were made
 -------------------------
 
-We built both levels from an empty build folder with the commands of ``make signoff``, one at a time and at the
-thread counts that the target sets. The flow files were those of this commit for every stage, with one exception:
-the first two ECO rounds ran before the port buffer step of ``flow/vtt_top/eco.tcl`` moved after the incremental
-global route start, and that step buffered no port in those rounds. ``make signoff`` itself has not been run as one
-command on a clean checkout, so the claim that it reproduces these figures rests on the stage runs and has not been
-checked.
+``make signoff`` was run once as one command on a fresh clone of commit a8d0cb8 with no build folder (run release-1,
+``runs/release-1.rst``). It took 3 h 57 min on 15 cores and ended with status 2, because flat timing and the top's
+floorplan check fail. Every figure below comes from that run. They equal those of the earlier stage-by-stage build
+(runs partition-route-9, top-route-5 and top-signoff-8): sign-off's record check found all 29 recorded figures of the
+partition and all 30 of the top again.
+
+The same command on the commit before it, 744a8f0, built the top against the provisional partition abstract, because
+the recipe exported the choice of partition views that make had made before the partition's views existed. That run
+was stopped after the top's synthesis, and commit a8d0cb8 fixes the recipe.
 
 .. list-table::
    :header-rows: 1
 
-   * - step
-     - command
-     - run record
-   * - partition to its hand-off views
-     - ``make place-partition NUM_CORES=4``, ``make views-partition NUM_CORES=6``
-     - ``runs/partition-route-9.rst``, ``runs/top-route-5.rst``
-   * - top to global route
-     - ``make grt-top NUM_CORES=7``
-     - ``runs/top-route-5.rst``
-   * - top route and three ECO rounds
-     - ``make finish-top NUM_CORES=12``, then ``make eco-top`` three times as in ``make signoff``
-     - ``runs/top-route-5.rst``
-   * - hand-off views of the top
-     - ``make views-top``
+   * - step in ``make signoff``
+     - threads
+   * - partition to its hand-off views (``place-partition``, ``views-partition``)
+     - 4, then 6
+   * - top to global route (``grt-top``)
+     - 7
+   * - top route, three ECO rounds and hand-off views (``finish-top``, ``eco-top`` three times, ``views-top``)
+     - 12
+   * - sign-off of both levels (``signoff run``)
+     - 12
+   * - own checks and reports (``checks``, ``power-reports``, ``paths-reports``)
      -
-   * - sign-off
-     - ``signoff run signoff/vtt_partition.toml``, ``signoff run signoff/vtt_top.toml --record``
-     - ``runs/signoff.csv`` (partition-route-9, top-signoff-8)
-   * - own checks and reports
-     - ``make -k checks``, ``make power-reports paths-reports``
-     - ``doc/checks.rst``
 
 Verdicts
 --------
@@ -50,13 +44,16 @@ Verdicts
      - verdict
      - open
    * - ``vtt_partition``
-     - SIGNOFF PASS, 30 checks; the record check found all 29 recorded figures of run partition-route-9 again
+     - ``SIGNOFF PASS vtt_partition: 29 passed``; the record check found all 29 recorded figures of run
+       partition-route-9 again
      - nothing
    * - ``vtt_top``
-     - SIGNOFF OPEN, 28 passed, not signed off. The recorded run (top-signoff-8) failed its antenna check only on a
-       pending row that nothing failed under; with the row removed, a second whole run gave OPEN, and its record
-       check found all 30 recorded figures again
+     - ``SIGNOFF OPEN vtt_top (not signed off): 27 passed``; the record check found all 30 recorded figures of run
+       top-signoff-8 again
      - slack, electrical, goals
+
+The lock check is not applicable in a clone outside the project's folder, so a run inside it counts one check more
+at each level (30 and 28).
 
 The top's figures at sign-off: setup -0.580 ns at the slow corner in func and bist (92 of 6,820 endpoints, TNS
 -8.15 ns), hold +0.060 ns, recovery met, shift setup +4.888 ns, static drop 0.452% (VDD) and 0.454% (VSS) at storm
@@ -103,6 +100,9 @@ What stays open
 
 - Top setup -0.580 ns and flat timing -0.707 ns on the register read select. Each ECO round reroutes the nets it
   changes, and in the strip between the partitions and the banks they come back longer than the repair assumed.
+  The flow's estimates also use nominal wire values without TopMetal1; values per corner (run top-route-6, not part
+  of this release) bring the route 0.5 ns nearer to sign-off but leave the tracker's loop at -0.57 ns after one ECO
+  round.
 - Six capacitance pins on correlation bank outputs.
 - The top's utilization is 42% at the floorplan against the specification's 54%.
-- ``make signoff`` as one command on a clean checkout.
+- The first ECO round's routing spends about 45 of its 60 minutes on the last 94 violations.

@@ -61,3 +61,9 @@ top-route-5,vtt_top,detailed route and final report,-1.15,-7.42,,0,0,,0 router v
 top-signoff-8a,vtt_top,sign-off (first ECO round; not recorded),-0.502,-26.24,0.014,,0,6148813,variant base-eco: SIGNOFF FAIL 26 passed; drc lvs routing clocks ir (0.452%/0.454%) pass; recovery -0.164 ns; 18 antenna nets; 1 slew 8 capacitance pins; scan_in[17] unbuffered
 top-signoff-8b,vtt_top,sign-off (second ECO round; not recorded),-1.533,-35.77,0.060,,0,6148813,variant base-eco2: SIGNOFF FAIL 26 passed; a buf_1 from the round's capacitance repair on the register read select at 461 fF after the reroute; 6 slew 7 capacitance pins; 4 antenna nets
 top-signoff-8,vtt_top,sign-off (third ECO round; recorded),-0.580,-8.15,0.060,,0,6148813,variant base-eco3 (no buf_1; input port buffers): SIGNOFF FAIL 26 passed; failed only antenna on its stale pending row (0 nets; row removed); drc lvs routing clocks ir pass; 6 capacitance pins on bank outputs; flat timing -0.707 ns
+top-route-6,vtt_top,global route (per-corner wire values),-1.56,-183.41,0.09,0,,,variant rc at seven threads (VTT_CORNER_RC=1): first route -0.68 ns; repair rounds -16.62 -1.60 -1.56 ns with legalization moves of 200.3 and 472.5 um; tracker shift_line to integrator
+top-route-6,vtt_top,detailed route and final report,-0.64,-3.45,,0,0,,variant rc at four threads: 0 router violations in 1 h 42 min; base (twelve threads) read -1.15 ns
+top-route-6,vtt_top,sign-off parasitics (not recorded),-1.317,-26.31,0.097,,,,variant rc: register read select; 1 slew and 9 capacitance pins; base read -1.84 ns TNS -115.9 ns at this point
+top-route-6,vtt_top,sign-off of the first ECO round (not recorded),-0.568,-24.86,0.080,,,,variant rc-eco (per-corner values; setup repair with buffering; no buf_1; input port buffers): tracker shift_line to integrator; 4 capacitance pins on bank 0 outputs; 25 antenna nets; base's first round read -0.502 ns
+release-1,vtt_partition,make signoff on a clean checkout (commit a8d0cb8),0.096,,0.030,,0,,SIGNOFF PASS 29 passed (lock not applicable outside the project folder); record 29 of 29; own checks pass
+release-1,vtt_top,make signoff on a clean checkout (commit a8d0cb8),-0.580,-8.15,0.060,,0,6148813,SIGNOFF OPEN 27 passed; record 30 of 30; 3 h 57 min in all; first ECO round's routing 60 minutes; flat timing -0.707 ns and top floorplan utilization 45.8% fail as before

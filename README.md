@@ -11,28 +11,29 @@ with 18 single-port SRAMs. The specification is `doc/plan.rst` and `doc/interfac
 
 ## Status
 
-**The partition is signed off; the top is not.** Release 1.0 is described in `doc/release.rst`. The RTL is frozen
-(commit 033b6a8). Both levels were rebuilt from an empty build folder with the commands of `make signoff`, one stage
-at a time, under the flow files of commit 4b78b0f (run records `runs/partition-route-9.rst` and
-`runs/top-route-5.rst`). `make signoff` has not yet been run as one command on a clean checkout.
+**The partition is signed off; the top is not.** Release 1.0 is commit a8d0cb8, described in `doc/release.rst`.
+The RTL is frozen (commit 033b6a8). Every figure below comes from one run of `make signoff` as a single command on a
+fresh clone of commit a8d0cb8 with no build folder (run release-1, `runs/release-1.rst`, 3 h 57 min on 15 cores).
+Sign-off's record check found in it every figure recorded from the earlier stage-by-stage runs partition-route-9 and
+top-signoff-8, so the tables name those runs too. Later commits change only documents and settings whose defaults
+leave `make signoff` as it was.
 
-The partition passes a whole sign-off run, `SIGNOFF PASS vtt_partition: 30 passed`, at the band outline of
-1,183.68 x 952.56 um. The rebuild gave the figures recorded from run partition-route-9 exactly (sign-off's record
-check, 29 of 29 figures).
+The partition passes a whole sign-off run, `SIGNOFF PASS vtt_partition: 29 passed`, at the band outline of
+1,183.68 x 952.56 um (30 in the project's own folder, where the lock check also runs).
 
 The top stands on the north band floorplan at 42% utilization, the lowest tried that routes: three placements of the
 same band at the specification's 54% overflowed global routing over both correlation banks (runs top-grt-9 to
-top-grt-11). After three ECO rounds on the routed top (variant `base-eco3`, run top-signoff-8, recorded), sign-off's
-DRC, LVS, routing, grid, antenna, clocks, power and IR checks pass, and so do the project's electromigration, clock
-balance, scan, MBIST, four-state and clock trunk checks. Open are setup (-0.580 ns on 92 endpoints, the register read
-select), 6 capacitance pins on correlation bank outputs, flat timing (-0.707 ns) and the die area goal. Every miss
-stands in `signoff/pending`. Sign-off of top-signoff-8 failed its antenna check only on a pending row that nothing
-failed under. With that row removed, a second whole run on the same database gives `SIGNOFF OPEN vtt_top (not signed
-off): 28 passed; open: slack, electrical, goals`, and its record check finds all 30 recorded figures again.
+top-grt-11), and a band with a bank at each end was counted and would carry as many nets over a bank column
+(`doc/plan.rst`, top floorplan). After three ECO rounds on the routed top (variant `base-eco3`), sign-off's DRC, LVS,
+routing, grid, antenna, clocks, power and IR checks pass, and so do the project's electromigration, clock balance,
+scan, MBIST, four-state and clock trunk checks. The verdict is `SIGNOFF OPEN vtt_top (not signed off): 27 passed;
+open: slack, electrical, goals`. Open are setup (-0.580 ns on 92 endpoints, the register read select), 6 capacitance
+pins on correlation bank outputs, flat timing (-0.707 ns) and the die area goal. Every miss stands in
+`signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | PASS, 30 checks | partition-route-9 (eco variant), rebuilt again from an empty build folder (`runs/top-route-5.rst`) |
+| partition sign-off | SIGNOFF PASS | PASS, 29 checks (30 with the lock check) | release-1 (`make signoff`, commit a8d0cb8); equal to partition-route-9 |
 | partition setup, slow corner, func and bist | >= 0 ns | +0.096 ns | same |
 | partition hold, fast and slow corners | >= 0 ns | +0.030 ns | same |
 | partition routing, DRC, LVS, antennas, slew, capacitance | clean | clean | same |
@@ -41,7 +42,7 @@ off): 28 passed; open: slack, electrical, goals`, and its record check finds all
 | partition electromigration at 1.25 x storm current | <= 60% of the LEF's DC limit | 0.240 of the derated limit | `make check-em-partition` |
 | partition utilization, finished | 53% | 53.2% | `make check-floorplan-final` |
 | partition scan shift, MBIST, four-state | pass | 4 chains shift; clean MBIST and the bank 3 fault named; no control output unknown | `make check-scan-partition check-mbist-partition check-four-state-partition` |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed; open slack, electrical, goals | top-signoff-8 on `base-eco3` (recorded), and its repeat with the committed pending list |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 passed (28 with the lock check); open slack, electrical, goals | release-1 on `base-eco3` (`make signoff`, commit a8d0cb8); equal to top-signoff-8 |
 | top setup, slow corner, func and bist | >= 0 ns | -0.580 ns, 92 endpoints, TNS -8.15 ns; -0.502 ns after the first round, -1.533 ns after the second | top-signoff-8; `runs/top-route-5.rst` |
 | top recovery | >= 0 ns | met | top-signoff-8 |
 | top hold, every mode and corner; shift setup | >= 0 ns | hold +0.060 ns (fast corner); shift setup +4.888 ns | top-signoff-8, `doc/paths_vtt_top.rst` |
@@ -72,8 +73,11 @@ Open, by class:
   through a buf_1; the third keeps buf_1 out.
 - Six capacitance pins on correlation bank outputs (A_DOUT at up to 73.9 fF against the macro's 64 fF).
 - Top floorplan: utilization 42% against 54% (three band placements at 54% overflowed).
-- Release 1.0 was built stage by stage with `make signoff`'s commands; `make signoff` as one command from a clean
-  checkout has not been run.
+- The flow estimates wires with the platform's nominal values, which give TopMetal1 none. Values per corner
+  (`VTT_CORNER_RC=1`, run top-route-6, off by default) took sign-off after detailed route from -1.84 to -1.32 ns, but
+  after one ECO round the tracker's loop (`shift_line` to `integrator`, registers spread over 3 mm of the band) stays
+  at -0.57 ns. The next step is placement that keeps the tracker and the register read multiplexer together.
+- The first ECO round's routing takes 60 minutes, 45 of them on its last 94 violations.
 
 ## Layout of the repository
 
@@ -111,4 +115,4 @@ SG13G2 kit.
 It runs `make ci`: the top's design, bench, coverage and mutant checks and the partition's design and bench checks;
 the partition through global placement with its stage checks (unconstrained endpoint, unmatched constraint, illegal
 macro, unconnected supply), the floorplan and scan check and its failing case; and `signoff run --early` on both levels.
-It passed in about 3 minutes on a clean clone of commit a58f9f1, with an empty HOME and no build folder, on an otherwise idle machine (13 minutes on commit 504b697 beside flow runs). Until commit 170b247 the build folder's link was part of the repository, so every clone, CI's too, shared one build folder, and earlier CI times did not start from an empty build.
+It passed in 6.5 minutes on a clean clone of commit 0da9c39, with an empty HOME and no build folder, beside three flow runs (about 3 minutes on commit a58f9f1 on an otherwise idle machine). Until commit 170b247 the build folder's link was part of the repository, so every clone, CI's too, shared one build folder, and earlier CI times did not start from an empty build.
