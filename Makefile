@@ -178,11 +178,8 @@ include scripts/power.mk
 include scripts/clock.mk
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS with their ECO rounds (three at the top) and their hand-off views, then the
-# sign-off run of each level and the project's own checks. Every step runs even when one before it fails, and the
-# target fails if any did. Results repeat at a fixed thread count, so each stage runs at the count that its recorded
-# run used: the partition's placement at four threads and its later stages at six, the top's stages through global
-# route at seven and its later stages at twelve.
+# Every step runs even when one before it fails, and the target fails if any did. Each stage runs at the thread count
+# of its recorded run, so that its results repeat.
 PARTITION_PLACE_CORES ?= 4
 PARTITION_CORES ?= 6
 TOP_PLACE_CORES ?= 7

@@ -6,8 +6,8 @@ measures, and we hold them with short scripts of our own. Each check prints a li
 ``PASS`` or ``FAIL``, exits nonzero on failure, and has a bad case that feeds it a broken input and passes only when
 the check fails. A missing input, an unread report and a crash are failures. The targets are in ``scripts/checks.mk``,
 ``scripts/clock.mk`` and ``scripts/power.mk``, with the floorplan checks in the ``Makefile`` and
-``flow/vtt_top/top.mk``. ``make -k checks`` runs every target of the table below but ``power-reports`` and ``paths-reports``, and
-``make signoff`` runs it after the sign-off runs of both levels.
+``flow/vtt_top/top.mk``. ``make -k checks`` runs every target of the table below except
+``power-reports`` and ``paths-reports``, and ``make signoff`` runs it after the sign-off runs of both levels.
 
 Unless a target is given another input, each check takes the final database of its level: the ECO round's
 ``6_final.odb`` where it exists (the top's third round, ``base-eco3``, first), else the latest stage of the base
@@ -251,7 +251,7 @@ at the same corner. The top's run takes each partition's latest register as the 
 view's insertion delay (``max_clock_tree_path`` in the partition's Liberty), and the others below it by the spread
 that the partition's run measured. A bank's read registers are found through buffers and inverters on its data pins.
 
-Sign-off's SPEF of a level is read only when sign-off's ``layout/final.odb`` is the very database checked. Otherwise
+Sign-off's SPEF of a level is read only when sign-off's ``layout/final.odb`` is the database checked. Otherwise
 the script estimates parasitics from placement and says that every figure is an estimate. A check fails on a missing
 setting, file or Liberty value, on an arrivals file of another corner, on a database without registers or port
 registers, on a bank without read registers and on any driver without parasitics other than one that drives nothing.

@@ -882,7 +882,7 @@ The band did not route at 54%. Over a bank only Metal5 runs east-west, and the g
 a cell over the kit's SRAM, whatever grid lies above it, so a bank column carries about 350 nets with the 43 um
 under the bank. Every placement tried put about 440 nets across each column, and global routing overflowed by 10,830,
 6,778 and 10,627 (runs top-grt-9 to top-grt-11; fences per unit in the placer were tried as well and failed, run
-top-place-10). The top is therefore built on the same band at 42%, the lowest utilization tried that routes: the die
+top-place-10). The top is therefore built on the same band at 42%, the highest utilization tried that routes: the die
 is 4,959.36 x 1,239.84 um, the band 268.38 um with 77 um under each bank, the channels 29.76 um (62 sites), and
 global routing ends without overflow (runs top-grt-12 and top-route-3). The 54% outline stays open in ``signoff/pending``.
 

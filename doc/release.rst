@@ -11,8 +11,8 @@ How the figures were made
 ``make signoff`` was run once as one command on a fresh clone of commit a8d0cb8 with no build folder (run release-1,
 ``runs/release-1.rst``). It took 3 h 57 min on 15 cores and ended with status 2, because flat timing and the top's
 floorplan check fail. Every figure below comes from that run. They equal those of the earlier stage-by-stage build
-(runs partition-route-9, top-route-5 and top-signoff-8): sign-off's record check found all 29 recorded figures of the
-partition and all 30 of the top again.
+(runs partition-route-9, top-route-5 and top-signoff-8), and sign-off's record check found all 29 recorded figures of
+the partition and all 30 of the top again.
 
 The same command on the commit before it, 744a8f0, built the top against the provisional partition abstract, because
 the recipe exported the choice of partition views that make had made before the partition's views existed. That run
@@ -44,21 +44,25 @@ Verdicts
      - verdict
      - open
    * - ``vtt_partition``
-     - ``SIGNOFF PASS vtt_partition: 29 passed``; the record check found all 29 recorded figures of run
+     - ``SIGNOFF PASS vtt_partition: 29 passed``, and the record check found all 29 recorded figures of run
        partition-route-9 again
      - nothing
    * - ``vtt_top``
-     - ``SIGNOFF OPEN vtt_top (not signed off): 27 passed``; the record check found all 30 recorded figures of run
+     - ``SIGNOFF OPEN vtt_top (not signed off): 27 passed``, and the record check found all 30 recorded figures of run
        top-signoff-8 again
      - slack, electrical, goals
 
 The lock check is not applicable in a clone outside the project's folder, so a run inside it counts one check more
 at each level (30 and 28).
 
-The top's figures at sign-off: setup -0.580 ns at the slow corner in func and bist (92 of 6,820 endpoints, TNS
--8.15 ns), hold +0.060 ns, recovery met, shift setup +4.888 ns, static drop 0.452% (VDD) and 0.454% (VSS) at storm
-power against 0.64%, power 149.61 mW at storm, DRC, LVS and routing clean, no antenna net, no slew pin and six
-capacitance pins on correlation bank outputs (up to 73.9 fF against 64 fF).
+The top's figures at sign-off are:
+
+- setup -0.580 ns at the slow corner in func and bist (92 of 6,820 endpoints, TNS -8.15 ns)
+- hold +0.060 ns, recovery met and shift setup +4.888 ns
+- static drop 0.452% (VDD) and 0.454% (VSS) at storm power against 0.64%
+- power 149.61 mW at storm
+- DRC, LVS and routing clean, with no antenna net and no slew pin
+- six capacitance pins on correlation bank outputs (up to 73.9 fF against 64 fF)
 
 Own checks
 ----------
@@ -71,14 +75,14 @@ Own checks
    * - scan shift, partition and top
      - PASS: 4 chains in the partition, 21 at the top (2,356 shift cycles), every output checked
    * - MBIST from the TAP
-     - PASS: a clean run on all 18 banks, and injected faults reported on partition 2 and on both correlation banks;
-       the partition alone names its bank 3 fault
+     - PASS: a clean run on all 18 banks, and injected faults reported on partition 2 and on both correlation banks.
+       The partition alone names its bank 3 fault
    * - four-state
      - PASS: no control output unknown after reset (74,737 samples at the top, 6,127 in the partition)
    * - electromigration at 1.25 times storm current
      - PASS: worst 0.573 of 60% of the DC limit at the top (a VDD Metal1 rail), 0.240 in the partition
    * - clock balance
-     - PASS at the slow and fast corners; both correlation banks are clocked before their read registers
+     - PASS at the slow and fast corners, with both correlation banks clocked before their read registers
    * - clock trunks
      - PASS: TopMetal1 3.28 um over 4,368.7 um at the top, Metal5 0.4 um in the partition
    * - flat timing
@@ -86,7 +90,7 @@ Own checks
    * - floorplan, partition
      - PASS, 53.2% finished
    * - floorplan, top
-     - FAIL on utilization (45.8% against 54%) and die area alone; channels, strip, band, banks, taps and chains pass
+     - FAIL on utilization (45.8% against 54%) and die area alone. Channels, strip, band, banks, taps and chains pass
 
 Hand-off views
 --------------
@@ -100,7 +104,7 @@ What stays open
 
 - Top setup -0.580 ns and flat timing -0.707 ns on the register read select. Each ECO round reroutes the nets it
   changes, and in the strip between the partitions and the banks they come back longer than the repair assumed.
-  The flow's estimates also use nominal wire values without TopMetal1; values per corner (run top-route-6, not part
+  The flow's estimates also use nominal wire values without TopMetal1. Values per corner (run top-route-6, not part
   of this release) bring the route 0.5 ns nearer to sign-off but leave the tracker's loop at -0.57 ns after one ECO
   round.
 - Six capacitance pins on correlation bank outputs.

@@ -9,9 +9,9 @@ the flow's final report and -1.84 ns on sign-off's parasitics, and each ECO roun
 rerouted.
 
 ``flow/vtt_top/layer_rc.tcl`` reads the platform's values, adds TopMetal1 and TopMetal2 from the technology LEF
-(1.28e-5 kohm/um and 1.11e-4 pF/um for TopMetal1), and sets each corner's values scaled by its sign-off factor. The
-flow reads it in place of the platform's file with ``VTT_CORNER_RC=1`` (``LAYER_PARASITICS_FILE``), the detailed
-placement step reads it again after the flow's own step reads the platform's file, and the ECO round sources it. The
+(1.28e-5 kohm/um and 1.11e-4 pF/um for TopMetal1), and sets each corner's values scaled by its sign-off factor. With
+``VTT_CORNER_RC=1`` the flow reads it in place of the platform's file (``LAYER_PARASITICS_FILE``). The detailed
+placement step reads it again after the flow's step has read the platform's file, and the ECO round sources it. The
 default stays 0, so ``make signoff`` is unchanged.
 
 Variant ``rc`` was built from synthesis on the partition views of the clean rebuild (``make grt-top NUM_CORES=7
@@ -123,5 +123,5 @@ Sign-off (``--only parasitics,slack,electrical,antenna``, ``build/signoff-rc-eco
      - 25 (worst ratio 360.8 against 200, Metal3)
 
 The register read select no longer leads after one round, but the tracker's loop does, at the same slack as on
-``base``. The honest values bring the route 0.5 ns nearer to sign-off and leave fewer slew and capacitance pins; they
+``base``. The values per corner bring the route 0.5 ns nearer to sign-off and leave fewer slew and capacitance pins. They
 do not close the loop paths, whose registers the placer spreads over 3 mm of the band.

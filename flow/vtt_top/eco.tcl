@@ -1,7 +1,3 @@
-# ECO ROUND ON THE ROUTED TOP
-# Slew, capacitance, setup and hold are repaired on extracted parasitics, only new and resized cells move, and only
-# the nets whose pins changed are routed again (eco_route.tcl), with the spine held as special wiring meanwhile. The
-# result is written as 6_1_fill.odb of its own flow variant, from which the flow's final report and GDS are made.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set macro RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -59,6 +55,7 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
+# The spine is held as special wiring while the changed nets are routed again.
 source $::env(TOP_DIR)/spine_wire.tcl
 vtt_spine_hold
 
@@ -76,10 +73,10 @@ foreach inst [$block getInsts] {
 }
 
 # ANTENNA DIODES
-# The flow's antenna rounds after detailed routing route the whole top again and stalled at bank 0 (run top-route-3,
-# 175 nets over the rule), so the diodes go in here, on the routed wiring: repair_antennas puts one beside each gate
-# over the rule or within 10% of it, and the nets that gain a diode are routed again with the others. On the
-# database of run top-route-3 this put in 374 diodes in 15 s.
+# The flow's antenna rounds after detailed routing route the whole top again, and they stalled at bank 0 (run
+# top-route-3, 175 nets over the rule). The diodes therefore go in here, on the routed wiring. repair_antennas puts
+# one beside each gate over the rule or within 10% of it, and the nets that gain a diode are routed again with the
+# others. On the database of run top-route-3 this put in 374 diodes in 15 s.
 set diodes [repair_antennas -ratio_margin 10 -iterations 1]
 puts "eco: $diodes antenna diodes"
 
@@ -256,8 +253,8 @@ dict for {tap mean} [vtt_tap_register_means] {
     }
   }
   $last swapMaster [[ord::get_db] findMaster [lindex $best 1]]
-  # Removal is judged last, from the arrival with the fastest cell less that cell's own delay: once removed, the loads
-  # sit on the tap's own net, whose extracted wire ends at the removed cell's input.
+  # Removal is judged last, from the arrival with the fastest cell less that cell's delay. Once the cell is removed,
+  # the loads sit on the tap's net, whose extracted wire ends at the removed cell's input.
   if {[lindex $best 1] eq [lindex $tap_choices end] && [lindex $best 2] > $tap_target} {
     set name [$last getName]
     set cell_delay [expr {[vtt_arrival [get_pins $name/X]] - [vtt_arrival [get_pins $name/A]]}]
@@ -404,14 +401,15 @@ puts "eco: [llength $reset_nets] reset tree nets held"
 # REPAIR
 # With sign-off's parasitics alone, every net that repair made or changed had none (EST-0027, wire load models), and
 # the first round left a buf_1 driving 1.84 mm of the scheduler's corr_slope[13] at 3.76 ns of slew and 597 fF (run
-# top-signoff-5). So the nets are first estimated from placement, which sets the estimate that repair keeps up to date
-# on the nets it changes, and sign-off's parasitics are then read again over the rest. Estimates from the global
+# top-signoff-5). The nets are therefore first estimated from placement, which sets the estimate that repair keeps up
+# to date on the nets it changes, and sign-off's parasitics are then read again over the rest. Estimates from the global
 # routes failed here (RSZ-0074: the incremental global routes of a routed net did not reach all of its pins).
 global_route -start_incremental -allow_congestion
 
 # PORT BUFFERS
-# Made after the incremental start, so that global routing takes their nets. Made before it, two of 21 input port
-# buffers that legalization left in place were never routed (third round of run top-route-5).
+# Port buffers are made after the incremental start so that global routing takes their nets. When they were made
+# before it, two of 21 input port buffers that legalization left in place were never routed (third round of run
+# top-route-5).
 source $::env(TOP_DIR)/port_buffers.tcl
 puts "eco: [vtt_buffer_output_ports $block sg13g2_buf_4] output ports buffered"
 if {$::env(ECO_BUFFER_INPUT_PORTS)} {
@@ -430,7 +428,7 @@ if {$::env(ECO_DONT_USE) ne ""} {
 }
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10 -verbose
 # As at global route, setup repair by default only sizes, swaps pins and removes buffers (ECO_SETUP_SEQUENCE), for
-# at most 300 iterations: with buffering and no bound it swung for over 1,000 iterations on the band floorplan (run
+# at most 300 iterations. With buffering and no bound it swung for over 1,000 iterations on the band floorplan (run
 # top-grt-12).
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -sequence $::env(ECO_SETUP_SEQUENCE) \
   -max_iterations 300 -verbose

@@ -1,12 +1,12 @@
-# LAYER PARASITICS PER CORNER
+# CORNER FACTORS
 # Sign-off extracts the slow corner with resistance and capacitance 11% above the kit's extraction rules and the fast
 # corner 11% below them ('signoff help timing', corners). The platform's layer values are one nominal set, so every
 # estimate of the flow (placement, global route, the ECO rounds' changed nets) saw the slow corner's wires 11% lighter
-# than sign-off does. Here each corner of the session gets the platform's values scaled by that corner's factor.
-# The flow reads this file in place of the platform's (LAYER_PARASITICS_FILE); the ECO rounds source it too.
+# than sign-off does. Each corner therefore gets the platform's values scaled by its factor.
 set ::vtt_rc_factors {slow 1.11 typ 1.0 fast 0.89}
 set ::vtt_rc_calls {}
 
+# PLATFORM VALUES
 # The platform's file is read with set_layer_rc and set_wire_rc recorded instead of applied.
 rename set_layer_rc vtt_set_layer_rc_applied
 rename set_wire_rc vtt_set_wire_rc_applied
@@ -21,6 +21,7 @@ if {[llength $::vtt_rc_calls] == 0} {
   error "layer_rc.tcl: the platform's file set no wire values"
 }
 
+# LAYERS FROM THE LEF
 # The platform gives TopMetal1 and TopMetal2 no values, so a top net that global routing lays on TopMetal1 was
 # estimated without wire resistance or capacitance. A routing layer that the platform leaves out gets its values from
 # the technology LEF: resistance per square over the layer's width, and area capacitance times the width plus the edge
@@ -53,6 +54,7 @@ foreach layer [$::vtt_rc_tech getLayers] {
   puts "layer_rc.tcl: [$layer getName] from the LEF, [format %.3e $resistance] kohm/um, [format %.3e $capacitance] pF/um"
 }
 
+# VALUES PER CORNER
 proc vtt_scaled_rc_args {arguments factor} {
   set scaled {}
   set scale_next 0

@@ -7,7 +7,7 @@ then rotate that line's row and column of 16-bit I/Q canceller coefficients whil
 channel. The block is built in IHP SG13G2 at 117.76 MHz as two levels, `vtt_partition` (four copies) and `vtt_top`,
 with 18 single-port SRAMs. The specification is `doc/plan.rst` and `doc/interface.rst`.
 
-![Routed top, run top-route-5 after three ECO rounds (variant base-eco3): four partitions in a row along the south edge, the top's logic, clock spine and both correlation banks in the north band above them](doc/vtt_top_routed.png)
+![Routed top of run top-route-5 after three ECO rounds (variant base-eco3), with four partitions in a row along the south edge and the top's logic, clock spine and both correlation banks in the north band above them](doc/vtt_top_routed.png)
 
 ## Status
 
@@ -21,14 +21,14 @@ leave `make signoff` as it was.
 The partition passes a whole sign-off run, `SIGNOFF PASS vtt_partition: 29 passed`, at the band outline of
 1,183.68 x 952.56 um (30 in the project's own folder, where the lock check also runs).
 
-The top stands on the north band floorplan at 42% utilization, the lowest tried that routes: three placements of the
+The top stands on the north band floorplan at 42% utilization, the highest tried that routes. Three placements of the
 same band at the specification's 54% overflowed global routing over both correlation banks (runs top-grt-9 to
-top-grt-11), and a band with a bank at each end was counted and would carry as many nets over a bank column
+top-grt-11). A band with a bank at each end was counted, and it would carry as many nets over a bank column
 (`doc/plan.rst`, top floorplan). After three ECO rounds on the routed top (variant `base-eco3`), sign-off's DRC, LVS,
 routing, grid, antenna, clocks, power and IR checks pass, and so do the project's electromigration, clock balance,
 scan, MBIST, four-state and clock trunk checks. The verdict is `SIGNOFF OPEN vtt_top (not signed off): 27 passed;
-open: slack, electrical, goals`. Open are setup (-0.580 ns on 92 endpoints, the register read select), 6 capacitance
-pins on correlation bank outputs, flat timing (-0.707 ns) and the die area goal. Every miss stands in
+open: slack, electrical, goals`. The open items are setup (-0.580 ns on 92 endpoints, the register read select),
+6 capacitance pins on correlation bank outputs, flat timing (-0.707 ns) and the die area goal. Every miss stands in
 `signoff/pending`.
 
 | target | specification | measured | run |
@@ -63,7 +63,7 @@ pins on correlation bank outputs, flat timing (-0.707 ns) and the die area goal.
 | top's own cells | 20,713, the plan's size by unit | 20,713 | synthesis at RTL freeze |
 | coverage | 90% of lines and branches | top: lines 100%, branches 98.5%, mutants 96.7%; partition: lines 100%, branches 98.9%, mutants 86.7% | CI on commit b957f92 (top); partition sign-off |
 
-`LANES` is 1: at first synthesis a partition had 16,851 cells at one lane and 31,775 at two, and one lane is nearest the
+`LANES` is 1. At first synthesis a partition had 16,851 cells at one lane and 31,775 at two, and one lane is nearest the
 planned 17,500. The specification's bound at one lane is 464 cycles.
 
 Open, by class:
@@ -95,12 +95,12 @@ Open, by class:
 ## Building
 
 `make help` lists the targets. Each level is built stage by stage (`make synth-partition` to `finish-partition`,
-`eco-partition`, `views-partition`, and `synth-top` to `finish-top`, `eco-top`, `views-top`), and each stage restarts from the last
-saved database. `make signoff` builds both levels from a clean checkout to GDS and runs `signoff run` on each level and
-the project's own checks. The build folder `build/` is not part of the repository; a clone starts with none. Results
-repeat at a fixed thread count (`NUM_CORES`), so `make signoff` runs each stage at the count that its recorded run
-used: the partition's placement at four threads and its later stages at six, the top's stages through global route at
-seven and its later stages at twelve.
+`eco-partition`, `views-partition`, and `synth-top` to `finish-top`, `eco-top`, `views-top`), and each stage restarts
+from the last saved database. `make signoff` builds both levels from a clean checkout to GDS and runs `signoff run` on
+each level and the project's own checks. The build folder `build/` is not part of the repository, and a clone starts
+with none. Results repeat at a fixed thread count (`NUM_CORES`), so `make signoff` runs each stage at the count that
+its recorded run used. The partition's placement runs at four threads and its later stages at six. The top's stages
+run at seven threads through global route and at twelve after it.
 
 ## Tools
 
@@ -112,7 +112,13 @@ SG13G2 kit.
 
     .ci/run
 
-It runs `make ci`: the top's design, bench, coverage and mutant checks and the partition's design and bench checks;
-the partition through global placement with its stage checks (unconstrained endpoint, unmatched constraint, illegal
-macro, unconnected supply), the floorplan and scan check and its failing case; and `signoff run --early` on both levels.
-It passed in 6.5 minutes on a clean clone of commit 0da9c39, with an empty HOME and no build folder, beside three flow runs (about 3 minutes on commit a58f9f1 on an otherwise idle machine). Until commit 170b247 the build folder's link was part of the repository, so every clone, CI's too, shared one build folder, and earlier CI times did not start from an empty build.
+It runs `make ci`, which covers:
+- the top's design, bench, coverage and mutant checks, and the partition's design and bench checks
+- the partition through global placement with its stage checks (unconstrained endpoint, unmatched constraint, illegal
+  macro, unconnected supply), and the floorplan and scan check with its failing case
+- `signoff run --early` on both levels
+
+It passed in 6.5 minutes on a clean clone of commit 0da9c39, with an empty HOME and no build folder, beside three flow
+runs (about 3 minutes on commit a58f9f1 on an otherwise idle machine). Until commit 170b247 the build folder's link was
+part of the repository. Every clone, CI's included, therefore shared one build folder, and earlier CI times did not
+start from an empty build.
