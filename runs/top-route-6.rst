@@ -125,3 +125,23 @@ Sign-off (``--only parasitics,slack,electrical,antenna``, ``build/signoff-rc-eco
 The register read select no longer leads after one round, but the tracker's loop does, at the same slack as on
 ``base``. The values per corner bring the route 0.5 ns nearer to sign-off and leave fewer slew and capacitance pins. They
 do not close the loop paths, whose registers the placer spreads over 3 mm of the band.
+
+Second ECO round and the nominal route with the new round
+---------------------------------------------------------
+
+A second round with the same settings (variant ``rc-eco2``, eight threads) repaired from -0.57 ns to +0.035 ns on its
+estimate, rerouted 133 nets to 0 violations, and the flow's final report read -0.15 ns. Sign-off (``--only
+parasitics,slack,electrical,antenna``, not recorded) read -0.591 ns on 111 endpoints (TNS -23.65 ns), again on the
+tracker's loop (``shift_line[2]`` to ``integrator[7][15]``), with 5 capacitance pins on bank 0's outputs and 2
+antenna nets at partition repeaters. A second round therefore gains nothing on these paths.
+
+The same first round on the nominal route (``base``, variant ``base-ecorc``, four threads) repaired to -0.253 ns on
+its estimate, like the nominal round. Its routing stood at one violation from its 20th iteration and was stopped
+after 48 iterations and 2 h 45 min, so it has no sign-off figures.
+
+What follows
+------------
+
+The loop paths need their registers together. The next floorplan work keeps the tracker and the register read
+multiplexer each in one region of the band and judges it at global route with the values per corner, where the
+estimate now comes within 0.5 ns of sign-off.
