@@ -68,4 +68,4 @@ top-route-6,vtt_top,sign-off of the first ECO round (not recorded),-0.568,-24.86
 release-1,vtt_partition,make signoff on a clean checkout (commit a8d0cb8),0.096,,0.030,,0,,SIGNOFF PASS 29 passed (lock not applicable outside the project folder); record 29 of 29; own checks pass
 release-1,vtt_top,make signoff on a clean checkout (commit a8d0cb8),-0.580,-8.15,0.060,,0,6148813,SIGNOFF OPEN 27 passed; record 30 of 30; 3 h 57 min in all; first ECO round's routing 60 minutes; flat timing -0.707 ns and top floorplan utilization 45.8% fail as before
 top-route-6,vtt_top,sign-off of the second ECO round (not recorded),-0.591,-23.65,0.074,,,,variant rc-eco2: tracker shift_line to integrator again; 5 capacitance pins on bank 0 outputs; 2 antenna nets at partition repeaters
-top-route-6,vtt_top,first ECO round on base with per-corner values (stopped),,,,,1,,variant base-ecorc at four threads: routing at one violation from its 20th iteration; stopped after 48 iterations and 2 h 45 min
+top-route-6,vtt_top,first ECO round on base with per-corner values (stopped),,,,,1,,variant base-ecorc at four threads: routing at one violation from its 14th iteration; stopped after 48 iterations and 2 h 45 min

@@ -136,7 +136,7 @@ tracker's loop (``shift_line[2]`` to ``integrator[7][15]``), with 5 capacitance 
 antenna nets at partition repeaters. A second round therefore gains nothing on these paths.
 
 The same first round on the nominal route (``base``, variant ``base-ecorc``, four threads) repaired to -0.253 ns on
-its estimate, like the nominal round. Its routing stood at one violation from its 20th iteration and was stopped
+its estimate, like the nominal round. Its routing stood at one violation from its 14th iteration and was stopped
 after 48 iterations and 2 h 45 min, so it has no sign-off figures.
 
 What follows
