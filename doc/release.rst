@@ -106,7 +106,7 @@ What stays open
   changes, and in the strip between the partitions and the banks they come back longer than the repair assumed.
   The flow's estimates also use nominal wire values without TopMetal1. Values per corner (run top-route-6, not part
   of this release) bring the route 0.5 ns nearer to sign-off but leave the tracker's loop at -0.57 ns after one ECO
-  round.
+  round and at -0.59 ns after two.
 - Six capacitance pins on correlation bank outputs.
 - The top's utilization is 42% at the floorplan against the specification's 54%.
 - The first ECO round's routing spends about 45 of its 60 minutes on the last 94 violations.

@@ -76,7 +76,7 @@ Open, by class:
 - The flow estimates wires with the platform's nominal values, which give TopMetal1 none. Values per corner
   (`VTT_CORNER_RC=1`, run top-route-6, off by default) took sign-off after detailed route from -1.84 to -1.32 ns, but
   after one ECO round the tracker's loop (`shift_line` to `integrator`, registers spread over 3 mm of the band) stays
-  at -0.57 ns. The next step is placement that keeps the tracker and the register read multiplexer together.
+  at -0.57 ns, and at -0.59 ns after a second. The next step is placement that keeps the tracker and the register read multiplexer together.
 - The first ECO round's routing takes 60 minutes, 45 of them on its last 94 violations.
 
 ## Layout of the repository
