@@ -7,11 +7,12 @@ boundaries and corners, the clock and power plans, and the design's own hazards)
 show with a failing case.
 
 Rows R1 to R10 are the findings of that review. Rows R11 to R14 come from a second review of the plan, held to the same
-rule, on resets between clock domains and on host access to the coefficients. Row R15 records a departure from the
-reviewed plan that was made when the RTL was written, in the same form, and it has not been through a separate review.
+rule, on resets between clock domains and on host access to the coefficients. Row R15 records, in the same form, a
+departure from the reviewed plan that was made when the RTL was written. It has not been through a separate review.
 Rows R16 to R18 come from a review of the top floorplan by reading, against the statement of work and the figures
-measured at RTL freeze, after the first top at 54% overflowed at global route (run top-grt-2). It led to the north band
-floorplan.
+measured at RTL freeze. That review followed the first top at 54%, which overflowed at global route (run top-grt-2), and
+it led to the north band floorplan.
+
 The plan carries every fix, and the last column names the bench run (``+test=NAME``), the make target or the sign-off
 check that must show it.
 
@@ -48,7 +49,7 @@ check that must show it.
        side, which then sees a new request and replays the write. At the other parity the access is lost and APB
        completes with stale data and no error. ``presetn`` alone lets the core execute whatever its holding registers
        held at reset.
-     - Both ends of every cross-domain handshake are cleared when either domain is reset, the foreign reset arriving
+     - Both ends of every cross-domain handshake are cleared when either domain is reset. The foreign reset arrives
        through a reset synchronizer. An access in flight at either reset completes with ``pslverr``.
      - ``+test=reset_core`` and ``+test=reset_apb`` (each reset alone during APB accesses, then an access in the first
        cycle after release)
@@ -89,8 +90,8 @@ check that must show it.
        A 70 um channel has about 224 usable tracks after the kit's routing adjustment.
      - One shared host request bus and one returned data bus, which a partition drives only with its ``host_rvalid``,
        and a March engine beside the top banks, so that only start, done and fail cross the channel.
-     - The top's global route with no overflow in the north channel. Not met at 54% (38,724 overflow, run top-grt-2);
-       at 39% with a 128.52 um channel, 62 global cells stayed over by at most three tracks (run top-grt-7)
+     - The top's global route with no overflow in the north channel. Not met at 54% (38,724 overflow, run top-grt-2).
+       At 39% with a 128.52 um channel, 62 global cells stayed over by at most three tracks (run top-grt-7)
    * - R9
      - medium
      - ``tdo`` launches on the falling edge of ``tck`` at 25 ns. A 25 ns output delay against the next rising edge
@@ -139,9 +140,9 @@ check that must show it.
      - Software loads the 14 coefficients of row 5 with single ``COEF_DATA`` writes while line 5 is pending. A
        correction issued between two writes rotates the words already written together with the old ones still in the
        banks, and the later writes overwrite rotated words with unrotated values.
-     - ``CTRL.HOLD``: the scheduler finishes the correction in flight, reports ``STATUS.HELD`` and issues none until
-       ``HOLD`` is cleared, keeping pending requests. Software must hold around every coefficient load and every MBIST
-       run.
+     - With ``CTRL.HOLD`` set, the scheduler finishes the correction in flight, reports ``STATUS.HELD`` and issues none
+       until ``HOLD`` is cleared. Pending requests are kept. Software must hold around every coefficient load and
+       every MBIST run.
      - ``+test=host`` (the ``HOLD`` sequence with corrections queued)
    * - R15
      - medium
@@ -158,12 +159,12 @@ check that must show it.
      - high
      - With the partition at 1,107.54 um tall, no 4:1 outline at 54% leaves more than about 80 um above the partitions.
        Fencing the top's logic into the 691 um central region between P1 and P2 puts it at 73% at placement and 85%
-       finished, and left in the channel a third of it spreads over the whole length.
+       finished. Left in the channel, a third of it spreads over the whole length.
      - The partition's outline is part of the top's floorplan. The partition is reshaped at the same area to be wider
        and lower (1,183.68 x 952.56 um, banks at its corners), so that the four partitions span the length with plain
        channels and the top's logic stands in one band of about 234 um over the whole length.
      - ``make views-partition`` and sign-off of the partition at its new outline (run partition-route-9, SIGNOFF
-       PASS); the top's global route at 54% (runs top-grt-9 to top-grt-11, overflowed over the banks, see R18) and at
+       PASS). The top's global route at 54% (runs top-grt-9 to top-grt-11, overflowed over the banks, see R18) and at
        42% (run top-grt-12, no overflow)
    * - R17
      - critical
@@ -174,7 +175,7 @@ check that must show it.
        covers the pair's inner north banks and none of their pin windows. The east bank is mirrored, so that the inner
        data halves of both face the correlator between them.
      - ``make check-top-floorplan`` (banks over their slots, clear of every pin window), which passes on them in run
-       top-grt-12; cut counts at each bank column at the first global route (run top-grt-9)
+       top-grt-12. Cut counts at each bank column at the first global route (run top-grt-9)
    * - R18
      - critical
      - A bank column of 1,569 um in the middle of the band splits the top's logic into halves of 383,000 um2 against
@@ -182,7 +183,7 @@ check that must show it.
        nets.
      - With the two slots the correlator, tracker and scheduler share the band between the banks, and the west and east
        bank columns carry about 260 and 170 nets.
-     - cut counts at each bank column at the first global route (run top-grt-9). Not met at 54%: about 440 nets
+     - Cut counts at each bank column at the first global route (run top-grt-9). Not met at 54%. About 440 nets
        crossed each column in every placement tried, against about 350 tracks, because the global router keeps 7 of
        Metal5's 17 tracks a cell over the kit's SRAM (runs top-grt-9 to top-grt-11). Met at 42% (run top-grt-12)
 

@@ -109,13 +109,13 @@ Error samples
 ``err_ready`` is high only in one phase of a free-running two-cycle slot, so it is high at most every other edge. A sample
 is taken at an edge where ``err_valid`` and ``err_ready`` are both high. ``err_ready`` is low while ``rst_n`` is asserted,
 while the correlator clears its banks after a reset or an MBIST run (about 520 cycles, shown by ``STATUS.CLEARING``), and
-from an MBIST start until the run ends. Because the clear follows every ``rst_n``, ``STATUS`` reads with ``CLEARING``
-set beside its reset value until the clear ends.
+from an MBIST start until the run ends. Because the clear follows every ``rst_n``, ``STATUS`` reads its reset value
+with ``CLEARING`` also set until the clear ends.
 
 Tone group 0 of a line only stores its sample. Any other tone group g forms the product of the sample with the conjugate of
 the last sample stored for the same line and tone group g - 1, whatever the order or the time between samples. A sample
 for a tone group whose neighbour has not been written since the clear uses the cleared value zero. Samples of one line may
-follow each other in consecutive slots, and a tone group may be repeated, and each sample sees the result of every earlier
+follow each other in consecutive slots, and a tone group may be repeated. Each sample sees the result of every earlier
 sample. The arithmetic is given in the plan.
 
 Correction events
@@ -140,20 +140,20 @@ every edge in order. ``coefN_rsp_data`` is zero while ``coefN_rsp_valid`` is low
 ``coefN_req_ready`` is low during reset, during MBIST, for one cycle after a rotator lane lost its bank to a canceller
 read (so that the lane is never starved), and for one cycle when a host access takes its bank slot. Otherwise it is high.
 Because ``coefN_req_ready`` comes from a register, a read accepted at the edge where a lane loses can cost that lane a
-second slot, so ready can be low at two consecutive edges, and never at three outside reset and MBIST. A lane therefore
-moves at least once in every three cycles under reads at every edge.
+second slot. Ready can therefore be low at two consecutive edges, but never at three outside reset and MBIST. A lane
+therefore moves at least once in every three cycles under reads at every edge.
 
 What a read returns when it meets a correction, a host access or MBIST is given in Collisions and ordering below.
 
 APB registers
 -------------
 
-The APB slave has no wait states of its own. Every access except one to ``ID`` needs the core: it crosses to ``clk``,
-is carried out there and completes with ``pready`` high when the answer has crossed back. Register values live in the
-core and are reset by ``rst_n``. An access that needs the core completes with ``pslverr`` high and has no effect when
-the core is in reset, when ``rst_n`` arrives while it is in flight, or when its address is not in the map. While the
+The APB slave has no wait states of its own. Every access except one to ``ID`` needs the core. Such an access crosses
+to ``clk``, is carried out there, and completes with ``pready`` high when the answer has crossed back. Register values
+live in the core and are reset by ``rst_n``. An access that needs the core completes with ``pslverr`` high and has no
+effect when the core is in reset, when ``rst_n`` arrives while it is in flight, or when its address is not in the map. While the
 bridge recovers from a reset (up to four ``pclk`` edges after ``rst_n`` is released, and until the core side has been
-flushed) an access either ends at once with ``pslverr`` or waits with ``pready`` low. ``ID`` never needs the core, and a
+flushed), an access either ends at once with ``pslverr`` or waits with ``pready`` low. ``ID`` never needs the core, and a
 write to it is ignored without an error. Reads return 0 in the fields that are not listed.
 
 .. list-table::
@@ -195,7 +195,7 @@ write to it is ignored without an error. Reads return 0 in the fields that are n
      - ``CORR_REQ``
      - WO
      -
-     - [18:16] line, [15:0] phase slope: queues a correction request, merged like a tracker request
+     - [18:16] line, [15:0] phase slope. A write queues a correction request, which is merged like a tracker request
    * - 0x018
      - ``EVENT_COUNT``
      - RO
@@ -216,7 +216,7 @@ write to it is ignored without an error. Reads return 0 in the fields that are n
      - ``COEF_DATA``
      - RW
      -
-     - a read fetches the coefficient at ``COEF_ADDR``, a write stores it, I [31:16], Q [15:0]
+     - I [31:16], Q [15:0]. A read fetches the coefficient at ``COEF_ADDR``, and a write stores it there
    * - 0x030
      - ``MBIST_CTRL``
      - RW
@@ -280,10 +280,9 @@ MBIST
 
 A run is started from ``MBIST_CTRL.START`` or the TAP, and a start during a run is ignored. From the start no
 correction is issued and no sample is taken. The run waits for a correction in flight and a waiting coefficient access
-to finish and for the correlator and tracker to go idle, drops pending corrections, and then runs March C- on all 18
-banks at once. Done and fail hold until the next start. A run overwrites every
-bank, so it sets ``COEF_STALE``, and the correlator clears its banks and totals and the tracker its loop state when the run
-ends.
+to finish, and for the correlator and tracker to go idle. It then drops pending corrections and runs March C- on all 18
+banks at once. Done and fail hold until the next start. A run overwrites every bank, so it sets ``COEF_STALE``. When the
+run ends, the correlator clears its banks and totals, and the tracker clears its loop state.
 
 Software sets ``HOLD`` and waits for ``STATUS.HELD`` before it starts a run, so that no request is dropped unseen. A run
 started without ``HOLD`` is still safe, since it waits for the correction in flight.
@@ -297,8 +296,9 @@ Resets
    * - reset
      - effect
    * - ``rst_n``
-     - Clears the core and the four partitions, registers to their reset values. Sets ``COEF_STALE``: the coefficients are
-       undefined, since a correction may have been cut off. Drops pending corrections. The correlator then clears its banks.
+     - Clears the core and the four partitions and sets registers to their reset values. Sets ``COEF_STALE``, because
+       a correction may have been cut off and the coefficients are then undefined. Drops pending corrections. The
+       correlator then clears its banks.
        ``err_ready`` and ``coefN_req_ready`` are low until the core is ready. An APB access in flight ends with ``pslverr``.
    * - ``presetn``
      - Clears the APB slave and its side of the bridge. The core side of the handshake is cleared at its own clock edges.
@@ -371,8 +371,8 @@ test must accept both.
      - correction and MBIST
      - A correction in flight at the start, or issued at the edge at which the start takes effect, completes before
        the bank test, and none is issued during the run. With ``HOLD`` clear, an entry queued during the run (by a
-       ``CORR_REQ`` write, or kept at the drop) can still be issued at the edge after the run ends, the edge at which
-       ``COEF_STALE`` is set, and it then rotates test data. After that no correction is issued until software clears
+       ``CORR_REQ`` write, or kept at the drop) can still be issued at the edge after the run ends, which is the edge at
+       which ``COEF_STALE`` is set. It then rotates test data. After that no correction is issued until software clears
        ``COEF_STALE``. With ``HOLD`` set, as software is told to do, none is issued.
    * - correlation bank
      - two samples of one line and tone group, or of neighbouring tone groups
@@ -416,7 +416,8 @@ test must accept both.
        old gains with the new threshold. Which triggers see the new values is free.
    * - ``STATUS.COEF_STALE``
      - a write of 1 and the end of a run
-     - The end of the run wins and the bit stays set, in the same cycle and for a clear written during the run.
+     - The end of the run wins and the bit stays set. This holds for a write in the same cycle and for a clear written
+       during the run.
    * - ``COEF_ADDR``
      - a write and the ``AUTO_INC`` step
      - They never meet. The step is made before the ``COEF_DATA`` access completes, and the next access is taken only

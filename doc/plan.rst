@@ -7,8 +7,8 @@ identical rotation partitions (``vtt_partition``, instances ``u_partition0`` to 
 row and column of canceller coefficients, while each keeps serving its canceller read channel. The block is built in IHP
 SG13G2 at 117.76 MHz as two levels, ``vtt_partition`` (hardened) and ``vtt_top``.
 
-What the ports and registers show is specified in Manning-VTT interface. Figures marked as estimates come from planned
-cell counts and are replaced by measured values at first synthesis.
+The behaviour of the ports and registers is specified in Manning-VTT interface. Figures marked as estimates come from
+planned cell counts and are replaced by measured values at first synthesis.
 
 Units and data flow
 -------------------
@@ -229,8 +229,8 @@ between samples, and an even distance is never allowed. Three earlier samples ca
 read, those accepted 2, 4 and 6 cycles before it, which sit in stages 4, 6 and 8 while the sample is in stage 2.
 Forwarding always compares the full address:
 
-- the stored sample of (line, g - 1) is taken from the nearest of the three that wrote it;
-- the sum of (line, g) is taken from stage 8 only, once in stage 2, again in stage 4 and again in stage 6, so each of
+- The stored sample of (line, g - 1) is taken from the nearest of the three that wrote it.
+- The sum of (line, g) is taken from stage 8 only, once in stage 2, again in stage 4 and again in stage 6, so each of
   the three earlier samples is seen in turn and the latest write wins.
 
 A change of depth must keep the distance odd and forward every sample in flight in the same way.
@@ -247,10 +247,10 @@ CORDIC has seven stages, and each runs two iterations in two cycles on one adder
 trigger every other cycle, which is the fastest that samples can arrive, and gives the angle 15 edges after the
 trigger. The loop filter follows in four stages:
 
-- both shifts of the angle;
-- the line's integrator, read and written back in the same cycle;
-- the step, the proportional term plus the new integrator;
-- the line's slope accumulator, with the threshold compare and the request register after it.
+- both shifts of the angle
+- the line's integrator, read and written back in the same cycle
+- the step, the proportional term plus the new integrator
+- the line's slope accumulator, with the threshold compare and the request register after it
 
 The accumulator of a line is read in the step cycle and written two edges later, in time for the next trigger of that
 line. A request reaches the scheduler 20 edges after its trigger.
@@ -258,19 +258,19 @@ line. A request reaches the scheduler 20 edges after its trigger.
 The scheduler keeps one pending entry per line and issues round-robin, starting after reset from line 0. Two adders
 merge requests, because at most two entries change in a cycle. A request for the line that is issued in the same cycle
 starts a new entry, and so does a request in the cycle in which MBIST drops the pending entries. It issues a correction
-only when every one of these holds:
+only when all of the following hold:
 
-- no correction is in flight;
-- ``CTRL.HOLD`` and ``STATUS.COEF_STALE`` are clear;
-- MBIST is idle;
-- no coefficient access from the host is waiting.
+- no correction is in flight
+- ``CTRL.HOLD`` and ``STATUS.COEF_STALE`` are clear
+- MBIST is idle
+- no coefficient access from the host is waiting
 
 At issue the entry is cleared and ``corr_valid`` pulses for one cycle. The scheduler keeps a done flag per partition.
 At the edge after the fourth ``corr_done`` it raises ``evt_valid`` with the line, the slope and the sequence count, and
 it may issue the next correction at that same edge.
 
-Corrections are serialized because row L1 and column L2 share coefficients. The following cases are settled in the
-design as stated here, and the interface note gives their register behaviour.
+Corrections are serialized because row L1 and column L2 share coefficients. The cases below are settled in the design,
+and the interface note gives their register behaviour.
 
 Host access in a correction storm
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -550,7 +550,7 @@ The phasor of global tone group g for slope m is (cos, sin) of the angle t = m *
 mode on 18-bit signed x, y and z:
 
 - if t[15] differs from t[14], x starts at -19896 and z at t - 0x8000, otherwise x starts at 19896 and z at t,
-  with z read as signed 16-bit; y starts at 0;
+  with z read as signed 16-bit, and y starts at 0;
 - for i = 0 to 14: if z >= 0, then x -= y >>> i, y += x >>> i (with the old x) and z -= A[i]; otherwise
   x += y >>> i, y -= x >>> i and z += A[i];
 - cos = sat16(x) and sin = sat16(y).
@@ -783,15 +783,15 @@ Top
 ~~~
 
 The top is a 4:1 rectangle at 54% utilization outside the partitions. The four partitions stand in a row on a strip of
-three rows along the south edge and span the length, with plain channels of 26.4 um between them. Everything of the
-top's own stands in one band above them, 234 um high over the whole length: both correlation banks, the logic, the
-port buffers of the north and west pins, and the clock spine. At the partition's first outline (1,107.54 um tall) no
-4:1 top at 54% left more than about 80 um above the partitions (design review R16), so the partition was reshaped at
-the same area to be wider and lower.
+three rows along the south edge and span the length, with plain channels of 26.4 um between them. Everything that
+belongs to the top stands in one band above them, 234 um high over the whole length. The band holds both correlation
+banks, the logic, the port buffers of the north and west pins, and the clock spine. At the partition's first outline
+(1,107.54 um tall) no 4:1 top at 54% left more than about 80 um above the partitions (design review R16), so the
+partition was reshaped at the same area to be wider and lower.
 
 Each correlation bank stands as drawn at the top of the band, pins facing south, over the channel between a pair of
-partitions: bank 0 over P0 and P1, bank 1 over P2 and P3. There a bank covers the pair's inner north banks and none
-of their north pin windows (design review R17). Bank 1 is mirrored about its vertical axis, so that the data halves
+partitions, with bank 0 over P0 and P1 and bank 1 over P2 and P3. There a bank covers the pair's inner north banks and
+none of their north pin windows (design review R17). Bank 1 is mirrored about its vertical axis, so that the data halves
 nearest the middle of both banks face the correlator between them. The read registers stand in the strip of 43 um
 between a bank's pin edge and the partitions.
 
@@ -878,13 +878,13 @@ is judged there first.
 As built
 ~~~~~~~~
 
-The band did not route at 54%. Over a bank only Metal5 runs east-west, and the global router keeps 7 of its 17 tracks
-a cell over the kit's SRAM, whatever grid lies above it, so a bank column carries about 350 nets with the 43 um
-under the bank. Every placement tried put about 440 nets across each column, and global routing overflowed by 10,830,
-6,778 and 10,627 (runs top-grt-9 to top-grt-11; fences per unit in the placer were tried as well and failed, run
-top-place-10). The top is therefore built on the same band at 42%, the highest utilization tried that routes: the die
-is 4,959.36 x 1,239.84 um, the band 268.38 um with 77 um under each bank, the channels 29.76 um (62 sites), and
-global routing ends without overflow (runs top-grt-12 and top-route-3). The 54% outline stays open in ``signoff/pending``.
+The band did not route at 54%. Over a bank only Metal5 runs east-west, and the global router keeps 7 of its 17 tracks a
+cell over the kit's SRAM, whatever grid lies above it, so a bank column carries about 350 nets with the 43 um under the
+bank. Every placement tried put about 440 nets across each column, and global routing overflowed by 10,830, 6,778 and
+10,627 (runs top-grt-9 to top-grt-11). Fences per unit in the placer were tried as well and failed (run top-place-10).
+The top is therefore built on the same band at 42%, the highest utilization tried that routes. The die is 4,959.36 x
+1,239.84 um, the band is 268.38 um high with 77 um under each bank, and the channels are 29.76 um (62 sites). Global
+routing ends without overflow (runs top-grt-12 and top-route-3). The 54% outline stays open in ``signoff/pending``.
 
 We also counted a band with a bank at each end, so that no bank column lies between the logic and most of its
 partitions, and did not build it. Each bank has 217 signal nets (129 of its 346 signal pins are tied), spread evenly
@@ -937,7 +937,7 @@ The band's straps take their current from the partitions' supply pins, since the
 the band all run east-west and would otherwise meet only where a Metal4 strap runs through a channel or an end strip
 (80.6 mV of drop on VSS in run top-route-4). A TopMetal2 link runs north over each of the partitions' 96 VDD and 96
 VSS pins, joined to it by TopVia2 cuts, and reaches the band above the spine. There a TopMetal1 strap of the link's
-width runs north across the band and joins each band strap of its net; for VSS it also carries the link under the
+width runs north across the band and joins each band strap of its net. For VSS it also carries the link under the
 band's lowest strap, which is VDD. The TopMetal1 straps keep the spacing to the spine, the banks' straps and the via
 stacks of the Metal4 straps, moving sideways with a TopMetal2 jog where they must (``flow/vtt_top/band_supply.tcl``,
 run top-pwr-1). We lay the links in the first ECO round on the routed top, clear of the signal wiring. Laid in the
@@ -1211,13 +1211,17 @@ kit's routing adjustment of 0.3 leaves about 233. The cut is then at 94% (estima
 out the register bus, so this margin is thinner than the review found. It is proven by the top's global route. If that
 shows overflow in the channel, the relief in order is:
 
-- place the scan pins of chains 0 to 18 on the north edge above their partitions and the central region, which removes
-  the 22 scan wires at this cut and 38 over P0;
-- widen the channel by making the partitions wider and lower at the same area, which narrows the central region's logic
+- Place the scan pins of chains 0 to 18 on the north edge above their partitions and the central region, which removes
+  the 22 scan wires at this cut and 38 over P0.
+- Widen the channel by making the partitions wider and lower at the same area, which narrows the central region's logic
   column and moves top cells into the channel's rows.
 
 Top outline at freeze
 ~~~~~~~~~~~~~~~~~~~~~
+
+This section records the first floorplan, before the partition was reshaped and the north band replaced the north
+channel. The top is now built at 42% on the north band (see "As built" under the top floorplan), and the partition
+at 1,183.68 x 952.56 um.
 
 At freeze the top's own logic is 20,713 cells (355,768 um2 with scan flops, by unit above) and the partition
 measures 1,018.08 x 1,107.54 um. The outline step gives these outlines at 4:1:

@@ -25,7 +25,7 @@ proc vtt_lef_pin_antenna {files} {
         set kind [expr {$keyword eq "ANTENNAGATEAREA" ? "gate" : "diff"}]
         set key [list $macro $pin $kind]
         set previous [expr {[dict exists $areas $key] ? [dict get $areas $key] : 0.0}]
-        # One figure a layer may be given; the largest stands for the pin.
+        # A pin may carry one figure a layer, and the largest stands for the pin.
         dict set areas $key [expr {max($previous, [lindex $words 1])}]
       }
     }

@@ -1,6 +1,4 @@
-# MODE SDC
-# Writes the constraints of one mode (VTT_MODE) as the timer reads them from the level's SDC, for hand-off: the
-# top's one SDC selects its mode by SIGNOFF_MODE, as sign-off reads it.
+# MODE SDC FOR HAND-OFF
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 foreach macro $::env(VTT_MACROS) {
@@ -12,6 +10,7 @@ if {[info exists ::env(VTT_BLOCK_LIBS)]} {
   }
 }
 read_db $::env(VTT_ODB)
+# The top's single SDC selects its mode by SIGNOFF_MODE, as sign-off reads it.
 set ::env(SIGNOFF_MODE) $::env(VTT_MODE)
 set ::clock_tree_built 1
 read_sdc $::env(VTT_SDC)

@@ -15,7 +15,7 @@ read_liberty $platform/lib/sg13g2_stdcell_[lindex $suffix 0].lib
 foreach macro $::env(VTT_MACROS) {
   read_liberty $sram/${macro}_[lindex $suffix 1].lib
 }
-# Views of blocks inside this one, one Liberty file a corner: CORNER in each pattern is the corner's name.
+# Views of blocks inside this one, one Liberty file a corner. CORNER in each pattern stands for the corner's name.
 if {[info exists ::env(VTT_BLOCK_LIBS)]} {
   foreach pattern $::env(VTT_BLOCK_LIBS) {
     read_liberty [string map [list CORNER $corner] $pattern]

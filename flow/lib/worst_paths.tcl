@@ -1,6 +1,4 @@
-# WORST PATHS
-# Reads a placed database with the flow's SDC and lists the worst setup paths at the slow corner with their logic
-# depth, so that long paths in the RTL can be told from placement.
+# WORST SETUP PATHS
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 read_db $::env(VTT_ODB)
@@ -15,6 +13,7 @@ estimate_parasitics -placement
 report_tns
 report_wns
 report_worst_slack -min
+# Logic depth is listed with each path, so that long paths in the RTL can be told from placement.
 set count [expr {[info exists ::env(VTT_PATHS)] ? $::env(VTT_PATHS) : 30}]
 puts [format "%-8s %-5s %-60s %s" slack depth startpoint endpoint]
 foreach path_end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {

@@ -1,7 +1,4 @@
 # ECO ROUND ON THE ROUTED PARTITION
-# Slew, capacitance and setup are repaired on sign-off's own parasitics, only new and resized cells move, and only the
-# nets whose pins changed are routed again. The result is written as 6_1_fill.odb of its own flow variant, from
-# which the flow's final report and GDS are made.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set macro RM_IHPSG13_1P_512x32_c2_bm_bist
@@ -134,4 +131,5 @@ source $::env(BLOCK_DIR)/clock_trunk_routed.tcl
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
+# The result is written as 6_1_fill.odb of its own flow variant, from which the flow's final report and GDS are made.
 write_db $::env(VTT_ECO_ODB)

@@ -60,7 +60,7 @@ set core_area [expr {($scan_cell_area * $growth + $bank_area) / $target}]
 
 # OUTLINE
 # The four partitions span the top's length in one row under the top's north band (doc/plan.rst, top floorplan), so
-# the partition is wider than tall: the core keeps the band plan's proportion of 951 um high for 1,186 um wide. At
+# the partition is wider than tall. The core keeps the band plan's proportion of 951 um high for 1,186 um wide. At
 # the old proportion (1,107.54 um tall) no 4:1 top at 54% left more than about 80 um above the partitions. The core
 # must still hold two banks side by side with the north pins and keep-outs between them.
 set aspect [expr {951.0 / 1186.0}]

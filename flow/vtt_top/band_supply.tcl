@@ -2,20 +2,20 @@
 # The band's rows take their supply from the band's TopMetal2 straps, and those straps take it from the partitions'
 # TopMetal1 supply pins, which the top's TopMetal2 straps over the partitions join. All TopMetal2 straps run east-west
 # and TopMetal1 is free of supply over the band only above the clock spine, so without these links the band was fed
-# through the narrow strips at the ends of the die and one channel: 80.6 mV of static drop on VSS and Metal4 at 7.2
-# times its current limit (run top-route-4).
+# through the narrow strips at the ends of the die and one channel. That gave 80.6 mV of static drop on VSS and Metal4
+# at 7.2 times its current limit (run top-route-4).
 #
 # Each link is a TopMetal2 strap running north-south over one partition supply pin, from just above the top's highest
 # strap over the partitions to the band's lowest strap, joined to the pin by a column of TopVia2 cuts. The partition's
 # VDD and VSS pins stand in pairs 2.2 um apart, so a link covers its pin and widens to 5.9 um away from the other pin
-# of its pair. A link of the net of the band's lowest strap runs into that strap; a link of the other net stops a
-# spacing below it. Above the clock spine a TopMetal1 strap of the link's width runs north from the link's end and
+# of its pair. A link of the net of the band's lowest strap runs into that strap, and a link of the other net stops
+# a spacing below it. Above the clock spine a TopMetal1 strap of the link's width runs north from the link's end and
 # joins every TopMetal2 strap of its net over the band that it can reach clear of other metal, with three columns of
-# TopVia2 cuts: it carries the other net under the lowest strap, and ties the band's straps together more closely
-# than the Metal4 straps do (run top-pwr-1, with links alone: 8.2 mV VDD and 10.5 mV VSS, most of it between the
+# TopVia2 cuts. It carries the other net under the lowest strap, and ties the band's straps together more closely
+# than the Metal4 straps do (run top-pwr-1 had 8.2 mV VDD and 10.5 mV VSS with links alone, most of it between the
 # band's lowest and highest straps). A TopMetal1 strap stops below the first strap it cannot reach without coming
 # within spacing of other TopMetal1 metal (the spine, the banks' straps, the via stacks of the Metal4 straps, signal
-# wiring); a link of the other net that cannot reach its own strap is left out.
+# wiring). A link of the other net that cannot reach its own strap is left out.
 
 proc vtt_band_um {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron] / 5.0) * 5}]
@@ -272,7 +272,7 @@ proc vtt_band_supply_links {} {
         }
       }
       # Where the wide link or its strap is blocked, its TopMetal1 strap moves away from the other pin in steps of one
-      # cut pitch, up to 19.6 um, with a TopMetal2 jog from the link to it above the spine; then a link as wide as the
+      # cut pitch, up to 19.6 um, with a TopMetal2 jog from the link to it above the spine. Then a link as wide as the
       # pin, with one column of cuts, is tried the same way. The candidate that reaches the highest strap is taken.
       set away [expr {$partner > 0 ? -1 : 1}]
       if {$away < 0} {

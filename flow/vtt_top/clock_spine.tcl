@@ -46,7 +46,7 @@ set core [$block getCoreArea]
 set tap_count 8
 set stretch [expr {double([$core dx]) / $tap_count}]
 # The spine's via stacks drop through Metal4 onto each buffer's pins, so no buffer may stand under a Metal4 supply
-# stripe: at the 42% die the root stood over the VDD stripe of the P1-P2 channel and tap 4 under a VSS stripe of the
+# stripe. At the 42% die the root stood over the VDD stripe of the P1-P2 channel and tap 4 under a VSS stripe of the
 # band, and sign-off found both stacks shorted to the supplies (run top-route-3). A buffer moves east by whole sites,
 # then west, until it keeps 0.5 um from every Metal4 supply stripe that crosses its row.
 proc vtt_metal4_stripes {block row_y row_top} {

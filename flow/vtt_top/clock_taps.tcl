@@ -1,6 +1,4 @@
 # CLOCK TAPS
-# Procedures shared by the tree step (clock.tcl) and the ECO round (eco.tcl): Liberty values, clock arrivals, and the
-# mean arrival at the registers below each of the spine's taps.
 
 proc vtt_liberty_value {file timing_type} {
   set channel [open $file]
@@ -28,7 +26,7 @@ proc vtt_tap_of_net {net} {
     if {$driver eq "" || [regexp {^clk_top_tap[0-9]+$} [$driver getName]]} {
       return [expr {$driver eq "" ? "" : [$driver getName]}]
     }
-    # A clock gate's clock input leads up the tree; its enable and test enable do not.
+    # A clock gate's clock input leads up the tree, but its enable and test enable do not.
     set input ""
     foreach iterm [$driver getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {

@@ -49,7 +49,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 
 # PARASITIC ESTIMATES
 # With VTT_CORNER_RC = 1 every estimate takes each corner's wire values as sign-off extracts them, and TopMetal1 from
-# the technology LEF (layer_rc.tcl); with 0 the platform's one nominal set, without TopMetal1.
+# the technology LEF (layer_rc.tcl). With 0 they take the platform's one nominal set, without TopMetal1.
 VTT_CORNER_RC ?= 0
 ifeq ($(VTT_CORNER_RC),1)
 export LAYER_PARASITICS_FILE = $(TOP_DIR)/layer_rc.tcl
@@ -57,7 +57,8 @@ endif
 
 # PLACEMENT
 # At 0.60 the placer spread the tracker and scheduler along the whole north channel (4.3 mm), and their paths missed
-# by 1.6 ns after repair. A higher density keeps each unit together; timing-driven placement weights the long nets.
+# by 1.6 ns after repair. A higher density keeps each unit together, and timing-driven placement weights the long
+# nets.
 export PLACE_DENSITY ?= 0.72
 export GPL_TIMING_DRIVEN = 1
 # The placer's routability mode spreads nets that span the die over the partitions, which it counts as congestion
@@ -67,9 +68,9 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export ENABLE_DPO = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_place.tcl
-# Repair keeps slew and capacitance 20% inside their limits: after detailed routing 12 repeaters drove up to 485 fF
-# against 300 fF and 18 pins saw slews up to 3.1 ns against 2.5 ns (run top-route-2), from wiring longer than the
-# repair's estimate.
+# Repair keeps slew and capacitance 20% inside their limits. After detailed routing 12 repeaters drove up to 485 fF
+# against 300 fF and 18 pins saw slews up to 3.1 ns against 2.5 ns (run top-route-2), because the wiring was longer
+# than the repair's estimate.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export SCAN_MAX_LENGTH = 1000

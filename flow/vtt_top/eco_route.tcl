@@ -1,6 +1,4 @@
-# ECO ROUND, ROUTING
-# Reads the repaired and globally rerouted database that eco.tcl saved, routes it in detail, lays
-# the spine again as regular wiring, fills and writes the result as 6_1_fill.odb of the ECO variant.
+# ECO ROUND, DETAILED ROUTE
 read_db $::env(VTT_ECO_GRT_ODB)
 source $::env(TOP_DIR)/spine_wire.tcl
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
@@ -16,4 +14,5 @@ vtt_spine_release
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+# The result is written as 6_1_fill.odb of the ECO variant.
 write_db $::env(VTT_ECO_ODB)

@@ -86,7 +86,7 @@ set central_left [expr {$bank_x(0) + $bank_width}]
 set central_right $bank_x(1)
 
 # KEEP-OUTS
-# The channels between the partitions are plain routing channels: hard blockages keep cells out of them, so that no
+# The channels between the partitions are plain routing channels. Hard blockages keep cells out of them, so that no
 # cell is stranded there.
 proc hard_blockage {block dbu x0 y0 x1 y1} {
   set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \

@@ -1,8 +1,8 @@
+# GLOBAL ROUTE
 # The flow's global-route step reroutes incrementally after each repair, and that reroute stops on any overflow
-# (GRT-0116, GRT-0232) even where global routing itself was allowed to finish with some. The top's global route is
-# therefore this step: antenna cells, one global route that may end with a few overflowed cells for the detailed
-# router, a repair on global-route parasitics whose changed nets are routed again under the same allowance, and the
-# guides. Timing is also repaired after the tree and after detailed routing.
+# (GRT-0116, GRT-0232) even where global routing itself was allowed to finish with some. The top therefore has its
+# own step, in which the first route and the reroutes after repair may leave a few overflowed cells to the detailed
+# router.
 utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 set fastroute $::env(FASTROUTE_TCL)
@@ -21,11 +21,9 @@ report_worst_slack -min
 report_tns
 
 # REPAIR ON GLOBAL-ROUTE PARASITICS
-# Run top-route-1 repaired nothing here: the long nets between the partitions and the channel left 19 slew and 27
-# capacitance misses at sign-off, and setup missed by 1.4 ns there against -0.83 ns at this step. Slew, capacitance
-# and fanout are repaired first, then setup to GRT_SETUP_MARGIN and hold to the flow's hold margin; new and resized
-# cells are legalized and only their nets are routed again. The incremental start takes the congestion allowance
-# too: without it, the reroutes inside repair_design stopped on GRT-0232.
+# Run top-route-1 repaired nothing here. The long nets between the partitions and the channel left 19 slew and 27
+# capacitance misses at sign-off, and setup missed by 1.4 ns there against -0.83 ns at this step. The incremental
+# start takes the congestion allowance too, because without it the reroutes inside repair_design stopped on GRT-0232.
 global_route -start_incremental -allow_congestion
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 # With buffering the repair swung between -1.6 and -3.3 ns for over 1,000 iterations on the band floorplan at 42% and

@@ -1,6 +1,6 @@
 # PLANNED OUTLINE AND PINS
 # The top is floorplanned against this abstract until the partition flow writes its own. Sizes and pin sides follow
-# the plan, and the timing arcs are estimates: every input goes to a flop and every output leaves one.
+# the plan. The timing arcs are estimates, with every input going to a flop and every output leaving one.
 set out_dir [lindex $argv 0]
 file mkdir $out_dir
 
@@ -123,7 +123,7 @@ set clk_x1 [format %.3f [expr {$centre + 1.64}]]
 puts $lef "  PIN clk\n    DIRECTION INPUT ;\n    USE CLOCK ;\n    PORT\n      LAYER TopMetal1 ;\n        RECT $clk_x0 [expr {$height - 2.0}] $clk_x1 $height ;\n    END\n  END clk"
 
 # SUPPLY STRAPS
-# VDD and VSS alternate on TopMetal1 across the whole height; the strap that would meet the clock pin stops short of it.
+# VDD and VSS alternate on TopMetal1 across the whole height. The strap that would meet the clock pin stops short of it.
 foreach net {VDD VSS} use {POWER GROUND} start [list $supply_offset [expr {$supply_offset + $supply_pitch / 2.0}]] {
   puts $lef "  PIN $net\n    DIRECTION INOUT ;\n    USE $use ;"
   for {set x $start} {$x + $supply_width < $width} {set x [expr {$x + $supply_pitch}]} {

@@ -35,7 +35,7 @@ add_pdn_connect -grid top -layers {Metal4 TopMetal2}
 # spine, which runs on TopMetal1 two rows above them, and its highest just inside the core's top edge. With the pair
 # 40 um up, the grid generator filled the gap below the banks with a TopMetal2 channel strap of its own, whose stacked
 # vias landed 1.5 um from the spine. At 22 um the links of band_supply.tcl that pass under the lowest strap had room
-# for one row of cuts between the spine and that strap; at 26 um they have three.
+# for one row of cuts between the spine and that strap, and at 26 um they have three.
 add_pdn_stripe -grid top -layer TopMetal2 -width 3.0 -spacing 2.0 -pitch 100.0 -number_of_straps 1 -offset 0.5 \
   -starts_with POWER
 set first [expr {round(($partition_bottom + 40.0) * 100) / 100.0}]

@@ -1,6 +1,6 @@
 # PARTITION PIN REPEATERS
 # No long top net may end on a partition pin, where the partition's abstract gives neither the slew limit nor the
-# antenna figures of what lies behind it: run top-route-2 ended 18 such nets on antenna diodes beside the pins, with
+# antenna figures of what lies behind it. Run top-route-2 ended 18 such nets on antenna diodes beside the pins, with
 # slews up to 3.1 ns. Each partition pin on a net that spans more than 50 um gets a repeater of its own just outside
 # the partition's edge. An input's repeater drives the pin alone, and an output's repeater drives every other load of
 # the net, so the long wiring is the top's own and the repair that follows sizes and buffers it. The canceller nets

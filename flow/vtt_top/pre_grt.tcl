@@ -79,8 +79,8 @@ set partition_diodes $::vtt_diode_count
 
 # TOP INPUT PORTS
 # A top input port has no diffusion behind it, and global placement puts its input buffer or hold gate near the
-# logic it feeds, so the port's own net can run hundreds of microns to a single gate: 33 of the 175 antenna nets of
-# run top-route-3 were port nets (err_data, scan_in, rst_n). Each gate on an input port's net that spans more than
+# logic it feeds, so the port's own net can run hundreds of microns to a single gate. In run top-route-3, 33 of the
+# 175 antenna nets were port nets (err_data, scan_in, rst_n). Each gate on an input port's net that spans more than
 # 50 um gets an sg13g2_antennanp beside it. The clock ports are left to the clock tree, and a port with more than
 # eight gates on its net is reported and left alone.
 foreach bterm [$block getBTerms] {

@@ -1,11 +1,11 @@
 # ROWS
-# Rows are cut around every macro with the common halo (flow/lib/rows.tcl): 10.08 um beside a macro and none above or
-# below it, so that the partitions' pin rows stay usable.
+# Rows are cut around every macro with the common halo (flow/lib/rows.tcl), which is 10.08 um beside a macro and none
+# above or below it, so that the partitions' pin rows stay usable.
 source $::env(FLOW_LIB)/rows.tcl
 
 # ROWS ALONG THE BANKS
 # A row that ends less than VTT_BANK_ROW_GAP um below or above a correlation bank puts its N-well 0.825 um from the
-# bank's own, against the 1.8 um that the kit's NW.b1 asks between wells of different nets: sign-off's DRC marked the
+# bank's own, against the 1.8 um that the kit's NW.b1 asks between wells of different nets. Sign-off's DRC marked the
 # whole south edge of both banks (run top-signoff-4). Such a row is cut under the bank and its x halo.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -12,7 +12,7 @@ scan_replace
 vtt_reload_sdc $::env(FLOW_SDC)
 
 # The TAP controller's state and instruction registers stay out of every chain, so that shifting never moves the TAP.
-# Their scan twins keep the scan input off for good: scan enable and scan data are tied low. The tie cell and its net
+# Their scan twins keep the scan input off for good, with scan enable and scan data tied low. The tie cell and its net
 # must have different names, or the written Verilog declares one name twice.
 set block [ord::get_db_block]
 set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] u_tap_scan_tie]

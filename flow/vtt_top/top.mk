@@ -115,8 +115,7 @@ supply-eco-top:
 	$(call gds_partition_merge,$(TOP_ECO_RESULTS))
 
 # HAND-OFF VIEWS
-# Abstract LEF with its pins' antenna figures, Liberty and SPEF for each corner and the netlist from the final top (the
-# third ECO round), each corner in a session of its own; the SDC of each mode as the timer reads it; the merged GDS.
+# The views come from the final top (the third ECO round). Each corner is written in a session of its own.
 TOP_VIEWS_DIR ?= $(TOP_WORK)/views
 TOP_VIEWS_SOURCE ?= $(TOP_WORK)/results/ihp-sg13g2/vtt_top/$(TOP_VARIANT)-eco3
 TOP_VIEWS_SETTINGS = VTT_DESIGN=vtt_top VTT_VIEWS=$(TOP_VIEWS_DIR) VTT_ODB=$(TOP_VIEWS_SOURCE)/6_final.odb \
