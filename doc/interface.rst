@@ -149,7 +149,9 @@ APB registers
 -------------
 
 The APB slave has no wait states of its own. Every access except one to ``ID`` needs the core. Such an access crosses
-to ``clk``, is carried out there, and completes with ``pready`` high when the answer has crossed back. Register values
+to ``clk``, is carried out there, and completes with ``pready`` high when the answer has crossed back. In the core a
+register access takes effect at the first ``clk`` edge after it arrives, and its answer is registered at that edge and
+returned at the next; a read returns the value at the first edge. Register values
 live in the core and are reset by ``rst_n``. An access that needs the core completes with ``pslverr`` high and has no
 effect when the core is in reset, when ``rst_n`` arrives while it is in flight, or when its address is not in the map. While the
 bridge recovers from a reset (up to four ``pclk`` edges after ``rst_n`` is released, and until the core side has been

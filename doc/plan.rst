@@ -247,13 +247,15 @@ CORDIC has seven stages, and each runs two iterations in two cycles on one adder
 trigger every other cycle, which is the fastest that samples can arrive, and gives the angle 15 edges after the
 trigger. The loop filter follows in four stages:
 
-- both shifts of the angle
-- the line's integrator, read and written back in the same cycle
+- both shifts of the angle, with the line's integrator read in the same cycle (as 0 while the totals clear)
+- the line's integrator, added to and written back
 - the step, the proportional term plus the new integrator
 - the line's slope accumulator, with the threshold compare and the request register after it
 
-The accumulator of a line is read in the step cycle and written two edges later, in time for the next trigger of that
-line. A request reaches the scheduler 20 edges after its trigger.
+The integrator is read a cycle ahead of its add, so that the line select and the saturating add each have a cycle of
+their own. Angles come at least two cycles apart, so an integrator written at the end of one shift cycle is read for
+the next angle one edge later at the earliest. The accumulator of a line is read in the step cycle and written two
+edges later, in time for the next trigger of that line. A request reaches the scheduler 20 edges after its trigger.
 
 The scheduler keeps one pending entry per line and issues round-robin, starting after reset from line 0. Two adders
 merge requests, because at most two entries change in a cycle. A request for the line that is issued in the same cycle

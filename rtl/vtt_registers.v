@@ -94,6 +94,15 @@ module vtt_registers (
     reg [31:0] sample_count;
     reg [31:0] read_value;
 
+    // READ STAGE
+    // The register values, line totals and slope accumulators are held across the band from the APB bridge. A plain
+    // access registers its answer at the edge after its decode and completes one edge later, so that the address and
+    // the selected word each cross the band in a cycle of their own. The 34 stage flops keep the top's clk flops within
+    // three scan chains of 1,000.
+    reg [31:0] read_word;
+    reg        read_error;
+    reg        access_second;
+
     always @(*) begin
         read_value = 32'd0;
         if (is_ctrl)         read_value = {30'd0, hold, track_enable};
@@ -171,7 +180,20 @@ module vtt_registers (
         end
     end
 
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_word     <= 32'd0;
+            read_error    <= 1'b0;
+            access_second <= 1'b0;
+        end else begin
+            read_word     <= (reg_write || !mapped) ? 32'd0 : read_value;
+            read_error    <= !mapped || is_coef_data;
+            access_second <= reg_valid && !host_start;
+        end
+    end
+
     // COMPLETION
+    // The bridge holds reg_addr, reg_write and reg_wdata until reg_done. Writes take effect at the first edge.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             host_pending_write <= 1'b0;
@@ -188,10 +210,10 @@ module vtt_registers (
             end else if (host_complete) begin
                 reg_done     <= 1'b1;
                 reg_rdata    <= host_pending_write ? 32'd0 : host_complete_rdata;
-            end else if (reg_valid) begin
+            end else if (access_second) begin
                 reg_done  <= 1'b1;
-                reg_error <= !mapped || is_coef_data;
-                reg_rdata <= (reg_write || !mapped) ? 32'd0 : read_value;
+                reg_error <= read_error;
+                reg_rdata <= read_word;
             end
         end
     end

@@ -182,6 +182,7 @@ module vtt_tracker (
     reg        [2:0]  shift_line;
     reg signed [15:0] shift_integral;
     reg signed [15:0] shift_proportional;
+    reg signed [19:0] shift_integrator;
 
     reg               integrate_valid;
     reg        [2:0]  integrate_line;
@@ -197,7 +198,11 @@ module vtt_tracker (
     reg signed [19:0] acc_value;
 
     // INTEGRATOR UPDATE
-    wire signed [20:0] integrator_sum = integrator[shift_line] + shift_integral;
+    // The line's integrator is read a cycle ahead, in the angle cycle, so that the line select and the saturating add
+    // each have a cycle of their own. Angles come at least two cycles apart, so the integrator written at the end of
+    // one shift cycle is read for the next angle at the earliest one edge later; a clear in the angle cycle reads as 0,
+    // as the cleared register would in the shift cycle.
+    wire signed [20:0] integrator_sum = shift_integrator + shift_integral;
     wire signed [19:0] integrator_new = (integrator_sum > 21'sd524287)  ? 20'sh7ffff
                                       : (integrator_sum < -21'sd524288) ? 20'sh80000
                                       : integrator_sum[19:0];
@@ -225,6 +230,7 @@ module vtt_tracker (
             shift_line             <= 3'd0;
             shift_integral         <= 16'sd0;
             shift_proportional     <= 16'sd0;
+            shift_integrator       <= 20'sd0;
             integrate_valid        <= 1'b0;
             integrate_line         <= 3'd0;
             integrate_value        <= 20'sd0;
@@ -243,6 +249,7 @@ module vtt_tracker (
             shift_line             <= angle_line;
             shift_integral         <= angle >>> ki_shift;
             shift_proportional     <= angle >>> kp_shift;
+            shift_integrator       <= clearing ? 20'sd0 : integrator[angle_line];
 
             integrate_valid        <= shift_valid;
             integrate_line         <= shift_line;

@@ -46,11 +46,13 @@ export POST_PDN_TCL = $(TOP_DIR)/post_pdn.tcl
 # (0).
 export VTT_FLOORPLAN_LINKS ?= 0
 export MAX_ROUTING_LAYER = TopMetal1
+# A repeater at each correlation bank data output on a long net (pin_repeaters.tcl), 1 or 0.
+export VTT_BANK_OUTPUT_REPEATERS ?= 1
 
 # PARASITIC ESTIMATES
 # With VTT_CORNER_RC = 1 every estimate takes each corner's wire values as sign-off extracts them, and TopMetal1 from
 # the technology LEF (layer_rc.tcl). With 0 they take the platform's one nominal set, without TopMetal1.
-VTT_CORNER_RC ?= 0
+VTT_CORNER_RC ?= 1
 ifeq ($(VTT_CORNER_RC),1)
 export LAYER_PARASITICS_FILE = $(TOP_DIR)/layer_rc.tcl
 endif

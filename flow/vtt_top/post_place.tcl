@@ -63,7 +63,10 @@ foreach inst [$block getInsts] {
   incr moved
 }
 puts "placement: $moved macro tie cells moved beside their pins"
-detailed_placement
+# The repair above may put a buffer over a bank or a keep-out, from where the nearest legal row can lie farther than
+# the placer's default reach (a rebuffer over bank 0's strip on run top-grt-14): allow the reach of the global route's
+# repair rounds.
+detailed_placement -max_displacement {1000 600}
 global_connect
 estimate_parasitics -placement
 report_worst_slack -max
