@@ -69,3 +69,6 @@ release-1,vtt_partition,make signoff on a clean checkout (commit a8d0cb8),0.096,
 release-1,vtt_top,make signoff on a clean checkout (commit a8d0cb8),-0.580,-8.15,0.060,,0,6148813,SIGNOFF OPEN 27 passed; record 30 of 30; 3 h 57 min in all; first ECO round's routing 60 minutes; flat timing -0.707 ns and top floorplan utilization 45.8% fail as before
 top-route-6,vtt_top,sign-off of the second ECO round (not recorded),-0.591,-23.65,0.074,,,,variant rc-eco2: tracker shift_line to integrator again; 5 capacitance pins on bank 0 outputs; 2 antenna nets at partition repeaters
 top-route-6,vtt_top,first ECO round on base with per-corner values (stopped),,,,,1,,variant base-ecorc at four threads: routing at one violation from its 14th iteration; stopped after 48 iterations and 2 h 45 min
+top-grt-13,vtt_top,global route (variant rb),-3.17,-221.26,0.10,0,,,line word read stage (27 flops; 75 broke the three scan chains of 1000); per-corner values; tracker shift_line to integrator with two nets detoured through the channels and the south strip (23 repair buffers below the band)
+top-grt-14,vtt_top,place and global route (dropped),-3.57,-883.66,-2.63,0,,,levers on the tracker loop: fence (GPL-0305); PLACE_DENSITY 0.85 (the figures); no global routing below the band (-0.95 ns at first route; GRT-0228 in the third round); cell-free strips under the banks (DPL-0036)
+top-grt-15,vtt_top,global route (variant rt),0.05,0.00,0.10,0,,,whole-answer register read stage; tracker integrator read a cycle ahead; 122 bank output repeaters; per-corner values by default; first route -0.88 ns
