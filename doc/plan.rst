@@ -1494,3 +1494,25 @@ The RTL is frozen at commit 033b6a8 (the last change to ``rtl/``). At freeze the
 sign-off's coverage check passes (90% of lines and branches), and the mutant check passes at two seeds. Gate-level
 simulation passes on the partition's synthesized and routed netlists and on the top's synthesized netlist. From here
 on an RTL change needs a reason from a report, a review or a failing test, and CI runs coverage on every landing.
+
+Changes after freeze
+~~~~~~~~~~~~~~~~~~~~
+
+Two changes to the top's RTL came from its timing reports, both at commit 9cd10e0. The partition's RTL is unchanged.
+
+- Register read stage (``vtt_registers``). Release 1.0 (run release-1) failed setup by 0.580 ns on the register read
+  select: the APB bridge and the read-data register stand at the band's west end, the register values and line totals
+  in its middle, and the address went out and the selected word came back in one cycle, about 4.5 mm of wire. A plain
+  access now registers its whole answer and error flag at the edge after its decode and completes one edge later. The
+  bridge holds the address until ``reg_done``, and writes still take effect at the first edge. The change adds one
+  ``clk`` cycle to every register access except one to ``ID``; the interface gives no cycle count for them (APB
+  registers in Manning-VTT interface). Runs top-grt-13 and top-grt-15.
+- Integrator read ahead (``vtt_tracker``). The loop from ``shift_line`` through the line select, the saturating add
+  and back to the integrators failed by 0.444 ns in release-1 and by 3.17 ns at global route with per-corner wire
+  values, because the placer puts the line registers apart from the loop stages. The integrator of the line in flight
+  is now read in the angle cycle, as in Drift tracker and scheduler above. The function is unchanged: angles come at
+  least two cycles apart, and a clear in the angle cycle reads as the cleared register. Run top-grt-15.
+
+Function sign-off on the new RTL (``signoff run signoff/vtt_top.toml --only lock,design,bench,coverage,mutants``)
+passed, with the two surviving mutants listed above and no new one. The stage flops (54) bring the top's ``clk`` flops
+to 2,988, in three chains of 996 (Scan chains above).
