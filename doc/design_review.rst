@@ -50,7 +50,9 @@ check that must show it.
        completes with stale data and no error. ``presetn`` alone lets the core execute whatever its holding registers
        held at reset.
      - Both ends of every cross-domain handshake are cleared when either domain is reset. The foreign reset arrives
-       through a reset synchronizer. An access in flight at either reset completes with ``pslverr``.
+       through a reset synchronizer. An access in flight at ``rst_n`` completes with ``pslverr``. At ``presetn`` the
+       APB side goes with the reset, and an access that the core has already taken is carried out once and its answer
+       dropped (as built, Resets in Manning-VTT interface).
      - ``+test=reset_core`` and ``+test=reset_apb`` (each reset alone during APB accesses, then an access in the first
        cycle after release)
    * - R4
@@ -91,7 +93,9 @@ check that must show it.
      - One shared host request bus and one returned data bus, which a partition drives only with its ``host_rvalid``,
        and a March engine beside the top banks, so that only start, done and fail cross the channel.
      - The top's global route with no overflow in the north channel. Not met at 54% (38,724 overflow, run top-grt-2).
-       At 39% with a 128.52 um channel, 62 global cells stayed over by at most three tracks (run top-grt-7)
+       At 39% with a 128.52 um channel, 62 global cells stayed over by at most three tracks (run top-grt-7). The north
+       band (R16 to R18) replaced the channel; at 42% its global route has no overflow (runs top-grt-12 and
+       top-grt-15)
    * - R9
      - medium
      - ``tdo`` launches on the falling edge of ``tck`` at 25 ns. A 25 ns output delay against the next rising edge

@@ -223,8 +223,9 @@ write to it is ignored without an error. Reads return 0 in the fields that are n
      - ``MBIST_CTRL``
      - RW
      - 0
-     - [0] ``START``, self-clearing. [1] ``INJECT``: every run started while it is set compares the first read of
-       correlation bank 0 against inverted data, so that the fail path is exercised
+     - [0] ``START``, self-clearing. [1] ``INJECT``: every run whose bank test begins while it is set (after the drain,
+       see Collisions and ordering) compares the first read of correlation bank 0 against inverted data, so that the
+       fail path is exercised
    * - 0x034
      - ``MBIST_STATUS``
      - RO

@@ -747,19 +747,19 @@ the chains shift. A chain holds one clock domain and at most 1,000 flops.
    * - 16 to 18
      - ``clk``
      - the top's core flops
-     - about 2,400, 800 a chain (estimate)
+     - 2,988, 996 a chain (run top-grt-15; 2,934 at freeze)
    * - 19
      - ``pclk``
      - APB slave and its side of the bridge
-     - about 150 (estimate)
+     - 91 (run top-grt-15)
    * - 20
      - ``tck``
      - ``BYPASS``, ``IDCODE``, the MBIST data register, the start handshake, and the falling-edge ``tdo`` flop last
-     - about 60 (estimate)
+     - 50 (run top-grt-15)
 
 Placed last, the falling-edge ``tdo`` flop feeds only ``scan_out[20]``, so no rising-edge flop captures from it half a
-period after it launches. Three chains cap the top's ``clk`` flops at 3,000, so the flop count at first synthesis is
-checked against that.
+period after it launches. Three chains cap the top's ``clk`` flops at 3,000, and the scan stitching stops on a count
+above that. The first version of the register read stage (75 flops) went over it (run top-grt-13); 12 flops remain.
 
 MBIST
 -----
@@ -999,6 +999,11 @@ Sign-off's IR run writes the current of every segment, and the project's own che
 
 Sizes and margins
 -----------------
+
+The estimates in Areas, North channel and Port budgets below were made for the first floorplan, with a 70 um north
+channel over a central region between the partitions. The north band replaced it (Floorplan above), and the band as
+built is given in As built above and in Top outline at freeze below. Those estimates are kept as the record of how the
+first floorplan was sized; where they differ from the band, the band's figures hold.
 
 Areas
 ~~~~~
