@@ -198,6 +198,8 @@ signoff:
 	  TOP_ECO_SOURCE=$(TOP_WORK)/results/ihp-sg13g2/vtt_top/base-eco TOP_ECO_VARIANT=base-eco2 || failed=1; \
 	$(MAKE) --no-print-directory eco-top PARTITION_VIEWS=$(PARTITION_HANDOFF) NUM_CORES=$(TOP_CORES) ECO_DONT_USE=sg13g2_buf_1 ECO_BUFFER_INPUT_PORTS=1 \
 	  TOP_ECO_SOURCE=$(TOP_WORK)/results/ihp-sg13g2/vtt_top/base-eco2 TOP_ECO_VARIANT=base-eco3 || failed=1; \
+	$(MAKE) --no-print-directory eco-top PARTITION_VIEWS=$(PARTITION_HANDOFF) NUM_CORES=$(TOP_CORES) ECO_DONT_USE=sg13g2_buf_1 ECO_BUFFER_INPUT_PORTS=1 \
+	  TOP_ECO_SOURCE=$(TOP_WORK)/results/ihp-sg13g2/vtt_top/base-eco3 TOP_ECO_VARIANT=base-eco4 || failed=1; \
 	$(MAKE) --no-print-directory views-top PARTITION_VIEWS=$(PARTITION_HANDOFF) NUM_CORES=$(TOP_CORES) || failed=1; \
 	signoff run signoff/vtt_partition.toml -j $(TOP_CORES) --out $(SIGNOFF_OUT)/vtt_partition || failed=1; \
 	signoff run signoff/vtt_top.toml -j $(TOP_CORES) --out $(SIGNOFF_OUT)/vtt_top || failed=1; \

@@ -10,7 +10,7 @@ the check fails. A missing input, an unread report and a crash are failures. The
 ``power-reports`` and ``paths-reports``, and ``make signoff`` runs it after the sign-off runs of both levels.
 
 Unless a target is given another input, each check takes the final database of its level: the ECO round's
-``6_final.odb`` where it exists (the top's third round, ``base-eco3``, first), else the latest stage of the base
+``6_final.odb`` where it exists (the top's fourth round, ``base-eco4``, first), else the latest stage of the base
 flow. The checks that read sign-off's views take them from ``build/signoff/vtt_partition`` and
 ``build/signoff/vtt_top``.
 

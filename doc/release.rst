@@ -5,6 +5,10 @@ Release 1.0 of Manning-VTT is commit a8d0cb8. It holds the frozen RTL (commit 03
 three ECO rounds at the top, the sign-off configurations and the project's own checks. The partition is signed off.
 The top is not, and its misses are listed below and in ``signoff/pending``.
 
+This page describes release 1.0 only. Later commits changed two top units after freeze and the flow (run
+top-route-7, whose figures the README gives): the top's setup, hold and electrical misses listed here are closed
+there.
+
 How the figures were made
 -------------------------
 

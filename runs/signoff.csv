@@ -2,18 +2,18 @@ name,figure,value
 vtt_partition,bench_clear_cycles,515
 vtt_partition,bench_correction_cycles,459
 vtt_partition,bench_corrections_completed,23
-vtt_partition,bench_host_read_cycles,191
-vtt_partition,bench_host_write_wait_cycles,452
+vtt_partition,bench_host_read_cycles,189
+vtt_partition,bench_host_write_wait_cycles,449
 vtt_partition,bench_presetn_pulse_wait_cycles,15
-vtt_partition,bench_presetn_writes_kept,13
-vtt_partition,bench_reads_per_cycle,2.7007
-vtt_partition,bench_ready_low_pairs,4396
+vtt_partition,bench_presetn_writes_kept,14
+vtt_partition,bench_reads_per_cycle,2.7024
+vtt_partition,bench_ready_low_pairs,4363
 vtt_partition,bench_sample_events,27
 vtt_partition,bench_samples_per_cycle,0.5
-vtt_partition,bench_storm_cycles,10017
-vtt_partition,bench_storm_end_ns,229835
-vtt_partition,bench_storm_event_spacing,714
-vtt_partition,bench_storm_start_ns,144775
+vtt_partition,bench_storm_cycles,10011
+vtt_partition,bench_storm_end_ns,229875
+vtt_partition,bench_storm_event_spacing,709
+vtt_partition,bench_storm_start_ns,144855
 vtt_partition,cell_area_um2,272283
 vtt_partition,core_area_um2,1.11132e+06
 vtt_partition,die_area_um2,1.12753e+06
@@ -21,7 +21,7 @@ vtt_partition,excepted_endpoints,0
 vtt_partition,exceptions,4
 vtt_partition,hold_slack_ns,0.030152
 vtt_partition,period_ns,8.4918
-vtt_partition,power_mw,24.9302
+vtt_partition,power_mw,24.9986
 vtt_partition,setup_slack_ns,0.095924
 vtt_partition,synth_cells,15819
 vtt_partition,timed_endpoints,13338

@@ -9,7 +9,7 @@ NETLIST_SIM = taskset -c 0-3 scripts/netlist_sim.sh
 latest = $(or $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb))),$(1)/3_place.odb)
 PARTITION_FINAL = $(if $(wildcard $(PARTITION_ECO_RESULTS)/6_final.odb),$(PARTITION_ECO_RESULTS),$(PARTITION_RESULTS))
 # The top's final database is its last ECO round's, which sign-off reads, else its first round's.
-TOP_LAST_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/vtt_top/$(TOP_VARIANT)-eco3
+TOP_LAST_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/vtt_top/$(TOP_VARIANT)-eco4
 TOP_FINAL = $(or $(firstword $(wildcard $(addsuffix /6_final.odb,$(TOP_LAST_ECO_RESULTS) $(TOP_ECO_RESULTS)))),$(TOP_RESULTS)/6_final.odb)
 TOP_FINAL := $(patsubst %/6_final.odb,%,$(TOP_FINAL))
 PARTITION_ODB ?= $(call latest,$(PARTITION_FINAL))

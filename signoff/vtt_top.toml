@@ -2,7 +2,7 @@ include = "signoff/vtt_top.limits.toml"
 design = "design.json"
 
 [vars]
-results = "build/vtt_top/results/ihp-sg13g2/vtt_top/base-eco3"
+results = "build/vtt_top/results/ihp-sg13g2/vtt_top/base-eco4"
 partition_views = "build/vtt_partition/views"
 
 [files]

@@ -117,7 +117,7 @@ supply-eco-top:
 # HAND-OFF VIEWS
 # The views come from the final top (the third ECO round). Each corner is written in a session of its own.
 TOP_VIEWS_DIR ?= $(TOP_WORK)/views
-TOP_VIEWS_SOURCE ?= $(TOP_WORK)/results/ihp-sg13g2/vtt_top/$(TOP_VARIANT)-eco3
+TOP_VIEWS_SOURCE ?= $(TOP_WORK)/results/ihp-sg13g2/vtt_top/$(TOP_VARIANT)-eco4
 TOP_VIEWS_SETTINGS = VTT_DESIGN=vtt_top VTT_VIEWS=$(TOP_VIEWS_DIR) VTT_ODB=$(TOP_VIEWS_SOURCE)/6_final.odb \
 	VTT_SDC=constraints/vtt_top.sdc VTT_MACROS=RM_IHPSG13_1P_512x64_c2_bm_bist FLOW_LIB=$(CURDIR)/flow/lib \
 	VTT_BLOCK_LIBS=$(PARTITION_VIEWS)/vtt_partition_CORNER.lib VTT_BLOCK_LEFS=$(PARTITION_VIEWS)/vtt_partition.lef

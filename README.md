@@ -7,77 +7,70 @@ then rotate that line's row and column of 16-bit I/Q canceller coefficients whil
 channel. The block is built in IHP SG13G2 at 117.76 MHz as two levels, `vtt_partition` (four copies) and `vtt_top`,
 with 18 single-port SRAMs. The specification is `doc/plan.rst` and `doc/interface.rst`.
 
-![Routed top of run top-route-5 after three ECO rounds (variant base-eco3), with four partitions in a row along the south edge and the top's logic, clock spine and both correlation banks in the north band above them](doc/vtt_top_routed.png)
+![Routed top of run top-route-5 after three ECO rounds (variant base-eco3; release 1.0), with four partitions in a row along the south edge and the top's logic, clock spine and both correlation banks in the north band above them](doc/vtt_top_routed.png)
 
 ## Status
 
-**The partition is signed off; the top is not.** Release 1.0 is commit a8d0cb8, described in `doc/release.rst`.
-The RTL is frozen (commit 033b6a8). Every figure below comes from one run of `make signoff` as a single command on a
-fresh clone of commit a8d0cb8 with no build folder (run release-1, `runs/release-1.rst`, 3 h 57 min on 15 cores).
-Sign-off's record check found in it every figure recorded from the earlier stage-by-stage runs partition-route-9 and
-top-signoff-8, so the tables name those runs too. Later commits change only documents and settings whose defaults
-leave `make signoff` as it was.
+**The partition is signed off; the top passes setup, hold and every electrical check, and stays open on its die area
+goal, flat timing inside a partition and, until its last sign-off run lands, antennas.** Release 1.0 is commit a8d0cb8
+(`doc/release.rst`). The RTL was frozen at commit 033b6a8; commit 9cd10e0 changed two top units for timing
+(`doc/plan.rst`, Changes after freeze): a register access registers its answer before it returns it, and the tracker
+reads a line's integrator a cycle ahead of its add.
 
-The partition passes a whole sign-off run, `SIGNOFF PASS vtt_partition: 29 passed`, at the band outline of
-1,183.68 x 952.56 um (30 in the project's own folder, where the lock check also runs).
+The figures below come from run top-route-7 (`runs/top-route-7.rst`): `make signoff` as one command in the project's
+folder on commit 9cd10e0, with the partition's routed database already built (its hand-off LEF and Liberty views came
+out byte for byte equal to release-1's), 2 h 46 min on 15 cores, then a fourth ECO round (`base-eco4`), which
+`make signoff` makes from the next commit on. Rows marked *third round* are from that run's sign-off of `base-eco3`
+(`build/signoff/vtt_top`, overwritten since); the sign-off of `base-eco4` (run top-signoff-9) is stated below the table.
 
-The top stands on the north band floorplan at 42% utilization, the highest tried that routes. Three placements of the
-same band at the specification's 54% overflowed global routing over both correlation banks (runs top-grt-9 to
-top-grt-11). A band with a bank at each end was counted, and it would carry as many nets over a bank column
-(`doc/plan.rst`, top floorplan). After three ECO rounds on the routed top (variant `base-eco3`), sign-off's DRC, LVS,
-routing, grid, antenna, clocks, power and IR checks pass, and so do the project's electromigration, clock balance,
-scan, MBIST, four-state and clock trunk checks. The verdict is `SIGNOFF OPEN vtt_top (not signed off): 27 passed;
-open: slack, electrical, goals`. The open items are setup (-0.580 ns on 92 endpoints, the register read select),
-6 capacitance pins on correlation bank outputs, flat timing (-0.707 ns) and the die area goal. Every miss stands in
-`signoff/pending`.
+The partition passes a whole sign-off run, `SIGNOFF PASS vtt_partition: 29 passed` (`signoff run
+signoff/vtt_partition.toml -j 4 --record`, which renews the record of the bench figures that the RTL change moved;
+record is not applicable in a recording run).
+
+The top stands on the north band floorplan at 42% utilization, the highest tried that routes; three placements at
+the specification's 54% overflowed global routing over both correlation banks (runs top-grt-9 to top-grt-11).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | PASS, 29 checks (30 with the lock check) | release-1 (`make signoff`, commit a8d0cb8); equal to partition-route-9 |
-| partition setup, slow corner, func and bist | >= 0 ns | +0.096 ns | same |
+| partition sign-off | SIGNOFF PASS | PASS, 29 checks | partition sign-off with `--record` after top-route-7 |
+| partition setup, slow corner, func and bist | >= 0 ns | +0.096 ns | release-1 and partition-route-9 (database unchanged since) |
 | partition hold, fast and slow corners | >= 0 ns | +0.030 ns | same |
 | partition routing, DRC, LVS, antennas, slew, capacitance | clean | clean | same |
-| partition static IR drop at 1.25 x storm power | <= 0.96% of the supply | 0.088% (worst rail) | `doc/power_vtt_partition.rst` |
-| partition power over the storm window | estimate | 24.93 mW | same |
-| partition electromigration at 1.25 x storm current | <= 60% of the LEF's DC limit | 0.240 of the derated limit | `make check-em-partition` |
+| partition static IR drop at 1.25 x storm power | <= 0.96% of the supply | 0.089% (worst rail) | top-route-7, `doc/power_vtt_partition.rst` |
+| partition power over the storm window | estimate | 25.00 mW | same |
 | partition utilization, finished | 53% | 53.2% | `make check-floorplan-final` |
-| partition scan shift, MBIST, four-state | pass | 4 chains shift; clean MBIST and the bank 3 fault named; no control output unknown | `make check-scan-partition check-mbist-partition check-four-state-partition` |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 passed (28 with the lock check); open slack, electrical, goals | release-1 on `base-eco3` (`make signoff`, commit a8d0cb8); equal to top-signoff-8 |
-| top setup, slow corner, func and bist | >= 0 ns | -0.580 ns, 92 endpoints, TNS -8.15 ns; -0.502 ns after the first round, -1.533 ns after the second | top-signoff-8; `runs/top-route-5.rst` |
-| top recovery | >= 0 ns | met | top-signoff-8 |
-| top hold, every mode and corner; shift setup | >= 0 ns | hold +0.060 ns (fast corner); shift setup +4.888 ns | top-signoff-8, `doc/paths_vtt_top.rst` |
-| top slew, capacitance | Liberty limits | no slew pin; 6 capacitance pins at the slow corner, all correlation bank outputs (worst 73.9 fF against 64 fF) | top-signoff-8 |
-| top antennas | clean | clean | top-signoff-8 |
-| top routing, DRC, LVS, port skew, port buffers | clean | clean | top-signoff-8 |
-| top static IR drop at 1.25 x storm power | <= 0.64% at storm power | 0.452% (VDD, 5.42 mV), 0.454% (VSS, 5.45 mV) at storm power | top-signoff-8, `doc/power_vtt_top.rst` |
-| top electromigration | <= 60% of the LEF's DC limit | 0.573 of that at worst (a VDD Metal1 rail) | `make check-em-top` on top-signoff-8 |
-| top power over the storm window | estimate | 149.61 mW (four partitions 99.72 mW, top cells 40.51 mW, banks 9.38 mW) | top-signoff-8, `doc/power_vtt_top.rst` |
-| flat timing across the levels | >= 0 ns | setup -0.707 ns (slow, func and bist); hold (+0.030 ns) and shift met | `make check-flat-timing` on top-signoff-8 |
-| clock balance, top against partitions | mean skew <= 0.3 ns, banks no later than their read registers | pass at both corners | `make check-clock-balance` on top-signoff-8 |
-| top scan shift, MBIST, four-state | pass | 21 chains shift; clean MBIST from the TAP on 18 banks and faults named on partition 2 and both correlation banks; no control output unknown | `make check-scan-top check-mbist-top check-four-state-top` on `base-eco3` |
-| top utilization, (top cells + banks) / (core - partitions) | 54% | 45.8% finished (die 4,959.36 x 1,239.84 um); 54% overflowed global routing | `make check-top-floorplan-final` on `base-eco3`; top-grt-9 to top-grt-11 |
-| clock trunks, double width | TopMetal1 (top), Metal5 (partition) | top spine 3.28 um on TopMetal1 over 4,368.7 um, partition trunk 0.4 um on Metal5 | `make check-clock-trunk-top check-clock-trunk-partition` |
+| top setup, slow corner, func and bist | >= 0 ns | +0.138 ns (third round); -0.580 ns in release-1 | top-route-7 |
+| top hold, every mode and corner | >= 0 ns | +0.080 ns (third round) | top-route-7 |
+| top slew, capacitance | Liberty limits | no pin over (third round); release-1 had 6 capacitance pins on bank outputs | top-route-7 |
+| top antennas | clean | 2 nets over on Metal3 after the third round (ratios 241 and 457 against 200); the fourth round put in 2 diodes | top-route-7 |
+| top routing, DRC, LVS, grid, clocks, IR, power | clean | pass (third round) | top-route-7 |
+| top static IR drop at 1.25 x storm power | <= 0.64% at storm power | 0.566% worst rail at 1.25 x (third round) | `doc/power_vtt_top.rst` |
+| top power over the storm window | estimate | 150.36 mW (third round) | same |
+| top electromigration | <= 60% of the LEF's DC limit | pass | `make check-em-top` |
+| flat timing across the levels | >= 0 ns | -0.148 ns, func and bist, slow corner, inside partition 1 (+0.112 ns in the partition's own sign-off); every top and cross-level path met; shift met | `make check-flat-timing` on the third round |
+| clock balance, top against partitions | mean skew <= 0.3 ns | pass at both corners | `make check-clock-balance` |
+| top scan shift, MBIST, four-state | pass | 21 chains shift (chains 16 to 18 of 996 flops); clean MBIST from the TAP on 18 banks, faults named; no control output unknown | `make checks` on the third and fourth rounds |
+| top utilization, (top cells + banks) / (core - partitions) | 54% | 45.1% finished (die 4,974.48 x 1,243.62 um, 6,186,363 um2 against the goal's 5,824,000 um2) | `make check-top-floorplan-final` |
+| clock trunks | TopMetal1 (top), Metal5 (partition) | pass | `make check-clock-trunk-top check-clock-trunk-partition` |
 | plain channels between partitions | <= 30 um | 29.76 um | `make check-top-floorplan-final` |
 | top outline | 4:1 | 4.000:1 | same |
 | correction bound, canceller ports idle | 464 cycles at one lane | 459 | bench +test=bound |
-| top's own cells | 20,713, the plan's size by unit | 20,713 | synthesis at RTL freeze |
-| coverage | 90% of lines and branches | top: lines 100%, branches 98.5%, mutants 96.7%; partition: lines 100%, branches 98.9%, mutants 86.7% | CI on commit b957f92 (top); partition sign-off |
+| top's own cells | 20,713 at freeze | 20,929 after the RTL changes (synthesis) | top-route-7 |
+| coverage | 90% of lines and branches | passes on the new RTL; mutants with the same two survivors as at freeze | `signoff run signoff/vtt_top.toml --only lock,design,bench,coverage,mutants` |
 
 `LANES` is 1. At first synthesis a partition had 16,851 cells at one lane and 31,775 at two, and one lane is nearest the
 planned 17,500. The specification's bound at one lane is 464 cycles.
 
 Open, by class:
-- Top setup -0.580 ns and flat timing -0.707 ns, on the register read select (`u_apb.reg_addr` to
-  `u_core.u_registers.reg_rdata`). It crosses the band on weak cells (a buf_2 at 476 fF, a nand4_1 and an a22oi_1 on
-  long wires) whose nets each ECO round reroutes longer than its estimate. The second round lost 1 ns this way
-  through a buf_1; the third keeps buf_1 out.
-- Six capacitance pins on correlation bank outputs (A_DOUT at up to 73.9 fF against the macro's 64 fF).
-- Top floorplan: utilization 42% against 54% (three band placements at 54% overflowed).
-- The flow estimates wires with the platform's nominal values, which give TopMetal1 none. Values per corner
-  (`VTT_CORNER_RC=1`, run top-route-6, off by default) took sign-off after detailed route from -1.84 to -1.32 ns, but
-  after one ECO round the tracker's loop (`shift_line` to `integrator`, registers spread over 3 mm of the band) stays
-  at -0.57 ns, and at -0.59 ns after a second. The next step is placement that keeps the tracker and the register read multiplexer together.
-- The first ECO round's routing takes 60 minutes, 45 of them on its last 94 violations.
+- Die area and utilization: the top is built at 42% (45.1% finished) against 54%, for the reason above. In
+  `signoff/pending`.
+- Flat timing: -0.148 ns on a path inside partition 1 (`u_rotator.g_lane[0].u_lane.sine[15]` to `q_sin_high[23]`),
+  whose data path reads 0.24 ns slower in the flat session than in the partition's own sign-off with the same cells.
+  The cause was not traced. In `signoff/pending`.
+- Antennas: two nets after the third round; the fourth round's sign-off decides whether they closed.
+- The second ECO round's router stood about 40 minutes in one tile pass at 84 violations (as the first round's did in
+  release-1).
+- The top's record in `runs/signoff.csv` is renewed by the sign-off of `base-eco4` with `--record`.
 
 ## Layout of the repository
 
