@@ -72,3 +72,5 @@ top-route-6,vtt_top,first ECO round on base with per-corner values (stopped),,,,
 top-grt-13,vtt_top,global route (variant rb),-3.17,-221.26,0.10,0,,,line word read stage (27 flops; 75 broke the three scan chains of 1000); per-corner values; tracker shift_line to integrator with two nets detoured through the channels and the south strip (23 repair buffers below the band)
 top-grt-14,vtt_top,place and global route (dropped),-3.57,-883.66,-2.63,0,,,levers on the tracker loop: fence (GPL-0305); PLACE_DENSITY 0.85 (the figures); no global routing below the band (-0.95 ns at first route; GRT-0228 in the third round); cell-free strips under the banks (DPL-0036)
 top-grt-15,vtt_top,global route (variant rt),0.05,0.00,0.10,0,,,whole-answer register read stage; tracker integrator read a cycle ahead; 122 bank output repeaters; per-corner values by default; first route -0.88 ns
+top-route-7,vtt_top,make signoff on commit 9cd10e0 (partition routed database already built),0.138,0.00,0.080,0,0,,third round's sign-off: SIGNOFF FAIL 25 passed; failed antenna (2 nets) slack and electrical (pending rows no longer matched) levels and record (figures moved with the RTL); no slew or capacitance pin; flat timing -0.148 ns inside partition 1; 2 h 46 min
+top-route-7,vtt_top,fourth ECO round (base-eco4),0.14,,,,0,,2 antenna diodes; no timing repair needed; 6 minutes

@@ -7,7 +7,7 @@ then rotate that line's row and column of 16-bit I/Q canceller coefficients whil
 channel. The block is built in IHP SG13G2 at 117.76 MHz as two levels, `vtt_partition` (four copies) and `vtt_top`,
 with 18 single-port SRAMs. The specification is `doc/plan.rst` and `doc/interface.rst`.
 
-![Routed top of run top-route-5 after three ECO rounds (variant base-eco3; release 1.0), with four partitions in a row along the south edge and the top's logic, clock spine and both correlation banks in the north band above them](doc/vtt_top_routed.png)
+![Routed top of run top-route-7 after four ECO rounds (variant base-eco4), with four partitions in a row along the south edge and the top's logic, clock spine and both correlation banks in the north band above them](doc/vtt_top_routed.png)
 
 ## Status
 
