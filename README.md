@@ -111,7 +111,7 @@ It runs `make ci`, which covers:
   macro, unconnected supply), and the floorplan and scan check with its failing case
 - `signoff run --early` on both levels
 
-It passed in 196 seconds on a clean clone of commit 458502e, with an empty HOME and no build folder, on an otherwise
-idle machine (6.5 minutes on commit 0da9c39 beside three flow runs). Until commit 170b247 the build folder's link was
+It passed in 3 min 46 s on a clean clone of commit 6aae4a0, with an empty HOME and no build folder, beside a sign-off
+run's DRC (196 seconds on commit 458502e on an otherwise idle machine). Until commit 170b247 the build folder's link was
 part of the repository. Every clone, CI's included, therefore shared one build folder, and earlier CI times did not
 start from an empty build.
