@@ -77,3 +77,14 @@ partition 1 (``u_rotator.g_lane[0].u_lane.sine[15]`` to ``q_sin_high[23]``), whi
 times at +0.112 ns. The data path reads 7.381 ns in the flat session against 7.137 ns in the partition's own, with
 the same cells; the launch clock arrives through the top's spine. The difference was not traced in this run. Every
 top path and every path between the levels met.
+
+Sign-off of the fourth round
+----------------------------
+
+The first ``signoff run signoff/vtt_top.toml -j 12 --record`` on ``base-eco4`` started while the partition's own
+recording run was writing ``build/signoff/vtt_partition``, which a run empties when it starts. It read no partition
+verdict and no partition power: LVS stopped on the partition (``nothing shows that this macro is clean``), levels
+failed (``no run of its own has judged this GDS``), power read 50.37 mW without the partitions, and DRC reported 8,192
+``metal1_pin_Offgrid`` markers inside partition 3, which the third round's run on the same partition GDS did not.
+Its setup (+0.138 ns) and hold (+0.080 ns) equal the third round's. The run was discarded, its record left
+uncommitted, and the same command was started again once the partition's run had ended.

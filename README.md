@@ -67,7 +67,9 @@ Open, by class:
 - Flat timing: -0.148 ns on a path inside partition 1 (`u_rotator.g_lane[0].u_lane.sine[15]` to `q_sin_high[23]`),
   whose data path reads 0.24 ns slower in the flat session than in the partition's own sign-off with the same cells.
   The cause was not traced. In `signoff/pending`.
-- Antennas: two nets after the third round; the fourth round's sign-off decides whether they closed.
+- Antennas: two nets after the third round; the fourth round's sign-off decides whether they closed. Its first
+  sign-off run overlapped the partition's recording run and was discarded (`runs/top-route-7.rst`); the second was
+  running at this commit.
 - The second ECO round's router stood about 40 minutes in one tile pass at 84 violations (as the first round's did in
   release-1).
 - The top's record in `runs/signoff.csv` is renewed by the sign-off of `base-eco4` with `--record`.
