@@ -74,3 +74,4 @@ top-grt-14,vtt_top,place and global route (dropped),-3.57,-883.66,-2.63,0,,,leve
 top-grt-15,vtt_top,global route (variant rt),0.05,0.00,0.10,0,,,whole-answer register read stage; tracker integrator read a cycle ahead; 122 bank output repeaters; per-corner values by default; first route -0.88 ns
 top-route-7,vtt_top,make signoff on commit 9cd10e0 (partition routed database already built),0.138,0.00,0.080,0,0,,third round's sign-off: SIGNOFF FAIL 25 passed; failed antenna (2 nets) slack and electrical (pending rows no longer matched) levels and record (figures moved with the RTL); no slew or capacitance pin; flat timing -0.148 ns inside partition 1; 2 h 46 min
 top-route-7,vtt_top,fourth ECO round (base-eco4),0.14,,,,0,,2 antenna diodes; no timing repair needed; 6 minutes
+top-signoff-9,vtt_top,sign-off of base-eco4 with --record,0.138,0.00,0.080,,0,434191,SIGNOFF OPEN 29 passed; open goals (die area 6186363 um2); antenna clean after the fourth round; power 150.37 mW; IR 0.4525%; first attempt discarded (overlapped the partition's run)

@@ -29,28 +29,28 @@ vtt_partition,wire_length_um,1.04809e+06
 vtt_top,bench_clear_cycles,515
 vtt_top,bench_correction_cycles,459
 vtt_top,bench_corrections_completed,23
-vtt_top,bench_host_read_cycles,191
-vtt_top,bench_host_write_wait_cycles,452
+vtt_top,bench_host_read_cycles,189
+vtt_top,bench_host_write_wait_cycles,449
 vtt_top,bench_presetn_pulse_wait_cycles,15
-vtt_top,bench_presetn_writes_kept,13
-vtt_top,bench_reads_per_cycle,2.7007
-vtt_top,bench_ready_low_pairs,4396
+vtt_top,bench_presetn_writes_kept,14
+vtt_top,bench_reads_per_cycle,2.7024
+vtt_top,bench_ready_low_pairs,4363
 vtt_top,bench_sample_events,27
 vtt_top,bench_samples_per_cycle,0.5
-vtt_top,bench_storm_cycles,10017
-vtt_top,bench_storm_end_ns,229835
-vtt_top,bench_storm_event_spacing,714
-vtt_top,bench_storm_start_ns,144775
-vtt_top,cell_area_um2,428552
-vtt_top,core_area_um2,6.10186e+06
-vtt_top,die_area_um2,6.14881e+06
-vtt_top,excepted_endpoints,6846
+vtt_top,bench_storm_cycles,10011
+vtt_top,bench_storm_end_ns,229875
+vtt_top,bench_storm_event_spacing,709
+vtt_top,bench_storm_start_ns,144855
+vtt_top,cell_area_um2,434191
+vtt_top,core_area_um2,6.13837e+06
+vtt_top,die_area_um2,6.18636e+06
+vtt_top,excepted_endpoints,6952
 vtt_top,exceptions,18
-vtt_top,hold_slack_ns,0.06011
+vtt_top,hold_slack_ns,0.080367
 vtt_top,max_delays_ns,53
 vtt_top,period_ns,8.4918
-vtt_top,power_mw,149.606
-vtt_top,setup_slack_ns,-0.579774
-vtt_top,synth_cells,20713
-vtt_top,timed_endpoints,30181
-vtt_top,wire_length_um,2.54814e+06
+vtt_top,power_mw,150.365
+vtt_top,setup_slack_ns,0.137684
+vtt_top,synth_cells,20929
+vtt_top,timed_endpoints,30669
+vtt_top,wire_length_um,2.54743e+06

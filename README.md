@@ -11,8 +11,9 @@ with 18 single-port SRAMs. The specification is `doc/plan.rst` and `doc/interfac
 
 ## Status
 
-**The partition is signed off; the top passes setup, hold and every electrical check, and stays open on its die area
-goal, flat timing inside a partition and, until its last sign-off run lands, antennas.** Release 1.0 is commit a8d0cb8
+**The partition is signed off. The top passes every sign-off check except its die area goal (`SIGNOFF OPEN vtt_top
+(not signed off): 29 passed; open: goals`), and the project's flat timing check fails by 0.148 ns inside a
+partition.** Release 1.0 is commit a8d0cb8
 (`doc/release.rst`). The RTL was frozen at commit 033b6a8; commit 9cd10e0 changed two top units for timing
 (`doc/plan.rst`, Changes after freeze): a register access registers its answer before it returns it, and the tracker
 reads a line's integrator a cycle ahead of its add.
@@ -20,8 +21,9 @@ reads a line's integrator a cycle ahead of its add.
 The figures below come from run top-route-7 (`runs/top-route-7.rst`): `make signoff` as one command in the project's
 folder on commit 9cd10e0, with the partition's routed database already built (its hand-off LEF and Liberty views came
 out byte for byte equal to release-1's), 2 h 46 min on 15 cores, then a fourth ECO round (`base-eco4`), which
-`make signoff` makes from the next commit on. Rows marked *third round* are from that run's sign-off of `base-eco3`
-(`build/signoff/vtt_top`, overwritten since); the sign-off of `base-eco4` (run top-signoff-9) is stated below the table.
+`make signoff` makes from commit e32bed7 on, and the sign-off of `base-eco4` (run top-signoff-9, `signoff run
+signoff/vtt_top.toml -j 14 --record`, which renewed the top's record; record is not applicable in a recording run)
+with the own checks and reports on it.
 
 The partition passes a whole sign-off run, `SIGNOFF PASS vtt_partition: 29 passed` (`signoff run
 signoff/vtt_partition.toml -j 4 --record`, which renews the record of the bench figures that the RTL change moved;
@@ -39,15 +41,16 @@ the specification's 54% overflowed global routing over both correlation banks (r
 | partition static IR drop at 1.25 x storm power | <= 0.96% of the supply | 0.089% (worst rail) | top-route-7, `doc/power_vtt_partition.rst` |
 | partition power over the storm window | estimate | 25.00 mW | same |
 | partition utilization, finished | 53% | 53.2% | `make check-floorplan-final` |
-| top setup, slow corner, func and bist | >= 0 ns | +0.138 ns (third round); -0.580 ns in release-1 | top-route-7 |
-| top hold, every mode and corner | >= 0 ns | +0.080 ns (third round) | top-route-7 |
-| top slew, capacitance | Liberty limits | no pin over (third round); release-1 had 6 capacitance pins on bank outputs | top-route-7 |
-| top antennas | clean | 2 nets over on Metal3 after the third round (ratios 241 and 457 against 200); the fourth round put in 2 diodes | top-route-7 |
-| top routing, DRC, LVS, grid, clocks, IR, power | clean | pass (third round) | top-route-7 |
-| top static IR drop at 1.25 x storm power | <= 0.64% at storm power | 0.566% worst rail at 1.25 x (third round) | `doc/power_vtt_top.rst` |
-| top power over the storm window | estimate | 150.36 mW (third round) | same |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 passed; open goals (die area) | top-signoff-9 on `base-eco4` |
+| top setup, slow corner, func and bist | >= 0 ns | +0.138 ns (typ +3.247, fast +3.870; shift slow +4.341); -0.580 ns in release-1 | top-signoff-9, `doc/paths_vtt_top.rst` |
+| top hold, every mode and corner | >= 0 ns | +0.080 ns (fast corner; slow +0.274, typ +0.162) | top-signoff-9 |
+| top slew, capacitance | Liberty limits | no pin over; release-1 had 6 capacitance pins on bank outputs | top-signoff-9 |
+| top antennas | clean | clean (2 nets over after the third round; the fourth round put in 2 diodes) | top-signoff-9 |
+| top routing, DRC, LVS, grid, clocks, port skew, levels | clean | pass | top-signoff-9 |
+| top static IR drop | <= 0.64% at storm power | 0.4525% (5.43 mV) at storm power | top-signoff-9, `doc/power_vtt_top.rst` |
+| top power over the storm window | estimate | 150.37 mW | same |
 | top electromigration | <= 60% of the LEF's DC limit | pass | `make check-em-top` |
-| flat timing across the levels | >= 0 ns | -0.148 ns, func and bist, slow corner, inside partition 1 (+0.112 ns in the partition's own sign-off); every top and cross-level path met; shift met | `make check-flat-timing` on the third round |
+| flat timing across the levels | >= 0 ns | -0.148 ns, func and bist, slow corner, inside partition 1 (+0.112 ns in the partition's own sign-off); every top and cross-level path met; hold and shift met | `make check-flat-timing` on the third and fourth rounds |
 | clock balance, top against partitions | mean skew <= 0.3 ns | pass at both corners | `make check-clock-balance` |
 | top scan shift, MBIST, four-state | pass | 21 chains shift (chains 16 to 18 of 996 flops); clean MBIST from the TAP on 18 banks, faults named; no control output unknown | `make checks` on the third and fourth rounds |
 | top utilization, (top cells + banks) / (core - partitions) | 54% | 45.1% finished (die 4,974.48 x 1,243.62 um, 6,186,363 um2 against the goal's 5,824,000 um2) | `make check-top-floorplan-final` |
@@ -67,12 +70,12 @@ Open, by class:
 - Flat timing: -0.148 ns on a path inside partition 1 (`u_rotator.g_lane[0].u_lane.sine[15]` to `q_sin_high[23]`),
   whose data path reads 0.24 ns slower in the flat session than in the partition's own sign-off with the same cells.
   The cause was not traced. In `signoff/pending`.
-- Antennas: two nets after the third round; the fourth round's sign-off decides whether they closed. Its first
-  sign-off run overlapped the partition's recording run and was discarded (`runs/top-route-7.rst`); the second was
-  running at this commit.
+- The first sign-off run of `base-eco4` overlapped the partition's recording run and was discarded
+  (`runs/top-route-7.rst`); the figures above are from the second.
 - The second ECO round's router stood about 40 minutes in one tile pass at 84 violations (as the first round's did in
   release-1).
-- The top's record in `runs/signoff.csv` is renewed by the sign-off of `base-eco4` with `--record`.
+- A clean-clone `make signoff` of the latest commit has not been run; the figures rest on top-route-7 in the
+  project's build folder and the runs after it named above.
 
 ## Layout of the repository
 
