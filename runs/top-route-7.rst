@@ -65,7 +65,7 @@ TOP_ECO_VARIANT=base-eco4``, twelve threads, 13:52 to 13:58) put in 2 antenna di
 timing (+0.14 ns on sign-off's parasitics of the third round) and routed to 0 violations. From this run on
 ``make signoff`` makes four rounds, and the hand-off views, sign-off and own checks read ``base-eco4``.
 
-The figures of ``base-eco4`` are in the README, from ``signoff run signoff/vtt_top.toml -j 12 --record`` (run
+The figures of ``base-eco4`` are in the README, from ``signoff run signoff/vtt_top.toml -j 14 --record`` (run
 top-signoff-9) after ``signoff run signoff/vtt_partition.toml -j 4 --record``, both into ``build/signoff``, and from
 ``make checks power-reports paths-reports`` on them.
 
@@ -88,3 +88,7 @@ failed (``no run of its own has judged this GDS``), power read 50.37 mW without 
 ``metal1_pin_Offgrid`` markers inside partition 3, which the third round's run on the same partition GDS did not.
 Its setup (+0.138 ns) and hold (+0.080 ns) equal the third round's. The run was discarded, its record left
 uncommitted, and the same command was started again once the partition's run had ended.
+
+The second run (``-j 14``, 15:26 to 15:48) gave ``SIGNOFF OPEN vtt_top (not signed off): 29 passed; open: goals``:
+setup +0.138 ns, hold +0.080 ns, antennas, DRC, LVS, levels and every electrical item clean, power 150.37 mW, IR
+0.4525% at storm power. Only the die area goal stays open.
