@@ -170,6 +170,21 @@ read, and the partition's SPEF is read once under each partition instance. The t
 one that drives nothing (the tree builder's dummy loads). The trial target ``check-flat-timing-trial`` times the
 synthesized top with the final partition and ideal clocks, and always ends in ``FAIL`` because it has no parasitics.
 
+The sessions read the Liberty views that the flow closed both levels on and that ``signoff`` times them with: the
+flow platform's standard cells (revision 0.1.3) and SRAMs, and the kit's SRAM folder for the 512x32 bank, which the
+platform lacks. Earlier versions of the check read the kit's own standard-cell Liberty instead. That file is a later
+revision (0.1.4) whose input pins carry capacitance ranges reaching 6 to 21% above the platform's single value on the
+cells of the lane products that were compared (``sg13g2_buf_1``, ``sg13g2_inv_1``, ``sg13g2_xor2_1``,
+``sg13g2_xnor2_1``; for example ``sg13g2_xor2_1`` pin A rise, 5.41 fF against a range up to 6.25 fF). On the fourth
+ECO round of run top-route-7 every stage of the partition's worst path read slower with it, as the larger load gives,
+and the path read -0.148 ns flat against +0.112 ns in the partition's own sign-off, with the same cells and
+parasitics.
+
+``make check-flat-timing-kit`` repeats the sessions on the kit's standard-cell revision. It is a listed weakness, not part
+of ``make checks``: on ``base-eco4`` it fails at -0.148 ns setup in func and bist at the slow corner (hold +0.021 ns,
+shift met), against +0.096 ns setup and +0.015 ns hold with the flow's views. The partition would need about 0.25 ns
+more margin on its lane product paths to close on that revision.
+
 Electromigration
 ----------------
 

@@ -34,7 +34,7 @@ $(CHECKS)/vtt_top_final.v: $(TOP_FINAL)/6_final.odb
 .PHONY: checks check-scan-partition check-scan-top check-scan-bad check-scan-bad-partition check-scan-bad-top \
 	check-mbist-partition check-mbist-top check-mbist-bad check-mbist-bad-partition check-mbist-bad-top \
 	check-four-state check-four-state-rtl check-four-state-partition check-four-state-top check-four-state-bad \
-	check-four-state-bad-partition check-four-state-bad-top check-flat-timing check-flat-timing-trial \
+	check-four-state-bad-partition check-four-state-bad-top check-flat-timing check-flat-timing-trial check-flat-timing-kit \
 	check-flat-timing-bad check-em check-em-partition check-em-top check-em-bad check-clock-trunk \
 	check-clock-trunk-partition check-clock-trunk-top check-clock-trunk-bad
 
@@ -205,6 +205,20 @@ check-flat-timing:
 	  VTT_PARTITION_SPEF=$(PARTITION_SIGNOFF)/parasitics/$$corner.spef \
 	  $(FLAT_STA) scripts/flat_timing.tcl > $(CHECKS)/flat/$${mode}_$$corner.log 2>&1 || failed=1; \
 	  grep "^flat_timing:" $(CHECKS)/flat/$${mode}_$$corner.log; \
+	done; done; exit $$failed
+
+# The same sessions with the kit's own standard-cell Liberty (a later revision than the flow platform's, with pin
+# capacitance ranges) in place of the one that the flow closed on and sign-off times with. Its figures are a listed
+# weakness (doc/checks.rst), not part of make checks.
+check-flat-timing-kit:
+	mkdir -p $(CHECKS)/flat-kit
+	failed=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  VTT_MODE=$$mode VTT_CORNER=$$corner VTT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v \
+	  VTT_PARTITION_NETLIST=$(PARTITION_SIGNOFF)/layout/final.v VTT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef \
+	  VTT_PARTITION_SPEF=$(PARTITION_SIGNOFF)/parasitics/$$corner.spef \
+	  VTT_STDCELL_LIBERTY=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$$corner.lib \
+	  $(FLAT_STA) scripts/flat_timing.tcl > $(CHECKS)/flat-kit/$${mode}_$$corner.log 2>&1 || failed=1; \
+	  grep "^flat_timing:" $(CHECKS)/flat-kit/$${mode}_$$corner.log; \
 	done; done; exit $$failed
 
 # A trial on whatever netlists exist, without parasitics and with ideal clocks. Its figures are estimates and it

@@ -13,12 +13,31 @@ proc require {path} {
 }
 
 # LIBRARIES
+# The Liberty views that the flow closed both levels on and that sign-off times them with: the flow platform's
+# standard cells and macros, and the kit's SRAM folder for a macro that the platform has none of (512x32), as
+# flow/lib/ihp.mk reads them. The kit's own standard-cell Liberty is a later revision with pin capacitance ranges,
+# which OpenSTA counts at their upper bound on late paths; doc/checks.rst gives its figure.
+if {![info exists ::env(FLOW_HOME)] || ![info exists ::env(PDK_ROOT)]} {
+  puts "flat_timing: FAIL, FLOW_HOME and PDK_ROOT must name the flow and the kit"
+  exit 1
+}
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram_corner [dict get {slow_1p08V_125C slow_1p08V_125C fast_1p32V_m40C fast_1p32V_m55C} $corner]
-read_liberty [require $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]
-foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-  read_liberty [require $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib]
+if {[info exists ::env(VTT_STDCELL_LIBERTY)]} {
+  set stdcell $::env(VTT_STDCELL_LIBERTY)
+} else {
+  set stdcell $platform/sg13g2_stdcell_$corner.lib
 }
+read_liberty [require $stdcell]
+foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+  set view $platform/${macro}_$sram_corner.lib
+  if {![file exists $view]} {
+    set view $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
+  }
+  read_liberty [require $view]
+}
+puts "flat_timing: standard cells from $stdcell"
 
 # NETLISTS
 read_verilog [require $::env(VTT_PARTITION_NETLIST)]
