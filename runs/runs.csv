@@ -75,3 +75,4 @@ top-grt-15,vtt_top,global route (variant rt),0.05,0.00,0.10,0,,,whole-answer reg
 top-route-7,vtt_top,make signoff on commit 9cd10e0 (partition routed database already built),0.138,0.00,0.080,0,0,,third round's sign-off: SIGNOFF FAIL 25 passed; failed antenna (2 nets) slack and electrical (pending rows no longer matched) levels and record (figures moved with the RTL); no slew or capacitance pin; flat timing -0.148 ns inside partition 1; 2 h 46 min
 top-route-7,vtt_top,fourth ECO round (base-eco4),0.14,,,,0,,2 antenna diodes; no timing repair needed; 6 minutes
 top-signoff-9,vtt_top,sign-off of base-eco4 with --record,0.138,0.00,0.080,,0,434191,SIGNOFF OPEN 29 passed; open goals (die area 6186363 um2); antenna clean after the fourth round; power 150.37 mW; IR 0.4525%; first attempt discarded (overlapped the partition's run)
+flat-timing-kit,vtt_top,flat timing of base-eco4 on both Liberty revisions (commit a678363),0.096,0.00,0.015,,,,make check-flat-timing with the flow platform's standard-cell Liberty: every mode and corner passes; make check-flat-timing-kit with the kit's revision 0.1.4: -0.148 ns func and bist slow (hold +0.021 ns); the kit revision's pin capacitance ranges were the 0.24 ns gap
