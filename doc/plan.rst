@@ -1519,5 +1519,6 @@ Two changes to the top's RTL came from its timing reports, both at commit 9cd10e
   least two cycles apart, and a clear in the angle cycle reads as the cleared register. Run top-grt-15.
 
 Function sign-off on the new RTL (``signoff run signoff/vtt_top.toml --only lock,design,bench,coverage,mutants``)
-passed, with the two surviving mutants listed above and no new one. The stage flops (54) bring the top's ``clk`` flops
-to 2,988, in three chains of 996 (Scan chains above).
+passed. Its draw (the default seed) left two survivors, both listed above (the correlation-bank March's ``done`` never
+reset and a bank's read enable stuck on during writes), and no new one. The stage flops (54) bring the top's ``clk``
+flops to 2,988, in three chains of 996 (Scan chains above).
