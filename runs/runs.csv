@@ -76,3 +76,5 @@ top-route-7,vtt_top,make signoff on commit 9cd10e0 (partition routed database al
 top-route-7,vtt_top,fourth ECO round (base-eco4),0.14,,,,0,,2 antenna diodes; no timing repair needed; 6 minutes
 top-signoff-9,vtt_top,sign-off of base-eco4 with --record,0.138,0.00,0.080,,0,434191,SIGNOFF OPEN 29 passed; open goals (die area 6186363 um2); antenna clean after the fourth round; power 150.37 mW; IR 0.4525%; first attempt discarded (overlapped the partition's run)
 flat-timing-kit,vtt_top,flat timing of base-eco4 on both Liberty revisions (commit a678363),0.096,0.00,0.015,,,,make check-flat-timing with the flow platform's standard-cell Liberty: every mode and corner passes; make check-flat-timing-kit with the kit's revision 0.1.4: -0.148 ns func and bist slow (hold +0.021 ns); the kit revision's pin capacitance ranges were the 0.24 ns gap
+top-grt-16,vtt_top,global route probe at 48% (variant u48; stopped),-0.03,,0.10,1321,,,band at 48% (die 4883.76 x 1220.94; 58 um under each bank) with a 400 um west pocket and the wider legalizer reach; 275 cells in the 26 um west gap beside partition 0; overflow 1321 after 20 iterations and 1436 after 20 more; about 300 in the bank columns; slack after the tree
+top-grt-16,vtt_top,global route probe at 48% (variant u48k; stopped),-0.05,,0.10,732,,,as u48 with the end gaps kept free (VTT_END_KEEPOUTS=1): west end clear; 732 overflow after 20 iterations at the inner ends of both banks (bank data and write words; host address; tracker buses); 624 to 826 over the following rounds; slack after the tree

@@ -98,6 +98,14 @@ foreach {west east} {0 1 1 2 2 3} {
   hard_blockage $block $dbu [expr {$partition_x($west) + $partition_width}] $partition_y $partition_x($east) \
     $band_bottom
 }
+# With VTT_END_KEEPOUTS set, the gaps between the row of partitions and the core's west and east edges are kept free
+# of cells too. Their width is what the die's length leaves beyond the row, split between the ends: 71 um at 42% and
+# 26 um at 48%, where the placer put 275 cells into the west gap and global routing overflowed along it (run
+# top-grt-16). The 42% build is made without them.
+if {[info exists ::env(VTT_END_KEEPOUTS)] && $::env(VTT_END_KEEPOUTS)} {
+  hard_blockage $block $dbu $core_left $partition_y $partition_x(0) $band_bottom
+  hard_blockage $block $dbu [expr {$partition_x(3) + $partition_width}] $partition_y $core_right $band_bottom
+}
 
 # Over a bank only Metal5 runs east-west, and global routing saw 7 of its 17 tracks a cell there, so a bank column
 # carries about 350 nets. Left to itself the placer filled the west end with parts of the tracker and the correlator
