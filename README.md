@@ -30,7 +30,9 @@ signoff/vtt_partition.toml -j 4 --record`, which renews the record of the bench 
 record is not applicable in a recording run).
 
 The top stands on the north band floorplan at 42% utilization, the highest tried that routes; three placements at
-the specification's 54% overflowed global routing over both correlation banks (runs top-grt-9 to top-grt-11).
+the specification's 54% overflowed global routing over both correlation banks (runs top-grt-9 to top-grt-11). Two
+probes at 48% (run top-grt-16) did not converge either: with the gaps beside the end partitions kept free of cells,
+624 to 852 overflow remained at the inner ends of both banks, where their data meets the correlator.
 
 | target | specification | measured | run |
 |---|---|---|---|
