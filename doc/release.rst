@@ -1,3 +1,21 @@
+Release 1.1
+===========
+
+Release 1.1 of Manning-VTT is commit a678363. It holds the RTL with the two changes after freeze (commit 9cd10e0,
+``doc/plan.rst``), the flow of both levels with four ECO rounds at the top, and the flat timing check on the flow's
+standard-cell Liberty. ``make signoff`` on a fresh clone of that commit with no build folder (run release-2,
+``runs/release-2.rst``) took 3 h 59 min on 15 cores and gave:
+
+- ``SIGNOFF PASS vtt_partition: 29 passed``
+- ``SIGNOFF OPEN vtt_top (not signed off): 29 passed; open: goals``: every check passes, and the die area goal
+  (5,824,000 um2 at 54% utilization) is open at 6,186,363 um2 (45.1% finished), as ``signoff/pending`` says.
+
+Top setup is +0.138 ns (func and bist, slow corner) and hold +0.080 ns (fast corner); the partition's are +0.096 ns
+and +0.030 ns. Every own check passes except the top's floorplan check, which fails on utilization and die area alone.
+Flat timing passes in every mode and corner (setup +0.096 ns, hold +0.015 ns). The kit's later standard-cell Liberty
+revision, which neither the flow nor sign-off reads, gives -0.148 ns flat on the partition's lane paths
+(``doc/checks.rst``, Flat timing).
+
 Release 1.0
 ===========
 

@@ -78,3 +78,5 @@ top-signoff-9,vtt_top,sign-off of base-eco4 with --record,0.138,0.00,0.080,,0,43
 flat-timing-kit,vtt_top,flat timing of base-eco4 on both Liberty revisions (commit a678363),0.096,0.00,0.015,,,,make check-flat-timing with the flow platform's standard-cell Liberty: every mode and corner passes; make check-flat-timing-kit with the kit's revision 0.1.4: -0.148 ns func and bist slow (hold +0.021 ns); the kit revision's pin capacitance ranges were the 0.24 ns gap
 top-grt-16,vtt_top,global route probe at 48% (variant u48; stopped),-0.03,,0.10,1321,,,band at 48% (die 4883.76 x 1220.94; 58 um under each bank) with a 400 um west pocket and the wider legalizer reach; 275 cells in the 26 um west gap beside partition 0; overflow 1321 after 20 iterations and 1436 after 20 more; about 300 in the bank columns; slack after the tree
 top-grt-16,vtt_top,global route probe at 48% (variant u48k; stopped),-0.05,,0.10,732,,,as u48 with the end gaps kept free (VTT_END_KEEPOUTS=1): west end clear; 732 overflow after 20 iterations at the inner ends of both banks (bank data and write words; host address; tracker buses); 624 to 826 over the following rounds; slack after the tree
+release-2,vtt_partition,make signoff on a clean checkout (commit a678363),0.096,0.00,0.030,,0,1127526,SIGNOFF PASS 29 passed; record passed; hand-off LEF and Liberty byte-equal to the project folder's
+release-2,vtt_top,make signoff on a clean checkout (commit a678363),0.138,0.00,0.080,0,0,6186363,SIGNOFF OPEN 29 passed; open goals (die area); record passed; routed netlist and DEF byte-equal to top-route-7's base-eco4; own checks pass but the top floorplan check (utilization 45.1%; die area); flat timing +0.096 / hold +0.015 ns; 3 h 59 min; second ECO round's router 36 min on one thread

@@ -18,16 +18,12 @@ utilization and die area.** Release 1.0 is commit a8d0cb8
 (`doc/plan.rst`, Changes after freeze): a register access registers its answer before it returns it, and the tracker
 reads a line's integrator a cycle ahead of its add.
 
-The figures below come from run top-route-7 (`runs/top-route-7.rst`): `make signoff` as one command in the project's
-folder on commit 9cd10e0, with the partition's routed database already built (its hand-off LEF and Liberty views came
-out byte for byte equal to release-1's), 2 h 46 min on 15 cores, then a fourth ECO round (`base-eco4`), which
-`make signoff` makes from commit e32bed7 on, and the sign-off of `base-eco4` (run top-signoff-9, `signoff run
-signoff/vtt_top.toml -j 14 --record`, which renewed the top's record; record is not applicable in a recording run)
-with the own checks and reports on it.
-
-The partition passes a whole sign-off run, `SIGNOFF PASS vtt_partition: 29 passed` (`signoff run
-signoff/vtt_partition.toml -j 4 --record`, which renews the record of the bench figures that the RTL change moved;
-record is not applicable in a recording run).
+The figures below come from run release-2 (`runs/release-2.rst`): `make signoff` as one command on a fresh clone
+of commit a678363 with no build folder, 3 h 59 min on 15 cores, which ended with status 2 on the top's floorplan check
+(utilization and die area) alone. It gave `SIGNOFF PASS vtt_partition: 29 passed` and `SIGNOFF OPEN vtt_top (not
+signed off): 29 passed; open: goals`, with sign-off's record check passing at both levels, and every own check but the
+top's floorplan check passed. Its routed top and both levels' hand-off LEF came out byte for byte equal to those of the
+project folder's build (run top-route-7 with its fourth ECO round, and run top-signoff-9).
 
 The top stands on the north band floorplan at 42% utilization, the highest tried that routes; three placements at
 the specification's 54% overflowed global routing over both correlation banks (runs top-grt-9 to top-grt-11). Two
@@ -36,25 +32,25 @@ probes at 48% (run top-grt-16) did not converge either: with the gaps beside the
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | PASS, 29 checks | partition sign-off with `--record` after top-route-7 |
-| partition setup, slow corner, func and bist | >= 0 ns | +0.096 ns | release-1 and partition-route-9 (database unchanged since) |
+| partition sign-off | SIGNOFF PASS | PASS, 29 checks | release-2 (and the `--record` run after top-route-7) |
+| partition setup, slow corner, func and bist | >= 0 ns | +0.096 ns | release-2 (release-1 and partition-route-9 equal) |
 | partition hold, fast and slow corners | >= 0 ns | +0.030 ns | same |
 | partition routing, DRC, LVS, antennas, slew, capacitance | clean | clean | same |
-| partition static IR drop at 1.25 x storm power | <= 0.96% of the supply | 0.089% (worst rail) | top-route-7, `doc/power_vtt_partition.rst` |
+| partition static IR drop at 1.25 x storm power | <= 0.96% of the supply | 0.089% (worst rail) | release-2, `doc/power_vtt_partition.rst` |
 | partition power over the storm window | estimate | 25.00 mW | same |
 | partition utilization, finished | 53% | 53.2% | `make check-floorplan-final` |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 passed; open goals (die area) | top-signoff-9 on `base-eco4` |
-| top setup, slow corner, func and bist | >= 0 ns | +0.138 ns (typ +3.247, fast +3.870; shift slow +4.341); -0.580 ns in release-1 | top-signoff-9, `doc/paths_vtt_top.rst` |
-| top hold, every mode and corner | >= 0 ns | +0.080 ns (fast corner; slow +0.274, typ +0.162) | top-signoff-9 |
-| top slew, capacitance | Liberty limits | no pin over; release-1 had 6 capacitance pins on bank outputs | top-signoff-9 |
-| top antennas | clean | clean (2 nets over after the third round; the fourth round put in 2 diodes) | top-signoff-9 |
-| top routing, DRC, LVS, grid, clocks, port skew, levels | clean | pass | top-signoff-9 |
-| top static IR drop | <= 0.64% at storm power | 0.4525% (5.43 mV) at storm power | top-signoff-9, `doc/power_vtt_top.rst` |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 passed; open goals (die area) | release-2 (top-signoff-9 equal) |
+| top setup, slow corner, func and bist | >= 0 ns | +0.138 ns (typ +3.247, fast +3.870; shift slow +4.341); -0.580 ns in release-1 | release-2, `doc/paths_vtt_top.rst` |
+| top hold, every mode and corner | >= 0 ns | +0.080 ns (fast corner; slow +0.274, typ +0.162) | release-2 |
+| top slew, capacitance | Liberty limits | no pin over; release-1 had 6 capacitance pins on bank outputs | release-2 |
+| top antennas | clean | clean (2 nets over after the third round; the fourth round put in 2 diodes) | release-2 |
+| top routing, DRC, LVS, grid, clocks, port skew, levels | clean | pass | release-2 |
+| top static IR drop | <= 0.64% at storm power | 0.4525% (5.43 mV) at storm power | release-2, `doc/power_vtt_top.rst` |
 | top power over the storm window | estimate | 150.37 mW | same |
-| top electromigration | <= 60% of the LEF's DC limit | pass | `make check-em-top` |
-| flat timing across the levels | >= 0 ns | setup +0.096 ns (func and bist, slow corner), hold +0.015 ns (fast corner), every mode and corner met; -0.148 ns on the kit's later standard-cell Liberty revision (listed weakness below) | `make check-flat-timing` and `make check-flat-timing-kit` on `base-eco4` at commit a678363 |
-| clock balance, top against partitions | mean skew <= 0.3 ns | pass at both corners | `make check-clock-balance` |
-| top scan shift, MBIST, four-state | pass | 21 chains shift (chains 16 to 18 of 996 flops); clean MBIST from the TAP on 18 banks, faults named; no control output unknown | `make checks` on the third and fourth rounds |
+| top electromigration | <= 60% of the LEF's DC limit | pass | `make check-em-top` in release-2 |
+| flat timing across the levels | >= 0 ns | setup +0.096 ns (func and bist, slow corner), hold +0.015 ns (fast corner), every mode and corner met; -0.148 ns on the kit's later standard-cell Liberty revision (listed weakness below) | `make check-flat-timing` in release-2; `make check-flat-timing-kit` on `base-eco4` at commit a678363 |
+| clock balance, top against partitions | mean skew <= 0.3 ns | pass at both corners | `make check-clock-balance` in release-2 |
+| top scan shift, MBIST, four-state | pass | 21 chains shift (chains 16 to 18 of 996 flops); clean MBIST from the TAP on 18 banks, faults named; no control output unknown | `make checks` in release-2 |
 | top utilization, (top cells + banks) / (core - partitions) | 54% | 45.1% finished (die 4,974.48 x 1,243.62 um, 6,186,363 um2 against the goal's 5,824,000 um2) | `make check-top-floorplan-final` |
 | clock trunks | TopMetal1 (top), Metal5 (partition) | pass | `make check-clock-trunk-top check-clock-trunk-partition` |
 | plain channels between partitions | <= 30 um | 29.76 um | `make check-top-floorplan-final` |
@@ -74,12 +70,8 @@ Open, by class:
   20% above that value; on it the partition's worst lane path reads -0.148 ns flat in func and bist at the slow corner
   (`make check-flat-timing-kit`, `doc/checks.rst`). Until commit a678363 the flat check read that revision, which was
   the 0.24 ns that it found against the partition's own sign-off.
-- The first sign-off run of `base-eco4` overlapped the partition's recording run and was discarded
-  (`runs/top-route-7.rst`); the figures above are from the second.
-- The second ECO round's router stood about 40 minutes in one tile pass at 84 violations (as the first round's did in
-  release-1).
-- A clean-clone `make signoff` of the latest commit has not been run; the figures rest on top-route-7 in the
-  project's build folder and the runs after it named above.
+- The second ECO round's router spends about 37 minutes on one thread in its first pass over the guides' tiles, at 84
+  violations (runs top-route-7 and release-2; release-1's first round stood at 94). The tiles were not read.
 
 ## Layout of the repository
 
