@@ -35,8 +35,14 @@ help:
 PARTITION_WORK = $(CURDIR)/build/vtt_partition
 PARTITION_CONFIG = $(CURDIR)/flow/vtt_partition/config.mk
 
+# The column floorplan of the top (doc/plan.rst) takes a narrower, taller partition of the same area, built in a
+# variant of its own (PARTITION_SHAPE=column).
+PARTITION_SHAPE ?= band
+PARTITION_COLUMN_DIE_WIDTH = 1085.76
 ifneq ($(LANES),)
 PARTITION_VARIANT = lanes$(LANES)
+else ifeq ($(PARTITION_SHAPE),column)
+PARTITION_VARIANT = column
 else
 PARTITION_VARIANT = base
 endif
@@ -48,7 +54,8 @@ PARTITION_REPORTS = $(PARTITION_WORK)/reports/ihp-sg13g2/vtt_partition/$(PARTITI
 # of the floorplan step, before that step had ended, and stopped on a clean checkout.
 PARTITION_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PARTITION_CONFIG) \
 	WORK_HOME=$(PARTITION_WORK) FLOW_VARIANT=$(PARTITION_VARIANT) NUM_CORES=$(NUM_CORES) \
-	$(if $(LANES),VTT_LANES=$(LANES))
+	$(if $(LANES),VTT_LANES=$(LANES)) \
+	$(if $(filter column,$(PARTITION_SHAPE)),VTT_PARTITION_DIE_WIDTH=$(PARTITION_COLUMN_DIE_WIDTH))
 
 .PHONY: synth-partition outline-partition floorplan-partition place-partition cts-partition grt-partition \
 	route-partition finish-partition check-floorplan check-floorplan-final check-floorplan-bad early-partition image-partition image-routed-partition

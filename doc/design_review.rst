@@ -11,7 +11,9 @@ rule, on resets between clock domains and on host access to the coefficients. Ro
 departure from the reviewed plan that was made when the RTL was written. It has not been through a separate review.
 Rows R16 to R18 come from a review of the top floorplan by reading, against the statement of work and the figures
 measured at RTL freeze. That review followed the first top at 54%, which overflowed at global route (run top-grt-2), and
-it led to the north band floorplan.
+it led to the north band floorplan. Rows R19 and R20 come from a review of the first sizing of the column floorplan (a
+600 um column under a 100 um band), held to the same rule. Rows R21 onward come from a review of the corrected sizing
+and its cut counts, read while the first global routes of it ran.
 
 The plan carries every fix, and the last column names the bench run (``+test=NAME``), the make target or the sign-off
 check that must show it.
@@ -190,6 +192,29 @@ check that must show it.
      - Cut counts at each bank column at the first global route (run top-grt-9). Not met at 54%. About 440 nets
        crossed each column in every placement tried, against about 350 tracks, because the global router keeps 7 of
        Metal5's 17 tracks a cell over the kit's SRAM (runs top-grt-9 to top-grt-11). Met at 42% (run top-grt-12)
+
+   * - R19
+     - high
+     - With a 600 um column and 30 um channels the partitions are 1,039 um wide and 1,087 um tall, which leaves a band
+       of about 100 um.
+       The correlator fills the column above the banks and the band over it, and the tracker and scheduler, about
+       185,000 um2 finished, need about 2,600 um of a 100 um band at the placement density. Beside the correlator they
+       run from the west group across the column's west edge and on past its east edge, so each column edge splits a
+       unit and carries its internal nets as well as the interfaces.
+     - The column is sized to the two turned banks and their pin strip alone (462.24 um), which leaves a band of
+       147.42 um. The tracker and scheduler then take about 1,500 and 340 um of it, beside the correlator, and the
+       cuts at the column edges cross unit interfaces.
+     - ``make cut-counts`` (plans ``column`` and ``column-east``) and the global route of the column floorplan (run
+       top-grt-18)
+   * - R20
+     - medium
+     - With the specification's 30 um channels between P0 and P1 and between P2 and P3, the channels take 50 um more of
+       the length than ten-site channels, though no top signal runs there, and the band loses about 12 um of height
+       to the partitions, which grow taller to keep their area.
+     - The plain channels beside the column carry nothing of the top, so they are 4.8 um (ten sites), and the
+       partitions meet the core's west and east edges.
+     - ``make outline-top TOP_FLOORPLAN=column`` (channels 4.80 um, band 147.42 um) and the global route of the column
+       floorplan (run top-grt-18)
 
 The first review also worked these through and found them sound: the field widths, both address maps, the count of 448
 coefficients for line 0, line 7 and across a partition boundary, the per-bank access order with odd D, the 240 and 464

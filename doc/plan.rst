@@ -895,6 +895,148 @@ would also cover P0's north pin window, and the APB, TAP and test ports of the w
 under it. At the bank column's inner edge that is about 217 + 117 + 100 = 434 nets against the same 350 tracks, no
 fewer than the slots over the channels carry today.
 
+Global router over a bank
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 7 of 17 Metal5 tracks that global routing kept over a bank come from the router's model of large vias, not from
+the bank. The kit's default TopVia1 has a 0.62 um pad on Metal5 against a 0.42 um pitch, so the router counts Metal5
+as a transition layer and halves its capacity in every global-route cell that a macro's Metal4 obstruction enters
+(OpenROAD's ``GlobalRouter``, ``findTransitionLayers`` and ``adjustTransitionLayers``). The bank's obstructions are
+201 Metal4 stripes, so 62% of the cells over an upright bank and 40% over a turned one drop to 8 tracks, and a
+crossing path meets one in every row. The bank grid's straps take two more before the halving, which gives 7. The
+halving is meant for nets that climb to TopMetal1 over the macro, which the bank nets do not. A run with one bank on
+a small die (run top-grt-17) showed it:
+
+.. list-table:: Metal5 tracks a global-route cell (run top-grt-17)
+   :header-rows: 1
+
+   * - router model
+     - beside the bank
+     - over the bank, upright
+     - over the bank, turned
+   * - as installed
+     - 17 or 18
+     - 8 in 1,537 cells, 9 in 276, whole in 1,130
+     - 8 in 1,065, 9 in 109, whole in 1,769
+   * - TopVia1 out of the default vias
+     - 17 or 18
+     - whole
+     - whole
+
+With ``VTT_GRT_FULL_METAL5=1`` (``make ... TOP_FULL_METAL5=1``) the top's global-route settings tag the present
+default via of every other cut layer as ``OR_DEFAULT``, which leaves TopVia1 out of the router's default vias and the
+halving with it. In that run 64 nets crossed the bank on all 17 tracks of a row, and detailed routing finished them
+without violations (57,435 um of wire before, 54,650 after). Nets that climb to TopMetal1 over a bank were not tried
+there. The released build at 42% keeps the installed model.
+
+Column floorplan
+~~~~~~~~~~~~~~~~
+
+The third floorplan takes both banks out of the band, so that nothing walls it. A column between P1 and P2 holds both
+banks turned, bank 0 R90 with its pins east and bank 1 MXR90 with its pins west, side by side on the south strip and
+4.8 um from the partitions, with their pin edges facing a strip of 69.78 um that holds the read registers and the
+March engine. The correlator stands in the column above the banks and in the band over it. One band of 147.42 um runs
+over all four partitions and the column and holds the rest, with the APB bridge, TAP, registers, host access and MBIST
+controller at the west end. The channels P0-P1 and P2-P3 carry no top signal and are 4.8 um wide.
+
+The partition keeps its area and its 53% and is narrowed so that the band gains height
+(``make ... PARTITION_SHAPE=column``). At 54% the die is 4,823.28 x 1,205.82 um, as for the band:
+
+.. list-table:: Column sizing at 54% (``make outline-top TOP_FLOORPLAN=column``)
+   :header-rows: 1
+
+   * - item
+     - size (um)
+   * - partition
+     - 1,085.76 x 1,039.50
+   * - column, between P1 and P2
+     - 462.24 (x 2,180.64 to 2,642.88)
+   * - channels P0-P1 and P2-P3
+     - 4.80
+   * - band
+     - 147.42
+   * - strip between the bank pin edges
+     - 69.78
+
+``err_*`` and ``evt_*`` stand on the north edge above the column, with ``clk`` in its middle, and the clock root at
+the foot of the band under it. Over a turned bank the Metal4 supply pins run east-west, so TopMetal1 straps cross the
+bank and each pin gets a Metal5 strap of its own, joined to both (``flow/vtt_top/bank_straps.tcl``).
+
+Counts before building
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make cut-counts`` counts the nets across each binding cut on the synthesized netlist (``scripts/cut_count.tcl``
+and ``scripts/cut_plans.tcl``), with each unit, bank, partition pin window and port group at one x. The upper bound
+puts every gate with the unit whose registers it feeds, which counts a read multiplexer at the register block. The
+lower bound leaves every unnamed gate free and takes the minimum cut (``scripts/cut_mincut.py``). On the placed band
+at 54% about 440 nets crossed each bank column (runs top-grt-9 to top-grt-11), 1.5 times the lower bound.
+
+A band cut of the column floorplan crosses 147.42 um of Metal3 and Metal5 (702 tracks, 666 as the router keeps them),
+since the partitions are obstructed up to Metal5 and the channels carry nothing. The banks' strip is crossed
+north-south by Metal2 and Metal4 between the pin edges and TopMetal1 over the column, less 30% of TopMetal1 for the
+bank grid (492 tracks, 365 after the router's adjustments).
+
+.. list-table:: Nets across the binding cuts (``make cut-counts``), against the tracks the router keeps
+   :header-rows: 1
+
+   * - floorplan and cut
+     - lower bound
+     - upper bound
+     - router tracks
+     - lower / upper
+   * - column, west group's east edge (x 679)
+     - 298
+     - 888
+     - 666
+     - 45% / 133%
+   * - column, P0-P1 channel (x 1,092.5, inside the tracker)
+     - 298
+     - 888
+     - 666
+     - 45% / 133%
+   * - column, west edge (x 2,180.6)
+     - 359
+     - 722
+     - 666
+     - 54% / 108%
+   * - column, east edge (x 2,642.9)
+     - 232
+     - 236
+     - 666
+     - 35% / 35%
+   * - column, P2-P3 channel (x 3,731)
+     - 106
+     - 106
+     - 666
+     - 16% / 16%
+   * - column, north end of the bank strip
+     - 268
+     - 268
+     - 365
+     - 73%
+   * - band at 54%, through bank 0, router as installed
+     - 298
+     - 888
+     - 381
+     - 78% / 233%
+   * - band at 54%, through bank 0, Metal5 whole
+     - 298
+     - 888
+     - 649
+     - 46% / 137%
+
+The upper bound of the west cuts is mostly the read multiplexers of the correlator's totals and the tracker's state,
+which a placer puts beside the state they read. At the 1.5 times the lower bound seen on the placed band, the column's
+west edge comes to about 530 nets (80% of its tracks), its west group edge to about 440 (66%), and the band's bank
+columns to about 440, which is 116% of the tracks as the router kept them and 68% with Metal5 whole. The tracker
+stands across the P0-P1 channel, and its own nets across that cut are not counted. With the tracker east of the
+column (plan ``column-east``) the column's edges come to 302 and 335 at the lower bound. The bank strip holds 128
+read registers at the bank pins, and its 268 nets are all of the words that leave it.
+
+We build the column at 462.24 um with the tracker left to the placer, and the band at 54% with Metal5 whole, and judge
+both at global route. A narrower column would leave the strip under 60 um, and a wider one takes band height, which
+every band cut needs.
+
 Partition
 ~~~~~~~~~
 

@@ -36,6 +36,10 @@ set patterns {
   {^u_apb\.}                        apb
   {^u_tap\.}                        tap
 }
+# A caller may put patterns of its own ahead of these (unit_patterns_first).
+if {[info exists ::unit_patterns_first]} {
+  set patterns [concat $::unit_patterns_first $patterns]
+}
 
 proc unit_of {name} {
   foreach {pattern unit} $::patterns {

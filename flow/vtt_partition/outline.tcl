@@ -69,13 +69,21 @@ set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 set pin_gap 160.0
 set site 0.48
 set row 3.78
+set margin_x [expr {8 * $site}]
+set margin_y $row
 set width [expr {max(sqrt($core_area / $aspect), 2 * $bank_width + $pin_gap)}]
+
+# The column floorplan of the top sets the die width (VTT_PARTITION_DIE_WIDTH), and the height follows from the area.
+if {[info exists ::env(VTT_PARTITION_DIE_WIDTH)] && $::env(VTT_PARTITION_DIE_WIDTH) ne ""} {
+  set width [expr {$::env(VTT_PARTITION_DIE_WIDTH) - 2 * $margin_x}]
+  if {$width < 2 * $bank_width + $pin_gap} {
+    error "outline: a core of $width um can't hold two banks and the pin gap"
+  }
+}
 set width [expr {ceil($width / $site) * $site}]
 set height [expr {ceil($core_area / $width / $row) * $row}]
 
 # The core sits one row in from the die edge, where the pins are.
-set margin_x [expr {8 * $site}]
-set margin_y $row
 set die_width [expr {$width + 2 * $margin_x}]
 set die_height [expr {$height + 2 * $margin_y}]
 

@@ -10,3 +10,22 @@ set_global_routing_layer_adjustment Metal3 0.10
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5-TopMetal1 0.0
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Metal5 over the banks
+# The global router halves Metal5 over any macro's Metal4 obstruction, because the default TopVia1 (a 0.62 um pad on
+# a 0.42 um pitch) makes Metal5 a transition layer. Over a bank that left 8 of 17 tracks a cell, 7 under the bank
+# grid, where the nets cross on Metal5 and never stop. Tagging the present default via of every other cut layer as
+# OR_DEFAULT takes TopVia1 out of the router's default-via list and the halving with it. A probe with 64 nets over a
+# bank then used all 17 tracks a cell, and detailed routing finished it without violations (run top-grt-17).
+if {[info exists ::env(VTT_GRT_FULL_METAL5)] && $::env(VTT_GRT_FULL_METAL5)} {
+  foreach name {Via1_XX Via2_XX Via3_XX Via4_XX TopVia2EWNS} {
+    set via [[ord::get_db_tech] findVia $name]
+    if {$via eq "NULL"} {
+      error "fastroute: no via $name in the technology"
+    }
+    if {[odb::dbStringProperty_find $via OR_DEFAULT] eq "NULL"} {
+      odb::dbStringProperty_create $via OR_DEFAULT 1
+    }
+  }
+  puts "fastroute: Metal5 kept whole over macros (OR_DEFAULT on the vias of the other cut layers)"
+}

@@ -37,8 +37,11 @@ if {[lsort [array names partition]] ne {0 1 2 3}} {
 
 set gap $::env(VTT_PARTITION_GAP)
 set partition_y [expr {$core_bottom + $::env(VTT_SOUTH_STRIP)}]
+set column_floorplan [expr {[info exists ::env(VTT_TOP_FLOORPLAN)] && $::env(VTT_TOP_FLOORPLAN) eq "column"}]
+set column [expr {$column_floorplan ? $::env(VTT_COLUMN_WIDTH) : 0.0}]
 foreach index {0 1 2 3} {
-  set partition_x($index) [snap [expr {$core_left + $::env(VTT_ROW_OFFSET) + $index * ($partition_width + $gap)}] $site]
+  set partition_x($index) [snap [expr {$core_left + $::env(VTT_ROW_OFFSET) + $index * ($partition_width + $gap) + \
+    ($column_floorplan && $index >= 2 ? $column - $gap : 0.0)}] $site]
   set name [$partition($index) getName]
   place_macro -macro_name $name -location [list $partition_x($index) $partition_y] -orientation R0 -exact
   puts [format "floorplan: partition %d %s at (%.2f, %.2f)" $index $name $partition_x($index) $partition_y]
@@ -73,17 +76,35 @@ set banks [lsort -dictionary $banks]
 if {[llength $banks] != 2} {
   error "floorplan: expected two correlation banks, found [llength $banks]"
 }
-set bank_y [expr {floor(($core_top - $bank_height) * 200) / 200.0}]
-foreach index {0 1} pair {{0 1} {2 3}} orientation {R0 MY} {
-  set slot [expr {($partition_x([lindex $pair 0]) + $partition_width + $partition_x([lindex $pair 1])) / 2}]
-  set bank_x($index) [snap [expr {$slot - $bank_width / 2}] $site]
-  set name [lindex $banks $index]
-  place_macro -macro_name $name -location [list $bank_x($index) $bank_y] -orientation $orientation -exact
-  puts [format "floorplan: bank %s at (%.2f, %.2f) %s, slot centred at %.2f um" $name $bank_x($index) $bank_y \
-    $orientation $slot]
+if {$column_floorplan} {
+  # In the column the banks stand turned on the south strip, 4.8 um from the partitions, with their pin edges facing
+  # each other across the strip that holds their registers. Bank 0 is turned R90 (pins east) and bank 1 MXR90 (pins
+  # west), so that both count their pins upward and equal bits face each other. The correlator stands above them.
+  set column_left [expr {$partition_x(1) + $partition_width}]
+  set column_right $partition_x(2)
+  set bank_x(0) [snap [expr {$column_left + 4.8}] $site]
+  set bank_x(1) [snap [expr {$column_right - 4.8 - $bank_height}] $site]
+  foreach index {0 1} orientation {R90 MXR90} {
+    set name [lindex $banks $index]
+    place_macro -macro_name $name -location [list $bank_x($index) $partition_y] -orientation $orientation -exact
+    puts [format "floorplan: bank %s at (%.2f, %.2f) %s in the column %.2f to %.2f um" $name $bank_x($index) \
+      $partition_y $orientation $column_left $column_right]
+  }
+  set central_left $column_left
+  set central_right $column_right
+} else {
+  set bank_y [expr {floor(($core_top - $bank_height) * 200) / 200.0}]
+  foreach index {0 1} pair {{0 1} {2 3}} orientation {R0 MY} {
+    set slot [expr {($partition_x([lindex $pair 0]) + $partition_width + $partition_x([lindex $pair 1])) / 2}]
+    set bank_x($index) [snap [expr {$slot - $bank_width / 2}] $site]
+    set name [lindex $banks $index]
+    place_macro -macro_name $name -location [list $bank_x($index) $bank_y] -orientation $orientation -exact
+    puts [format "floorplan: bank %s at (%.2f, %.2f) %s, slot centred at %.2f um" $name $bank_x($index) $bank_y \
+      $orientation $slot]
+  }
+  set central_left [expr {$bank_x(0) + $bank_width}]
+  set central_right $bank_x(1)
 }
-set central_left [expr {$bank_x(0) + $bank_width}]
-set central_right $bank_x(1)
 
 # KEEP-OUTS
 # The channels between the partitions are plain routing channels. Hard blockages keep cells out of them, so that no
@@ -94,9 +115,14 @@ proc hard_blockage {block dbu x0 y0 x1 y1} {
   puts [format "floorplan: keep-out (%.2f, %.2f) to (%.2f, %.2f)" $x0 $y0 $x1 $y1]
   return $blockage
 }
-foreach {west east} {0 1 1 2 2 3} {
+foreach {west east} [expr {$column_floorplan ? {0 1 2 3} : {0 1 1 2 2 3}}] {
   hard_blockage $block $dbu [expr {$partition_x($west) + $partition_width}] $partition_y $partition_x($east) \
     $band_bottom
+}
+if {$column_floorplan} {
+  hard_blockage $block $dbu $column_left $partition_y $bank_x(0) [expr {$partition_y + $bank_width}]
+  hard_blockage $block $dbu [expr {$bank_x(1) + $bank_height}] $partition_y $column_right \
+    [expr {$partition_y + $bank_width}]
 }
 # With VTT_END_KEEPOUTS set, the gaps between the row of partitions and the core's west and east edges are kept free
 # of cells too. Their width is what the die's length leaves beyond the row, split between the ends: 71 um at 42% and
@@ -113,9 +139,11 @@ if {[info exists ::env(VTT_END_KEEPOUTS)] && $::env(VTT_END_KEEPOUTS)} {
 # (VTT_WEST_POCKET) for the APB bridge, TAP and registers, and four rows along the partitions for P0's pin
 # repeaters. The rest of it is kept free of cells, so that little but the register and host buses crosses bank 0's
 # column.
-set west_pocket $::env(VTT_WEST_POCKET)
-hard_blockage $block $dbu [expr {$core_left + $west_pocket}] [expr {$band_bottom + 4 * $row}] \
-  [expr {$bank_x(0) - $bank_keepout}] $core_top
+if {!$column_floorplan} {
+  set west_pocket $::env(VTT_WEST_POCKET)
+  hard_blockage $block $dbu [expr {$core_left + $west_pocket}] [expr {$band_bottom + 4 * $row}] \
+    [expr {$bank_x(0) - $bank_keepout}] $core_top
+}
 
 # PINS
 # North: clk in the middle of the edge with rst_n beside it, err_* west of them and evt_* east, over the correlator
@@ -147,7 +175,7 @@ proc bus {name width} {
   return $names
 }
 
-set middle [snap [expr {$die_width / 2}] $site]
+set middle [snap [expr {$column_floorplan ? ($central_left + $central_right) / 2 : $die_width / 2}] $site]
 place_pin -pin_name clk -layer Metal2 -location [list $middle $die_height] -pin_size {0.4 1.0} -force_to_die_boundary
 place_pin -pin_name rst_n -layer Metal2 -location [list [expr {$middle + 4.8}] $die_height] -pin_size {0.2 1.0} \
   -force_to_die_boundary

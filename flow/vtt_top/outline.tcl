@@ -90,7 +90,25 @@ if {$gap < 10.0} {
   error "outline: partition channels of $gap um, under 10 um"
 }
 set row_offset [expr {$gap < $max_gap ? 0.0 : floor(($width - 4 * $partition_width - 3 * $gap) / 2 / $site) * $site}]
-if {$band < $bank_height + 30.0} {
+set column 0.0
+set floorplan [expr {[info exists ::env(VTT_TOP_FLOORPLAN)] ? $::env(VTT_TOP_FLOORPLAN) : "band"}]
+if {$floorplan eq "column"} {
+  # COLUMN
+  # Both banks stand turned in a column between P1 and P2, and the plain channels P0-P1 and P2-P3 carry no top
+  # signal, so they are ten sites wide. The column takes the rest of the length, and the partitions meet the core's
+  # west and east edges.
+  set gap [expr {10 * $site}]
+  set row_offset 0.0
+  set column [expr {floor(($width - 4 * $partition_width - 2 * $gap) / $site) * $site}]
+  if {$column < 2 * $bank_height + 60.0} {
+    error "outline: a column of $column um can't hold two turned banks and their pin strip"
+  }
+  if {$bank_width > $partition_height} {
+    error "outline: a turned bank of $bank_width um is taller than the partitions"
+  }
+} elseif {$floorplan ne "band"} {
+  error "outline: unknown floorplan $floorplan"
+} elseif {$band < $bank_height + 30.0} {
   error "outline: the north band of $band um can't hold a bank with its pin strip"
 }
 set utilization [expr {($scan_cell_area * $growth + $bank_area) / ($width * $height - $partition_area)}]
@@ -106,6 +124,9 @@ lappend lines [format "core %.2f x %.2f um, die %.2f x %.2f um (%.3f:1)" $width 
   [expr {$die_width / $die_height}]]
 lappend lines [format "south strip %.2f um, north band %.2f um, partition channels %.2f um, row offset %.2f um" \
   $strip $band $gap $row_offset]
+if {$floorplan eq "column"} {
+  lappend lines [format "bank column %.2f um between P1 and P2" $column]
+}
 lappend lines [format "utilization at placement, outside the partitions, %.1f%%" [expr {100 * $utilization}]]
 foreach line $lines {
   puts "outline: $line"
@@ -118,6 +139,9 @@ append text [format "export CORE_AREA = %.2f %.2f %.2f %.2f\n" $margin_x $margin
 append text [format "export VTT_PARTITION_GAP = %.2f\n" $gap]
 append text [format "export VTT_ROW_OFFSET = %.2f\n" $row_offset]
 append text [format "export VTT_SOUTH_STRIP = %.2f\n" $strip]
+if {$floorplan eq "column"} {
+  append text [format "export VTT_COLUMN_WIDTH = %.2f\n" $column]
+}
 
 # The file is rewritten only when the outline moves, so that make keeps the floorplan otherwise.
 set old ""

@@ -24,6 +24,12 @@ proc keep_if_same {path} {
 # gave the top's outline step a band of 105.84 um on a clean checkout, where no partition views exist yet.
 set width 1183.68                      ;# 2,466 sites
 set height 952.56                      ;# 252 rows
+set pullback 1.0
+# The column floorplan's partition, and the obstruction's pull-back from the north and south edges that the
+# partition's own views carry (Makefile, hand-off views).
+if {[info exists ::env(VTT_ABSTRACT_SIZE)] && $::env(VTT_ABSTRACT_SIZE) ne ""} {
+  lassign $::env(VTT_ABSTRACT_SIZE) width height pullback
+}
 set pin_pitch 1.44
 set supply_pitch 75.6
 set supply_width 4.0
@@ -138,7 +144,7 @@ foreach net {VDD VSS} use {POWER GROUND} start [list $supply_offset [expr {$supp
 
 puts $lef "  OBS"
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  puts $lef "    LAYER $layer ;\n      RECT 0 1.0 $width [expr {$height - 1.0}] ;"
+  puts $lef "    LAYER $layer ;\n      RECT 0 $pullback $width [expr {$height - $pullback}] ;"
 }
 puts $lef "  END\nEND vtt_partition\n\nEND LIBRARY"
 close $lef

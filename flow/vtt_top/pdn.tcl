@@ -61,9 +61,19 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 # band's TopMetal2 pairs over the bank join the TopMetal1 straps. Metal5 is the only east-west layer over a bank, and
 # with straps every 20 um and their vias to TopMetal1 a global-route cell over the bank kept 7 of its 17 tracks, so
 # the band overflowed there by 10,830 (run top-grt-9). The bank draws about 1 mA, and four pairs carry it.
-define_pdn_grid -name bank -macro -cells RM_IHPSG13_1P_512x64_c2_bm_bist -voltage_domains CORE
-add_pdn_stripe -grid bank -layer Metal5 -width 2.0 -spacing 2.0 -pitch 60.0 -offset 6.0
-add_pdn_stripe -grid bank -layer TopMetal1 -width 2.2 -spacing 2.2 -pitch 25.2 -offset 6.0
-add_pdn_connect -grid bank -layers {Metal4 Metal5}
-add_pdn_connect -grid bank -layers {Metal5 TopMetal1}
-add_pdn_connect -grid bank -layers {TopMetal1 TopMetal2}
+if {[info exists ::env(VTT_TOP_FLOORPLAN)] && $::env(VTT_TOP_FLOORPLAN) eq "column"} {
+  # A turned bank's Metal4 supply pins run east-west, as Metal5 does, so no Metal5 strap crosses them. TopMetal1
+  # straps cross the bank and join the TopMetal2 pairs above, and bank_straps.tcl lays a Metal5 strap along each pin
+  # and joins it to both.
+  define_pdn_grid -name bank -macro -cells RM_IHPSG13_1P_512x64_c2_bm_bist -voltage_domains CORE -halo {2.0 2.0} \
+    -grid_over_boundary
+  add_pdn_stripe -grid bank -layer TopMetal1 -width 4.0 -pitch 24.0 -offset 8.0
+  add_pdn_connect -grid bank -layers {TopMetal1 TopMetal2}
+} else {
+  define_pdn_grid -name bank -macro -cells RM_IHPSG13_1P_512x64_c2_bm_bist -voltage_domains CORE
+  add_pdn_stripe -grid bank -layer Metal5 -width 2.0 -spacing 2.0 -pitch 60.0 -offset 6.0
+  add_pdn_stripe -grid bank -layer TopMetal1 -width 2.2 -spacing 2.2 -pitch 25.2 -offset 6.0
+  add_pdn_connect -grid bank -layers {Metal4 Metal5}
+  add_pdn_connect -grid bank -layers {Metal5 TopMetal1}
+  add_pdn_connect -grid bank -layers {TopMetal1 TopMetal2}
+}

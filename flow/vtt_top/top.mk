@@ -15,6 +15,22 @@ TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/vtt_top/$(TOP_VARIANT)
 # outline and pin sides.
 PARTITION_HANDOFF ?= $(CURDIR)/build/vtt_partition/views
 PROVISIONAL_VIEWS = $(TOP_WORK)/abstract
+PROVISIONAL_SIZE =
+
+# FLOORPLANS
+# TOP_FLOORPLAN=column stands both banks turned in a column between P1 and P2, under one band over the whole length,
+# with the partition narrowed to 1,085.76 um (doc/plan.rst, top floorplan). It has its own provisional abstract, with
+# the obstruction pulled back from the pin edges as in the partition's own views. TOP_FULL_METAL5=1 keeps the global
+# router's Metal5 whole over the banks (fastroute.tcl). The released build is the band at 42% without either.
+TOP_FLOORPLAN ?= band
+TOP_FULL_METAL5 ?= 0
+export VTT_TOP_FLOORPLAN = $(TOP_FLOORPLAN)
+export VTT_GRT_FULL_METAL5 = $(TOP_FULL_METAL5)
+ifeq ($(TOP_FLOORPLAN),column)
+PARTITION_HANDOFF = $(CURDIR)/build/vtt_partition/views-column
+PROVISIONAL_VIEWS = $(TOP_WORK)/abstract-column
+PROVISIONAL_SIZE = 1085.76 1039.50 6.84
+endif
 export PARTITION_VIEWS ?= $(if $(wildcard $(PARTITION_HANDOFF)/vtt_partition.lef),$(PARTITION_HANDOFF),$(PROVISIONAL_VIEWS))
 
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
@@ -24,7 +40,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_
 	check-top-floorplan-bad early-top image-top image-routed-top proof-top-bad
 abstract-top:
 	@if [ "$(PARTITION_VIEWS)" = "$(PROVISIONAL_VIEWS)" ]; then \
-	  tclsh flow/vtt_top/partition_abstract.tcl $(PROVISIONAL_VIEWS); \
+	  VTT_ABSTRACT_SIZE="$(PROVISIONAL_SIZE)" tclsh flow/vtt_top/partition_abstract.tcl $(PROVISIONAL_VIEWS); \
 	else echo "top: partition views from $(PARTITION_VIEWS)"; fi
 
 synth-top: abstract-top
@@ -178,3 +194,17 @@ proof-top-bad:
 	  $(OPENROAD) flow/vtt_top/floorplan_proof.tcl; then \
 	  echo "proof-top passed a bad floorplan"; exit 1; \
 	else echo "proof-top failed on the bad floorplan, as it must"; fi
+
+# CUT COUNTS
+# Demand at the binding cuts of each floorplan model in scripts/cut_plans.tcl, counted on the synthesized netlist:
+# with every gate at the unit whose registers it feeds (upper bound) and with the unnamed gates free (lower bound).
+CUT_PLANS = column column-east band54
+.PHONY: cut-counts
+cut-counts: synth-top
+	mkdir -p build/cut-counts
+	for plan in $(CUT_PLANS); do \
+	  VTT_PLAN=$$plan VTT_ODB=$(TOP_RESULTS)/1_synth.odb VTT_DUMP=build/cut-counts/$$plan.nets \
+	    $(OPENROAD) scripts/cut_count.tcl > build/cut-counts/$$plan.txt 2>&1 || exit 1; \
+	  python3 scripts/cut_mincut.py build/cut-counts/$$plan.nets > build/cut-counts/$$plan.mincut.txt || exit 1; \
+	  grep -A20 "^cut " build/cut-counts/$$plan.txt; cat build/cut-counts/$$plan.mincut.txt; \
+	done

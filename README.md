@@ -13,8 +13,8 @@ with 18 single-port SRAMs. The specification is `doc/plan.rst` and `doc/interfac
 
 **The partition is signed off. The top passes every sign-off check except its die area goal (`SIGNOFF OPEN vtt_top
 (not signed off): 29 passed; open: goals`). The project's own checks pass except the top's floorplan check, on
-utilization and die area.** Release 1.0 is commit a8d0cb8
-(`doc/release.rst`). The RTL was frozen at commit 033b6a8; commit 9cd10e0 changed two top units for timing
+utilization and die area.** The latest release is 1.1, commit a678363 (`doc/release.rst`, which also lists release
+1.0). The RTL was frozen at commit 033b6a8; commit 9cd10e0 changed two top units for timing
 (`doc/plan.rst`, Changes after freeze): a register access registers its answer before it returns it, and the tracker
 reads a line's integrator a cycle ahead of its add.
 
