@@ -216,6 +216,38 @@ check that must show it.
      - ``make outline-top TOP_FLOORPLAN=column`` (channels 4.80 um, band 147.42 um) and the global route of the column
        floorplan (run top-grt-18)
 
+   * - R21
+     - high
+     - The bank output repeaters stand 6 um under the bank's south edge at the pin's x, which suits an upright bank
+       only. In the column the turned banks' data outputs are spread over 784 um of east or west edge, so every
+       repeater lands in the south strip, and the far output of bank 0 (pin at y 788.7 um) needs about 780 um of
+       Metal2 (about 146 fF at the slow corner against the output's 64 fF). On the first column placement (run
+       top-grt-18, before the fix) 127 repeaters were inserted, repair then added 102 capacitance and 151 long-wire
+       buffers, and A_DOUT[63] reached its register through four buffers with +0.123 ns at placement, against about
+       1.0 ns for a register at the pin.
+     - A repeater stands 6 um out from the bank edge that carries its pin, at the pin's y on a turned bank
+       (``flow/vtt_top/pin_repeaters.tcl``).
+     - The bank read paths at placement and global route of the column floorplan's revision (run top-grt-18)
+   * - R22
+     - high
+     - The top's clock step reads the partition's insertion delay (``max_clock_tree_path``) from the partition's slow
+       Liberty view. The provisional abstract carried none, so the column floorplan, which has no partition views
+       yet, stopped at the clock tree (run top-grt-18, first attempt).
+     - The provisional abstract gives ``max_clock_tree_path`` and ``min_clock_tree_path`` as estimates (1.60 ns at
+       the slow corner, scaled for the others) until the partition's own views exist.
+     - ``make grt-top TOP_FLOORPLAN=column`` past the clock tree (run top-grt-18)
+   * - R23
+     - high
+     - The band counts take 702 tracks (666 as the router keeps them) over the 147.42 um band and leave out the grid.
+       Each Metal4 strap of the top grid (every 25.2 um) stacks up to the band's three TopMetal2 straps of its net,
+       which blocks about 76 Metal5 tracks, and its Via1 to Via3 stacks at the rails block about 60 Metal3 tracks, so
+       a cut at a strap keeps about 537. The factor of 1.5 from placed demand to the lower bound is the best seen:
+       bank 1 ran 1.38 to 1.69 times its count. At 1.7 the column's west edge comes to about 610 nets against 537
+       tracks (114%).
+     - The counts in the plan give both figures, and the column floorplan is judged at global route, where the
+       router's own capacities hold the grid.
+     - The global route of the column floorplan (run top-grt-18), read at the column's west edge
+
 The first review also worked these through and found them sound: the field widths, both address maps, the count of 448
 coefficients for line 0, line 7 and across a partition boundary, the per-bank access order with odd D, the 240 and 464
 cycle bounds with about six cycles to spare, slope merging modulo 2^16, the SRAM read path into registers at the pins

@@ -1033,6 +1033,10 @@ stands across the P0-P1 channel, and its own nets across that cut are not counte
 column (plan ``column-east``) the column's edges come to 302 and 335 at the lower bound. The bank strip holds 128
 read registers at the bank pins, and its 268 nets are all of the words that leave it.
 
+The counts leave out the grid. At each Metal4 strap of the top grid (every 25.2 um) the via stacks to the band's
+TopMetal2 straps and to the rails block about 136 tracks, which leaves about 537 (design review R23). At the worst
+measured factor (1.7) the column's west edge then comes to about 610 nets, 114% of that.
+
 We build the column at 462.24 um with the tracker left to the placer, and the band at 54% with Metal5 whole, and judge
 both at global route. A narrower column would leave the strip under 60 um, and a wider one takes band height, which
 every band cut needs.

@@ -119,7 +119,11 @@ foreach {west east} [expr {$column_floorplan ? {0 1 2 3} : {0 1 1 2 2 3}}] {
   hard_blockage $block $dbu [expr {$partition_x($west) + $partition_width}] $partition_y $partition_x($east) \
     $band_bottom
 }
+# In the column the south strip under the banks is kept free too. On the first column placement the correlator's
+# cells ran from the strip between the banks into the south strip under P2, from where their nets had no way north
+# but over the partition (run top-grt-18).
 if {$column_floorplan} {
+  hard_blockage $block $dbu $column_left $core_bottom $column_right $partition_y
   hard_blockage $block $dbu $column_left $partition_y $bank_x(0) [expr {$partition_y + $bank_width}]
   hard_blockage $block $dbu [expr {$bank_x(1) + $bank_height}] $partition_y $column_right \
     [expr {$partition_y + $bank_width}]

@@ -69,6 +69,9 @@ set ports {
 set setup_ns 0.20
 set hold_ns 0.00
 set clock_to_output_ns 1.20
+# Insertion delay at the clk pin, latest and earliest register, as the partition's slow view gives them (run
+# release-2's partition measured 1.92 and 0.92 ns).
+set clock_tree_ns {max_clock_tree_path 1.92 min_clock_tree_path 0.92}
 set corners {slow 1.0 typ 0.70 fast 0.50}
 
 proc bits {name width} {
@@ -167,7 +170,12 @@ foreach {corner scale} $corners {
     emit $lib "  type (bus_$bus) <<\n    base_type : array ;\n    data_type : bit ;\n    bit_width : $bus ;\n    bit_from : [expr {$bus - 1}] ;\n    bit_to : 0 ;\n    downto : true ;\n  >>"
   }
   emit $lib "  cell (vtt_partition) <<\n    area : [format %.1f [expr {$width * $height}]] ;\n    is_macro_cell : true ;\n    dont_touch : true ;\n    dont_use : true ;"
-  emit $lib "    pin (clk) <<\n      direction : input ;\n      clock : true ;\n      capacitance : 0.010 ;\n    >>"
+  emit $lib "    pin (clk) <<\n      direction : input ;\n      clock : true ;\n      capacitance : 0.010 ;"
+  foreach {type value} $clock_tree_ns {
+    set tree [format %.3f [expr {$value * $scale}]]
+    emit $lib "      timing () <<\n        timing_type : $type;\n        cell_rise(scalar) <<\n          values(\"$tree\");\n        >>\n        cell_fall(scalar) <<\n          values(\"$tree\");\n        >>\n      >>"
+  }
+  emit $lib "    >>"
   foreach {name direction bus side} $ports {
     if {$name eq "clk"} {
       continue

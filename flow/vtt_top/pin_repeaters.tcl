@@ -84,7 +84,7 @@ puts "repeaters: $count at the partitions' pins, $inputs on inputs and $outputs 
 # A correlation bank's data outputs may drive 64 fF. Their read nets run to registers beyond the bank's halo, and
 # after routing six of them stood at up to 73.9 fF at the slow corner, which three ECO rounds did not repair (runs
 # top-signoff-8 and release-1). With VTT_BANK_OUTPUT_REPEATERS at 1 each output on a net that spans more than 20 um
-# drives a repeater of its own just under the bank's pin edge, which then drives the long net.
+# drives a repeater of its own just outside the bank's pin edge, which then drives the long net.
 if {[info exists ::env(VTT_BANK_OUTPUT_REPEATERS)] && $::env(VTT_BANK_OUTPUT_REPEATERS)} {
   set bank_count 0
   foreach bank [$block getInsts] {
@@ -98,9 +98,18 @@ if {[info exists ::env(VTT_BANK_OUTPUT_REPEATERS)] && $::env(VTT_BANK_OUTPUT_REP
       if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [vtt_net_span $net] < 20.0} {
         continue
       }
+      # The repeater stands 6 um out from the bank edge that carries the pin: the south edge of an upright bank, the
+      # east or west edge of a turned one.
       set pin [$iterm getBBox]
       set x [expr {double([$pin xMin] + [$pin xMax]) / 2 / $dbu}]
-      set y [expr {double([$box yMin]) / $dbu - 6.0}]
+      set y [expr {double([$pin yMin] + [$pin yMax]) / 2 / $dbu}]
+      if {[$pin xMax] >= [$box xMax] - 1000} {
+        set x [expr {double([$box xMax]) / $dbu + 6.0}]
+      } elseif {[$pin xMin] <= [$box xMin] + 1000} {
+        set x [expr {double([$box xMin]) / $dbu - 6.0}]
+      } else {
+        set y [expr {double([$box yMin]) / $dbu - 6.0}]
+      }
       set sta_net [get_nets -of_objects [get_pins [vtt_pin_name $iterm]]]
       insert_buffer -buffer_cell sg13g2_buf_4 -net $sta_net -location [list $x $y] \
         -buffer_name bank_repeater_$bank_count -net_name bank_repeater_net_$bank_count

@@ -1,0 +1,48 @@
+Top global route 18 (column floorplan at 54%)
+=============================================
+
+The third floorplan (``doc/plan.rst``, Column floorplan): both banks turned in a 462.24 um column between P1 and P2,
+one band of 147.42 um over the whole length, channels of 4.8 um, partitions of 1,085.76 x 1,039.50 um. The
+partition was the provisional abstract at that outline with its obstruction pulled back 6.84 um from the pin edges,
+and ``make grt-top TOP_FLOORPLAN=column TOP_UTILIZATION=54 TOP_FULL_METAL5=1`` ran at five threads with the
+legalizer reach of the later stages at the first detailed placement. The cut counts had put the column's west edge
+between 54% (lower bound) and 108% (upper bound) of its tracks, and at 80 to 114% on the factors measured on the band,
+around the line at which a sizing is not built. Global routing was the cheaper judge, so the column was taken there.
+
+Outline (``make outline-top``)::
+
+    outline: core 4815.36 x 1198.26 um, die 4823.28 x 1205.82 um (4.000:1)
+    outline: south strip 11.34 um, north band 147.42 um, partition channels 4.80 um, row offset 0.00 um
+    outline: bank column 462.24 um between P1 and P2
+    outline: utilization at placement, outside the partitions, 53.9%
+
+First attempt (variant col54)
+-----------------------------
+
+The clock step stopped at once: the provisional abstract had no insertion delay (``max_clock_tree_path``), which the
+top's clock step reads (design review R22). The abstract now carries the released partition's figures as estimates,
+and the run was started again from the clock tree.
+
+Global routing kept Metal5 whole over both turned banks (17 or 18 tracks in all 2,808 cells of each) and ended with
+1,399 overflow on 1,326 cells after 30 iterations (``doc/top-grt-18-congestion.png``)::
+
+    Metal2          178980         67500           37.71%             0 /  2 / 416
+    Metal3          300295        134316           44.73%             3 /  0 / 476
+    Metal4          214397         28013           13.07%             0 /  2 / 264
+    Metal5          377728         89564           23.71%             4 /  1 / 96
+    TopMetal1          68726         10170           14.80%             0 /  2 / 147
+    Total          1140126        329563           28.91%             7 /  7 / 1399
+
+None of it lies in the band. Two places hold it:
+
+- 798 cells of capacity 0 over the south-west corner of P2 (x 2,600 to 2,950 um, y 0 to 350 um). The placer had run
+  the correlator's cells from the strip between the banks into the south strip under P2 (multiplexers at y 12 um
+  whose other pins stand at y 1,060 um in the band), and those nets had no way north but over the partition.
+- about 500 cells of capacity 1 to 3 across the column at y 400 to 500 um, vertical, in the strip between the banks.
+  Every bank output repeater stood in the south strip, 6 um under the bank's south end, because the repeater script
+  placed them for an upright bank (design review R21), so each read net ran down the strip to its repeater and back
+  up to its register.
+
+Setup after the repair rounds was +0.10 ns at the slow corner and hold -0.74 ns at the fast corner with one corner
+loaded (the flow read -0.04 and +0.08 ns). Both causes are in the floorplan's scripts, so the column was revised
+within itself.
