@@ -66,10 +66,12 @@ setup, slow                        -0.730            March engine ``issuing`` to
                                                      into ``u_march.fail``; three product bits at -0.17
                                                      and better (7 endpoints under +0.05)
 hold, fast                         -0.129            bank 0's write word at its pin
+hold, slow                         -0.400            the same pins
 =================================  ================  ===================================================
 
 The flow's own report after repair read setup -0.56 ns and hold -1.60 ns. Its hold figure comes from both corners
-loaded in one session, which mixes the corners' latencies; one corner at a time the worst hold is -0.13 ns.
+loaded in one session, which mixes the corners' latencies. One corner at a time the misses are at bank 0's write
+data pins, which the ECO rounds repair on the released band too.
 
 The band at 54% thus routes globally once the router keeps Metal5 whole, with about 0.7 ns of setup to recover on the
 March engine's paths. It is taken on with the partition's own views (variant band54).

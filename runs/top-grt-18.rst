@@ -43,6 +43,26 @@ None of it lies in the band. Two places hold it:
   placed them for an upright bank (design review R21), so each read net ran down the strip to its repeater and back
   up to its register.
 
-Setup after the repair rounds was +0.10 ns at the slow corner and hold -0.74 ns at the fast corner with one corner
-loaded (the flow read -0.04 and +0.08 ns). Both causes are in the floorplan's scripts, so the column was revised
+With one corner loaded on the global routes, setup after the repair rounds was +0.10 ns at the slow corner. Hold
+missed at bank 0's write data pins, by 0.74 ns at the slow corner and 0.33 ns at the fast one, as it does on the
+band before the ECO rounds (the flow's own report, with both corners loaded, read -0.04 and +0.08 ns). Both causes are in the floorplan's scripts, so the column was revised
 within itself.
+
+Revision 1 (variant col54r1)
+----------------------------
+
+Each bank output repeater now stands 6 um out from the edge that carries its pin, at the pin's y
+(``flow/vtt_top/pin_repeaters.tcl``), and the south strip under the column is kept free of cells. Global routing
+ended with 405 overflow on 387 cells (``doc/top-grt-18r1-congestion.png``), all of it in cells of capacity 0 over
+P2's south-west corner (x 2,600 to 2,900 um, y 0 to 250 um)::
+
+    Metal2          178980         66894           37.38%             0 /  2 / 139
+    Metal3          300295        133945           44.60%             2 /  0 / 183
+    Metal4          214397         28253           13.07%             0 /  2 / 33
+    Metal5          377728         80765           21.38%             3 /  0 / 50
+    Total          1140126        314481           27.58%             5 /  4 / 405
+
+The strip between the banks no longer overflows. The nets over P2 are bank 1's read data and its read registers:
+the placer stood registers such as ``bank1_data[47]`` at (2,734, 12) um, in the south strip under P2, next to the
+bank's south end, so the strip's blockage under the column alone did not keep them out. Setup was +0.07 ns at the
+slow corner with one corner loaded, and hold -0.46 ns at the slow corner at the banks' write pins.
