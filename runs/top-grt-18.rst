@@ -58,7 +58,7 @@ P2's south-west corner (x 2,600 to 2,900 um, y 0 to 250 um)::
 
     Metal2          178980         66894           37.38%             0 /  2 / 139
     Metal3          300295        133945           44.60%             2 /  0 / 183
-    Metal4          214397         28253           13.07%             0 /  2 / 33
+    Metal4          214397         28253           13.18%             0 /  2 / 33
     Metal5          377728         80765           21.38%             3 /  0 / 50
     Total          1140126        314481           27.58%             5 /  4 / 405
 
@@ -66,3 +66,34 @@ The strip between the banks no longer overflows. The nets over P2 are bank 1's r
 the placer stood registers such as ``bank1_data[47]`` at (2,734, 12) um, in the south strip under P2, next to the
 bank's south end, so the strip's blockage under the column alone did not keep them out. Setup was +0.07 ns at the
 slow corner with one corner loaded, and hold -0.46 ns at the slow corner at the banks' write pins.
+
+Revision 2 (variant col54r2)
+----------------------------
+
+The south strip is kept free of cells under the column and for 300 um on each side of it, short of P1's and P2's
+canceller pins. A first try kept the strip open only 20 um either side of each partition's ``coef_*`` pins, and the
+legalization after the clock tree failed (``DPL-0036``) on port and hold buffers that found no row there, so the
+blockage was narrowed to the column's neighbourhood and the run started again from the floorplan.
+
+Global routing ended without overflow, in 30 s and 2,715,379 um of wire (2,977,509 um on the first attempt)::
+
+    Metal2          178980         68013           38.00%             0 /  0 /  0
+    Metal3          300295        127429           42.43%             0 /  0 /  0
+    Metal4          214397         24957           11.64%             0 /  0 /  0
+    Metal5          377728         75834           20.08%             0 /  0 /  0
+    TopMetal1          68726          3402            4.95%             0 /  0 /  0
+    Total          1140126        299635           26.28%             0 /  0 /  0
+
+With one corner loaded on the global routes, setup was +0.15 ns at the slow corner (the flow read -0.22 ns with both
+corners loaded) and hold -0.73 ns at the slow corner at bank 0's write data pins, which the ECO rounds repair on the
+band as well (``doc/top-grt-18r2-congestion.png`` shows the five cells the first route left before its last
+iterations).
+
+Verdict
+-------
+
+The column floorplan routes globally at 54% with Metal5 kept whole over the banks, on the provisional abstract of
+its partition. Its binding cut was none of the band's: the only overflow of the first two attempts came from cells
+that the placer stood in the south strip beside the banks. It was not taken further, because the band at 54% routes
+globally on the released partition's own views as well (run top-grt-17), and the column would need the partition
+reshaped and signed off again at 1,085.76 x 1,039.50 um.

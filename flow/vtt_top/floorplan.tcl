@@ -119,23 +119,13 @@ foreach {west east} [expr {$column_floorplan ? {0 1 2 3} : {0 1 1 2 2 3}}] {
   hard_blockage $block $dbu [expr {$partition_x($west) + $partition_width}] $partition_y $partition_x($east) \
     $band_bottom
 }
-# In the column floorplan the south strip holds only the canceller port buffers, under each partition's coef_*
-# pins. On the first column placements the correlator's cells ran into the strip under P2, from where their nets
-# had no way north but over the partition (run top-grt-18).
+# In the column floorplan the south strip is kept free of cells under the column and for 300 um on each side of
+# it, short of P1's and P2's canceller pins. On the first column placements the correlator's cells ran into the strip
+# under P2, from where their nets had no way north but over the partition (run top-grt-18). With the strip open
+# only 20 um either side of each partition's coef_* pins, its port and hold buffers found no legal place after
+# the clock tree.
 if {$column_floorplan} {
-  set strip_free $core_left
-  foreach index {0 1 2 3} {
-    set xs {}
-    foreach iterm [$partition($index) getITerms] {
-      if {[string match coef_* [[$iterm getMTerm] getName]]} {
-        lappend xs [expr {double([[$iterm getBBox] xMin]) / $dbu}]
-      }
-    }
-    set window_left [expr {[tcl::mathfunc::min {*}$xs] - 20.0}]
-    hard_blockage $block $dbu $strip_free $core_bottom $window_left $partition_y
-    set strip_free [expr {[tcl::mathfunc::max {*}$xs] + 20.0}]
-  }
-  hard_blockage $block $dbu $strip_free $core_bottom $core_right $partition_y
+  hard_blockage $block $dbu [expr {$column_left - 300.0}] $core_bottom [expr {$column_right + 300.0}] $partition_y
   hard_blockage $block $dbu $column_left $partition_y $bank_x(0) [expr {$partition_y + $bank_width}]
   hard_blockage $block $dbu [expr {$bank_x(1) + $bank_height}] $partition_y $column_right \
     [expr {$partition_y + $bank_width}]
