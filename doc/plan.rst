@@ -1041,6 +1041,44 @@ We build the column at 462.24 um with the tracker left to the placer, and the ba
 both at global route. A narrower column would leave the strip under 60 um, and a wider one takes band height, which
 every band cut needs.
 
+At global route
+~~~~~~~~~~~~~~~
+
+Both floorplans route globally at 54% once the router keeps Metal5 whole over the banks:
+
+.. list-table:: Global routes at 54% with Metal5 whole (setup and hold with one corner loaded, on the global routes)
+   :header-rows: 1
+
+   * - run
+     - floorplan and partition view
+     - overflow
+     - setup, slow (ns)
+   * - top-grt-17
+     - band, provisional abstract
+     - 0
+     - -0.730 (March engine)
+   * - top-grt-18
+     - column, provisional abstract
+     - 1,399
+     - +0.10
+   * - top-grt-18, revision 1
+     - column, repeaters beside the turned banks' pins
+     - 405
+     - +0.07
+   * - top-grt-18, revision 2
+     - column, south strip kept free beside the column
+     - 0
+     - +0.15
+   * - top-route-8
+     - band, the partition's own views
+     - 0
+     - +0.011
+
+The column's overflow never lay in the band. It came from the placer's use of the south strip beside the banks,
+from where nets had no way north but over a partition, and from bank output repeaters placed for an upright bank.
+The band is taken on, because it keeps the released partition, while the column would need the partition reshaped
+and signed off again.
+
 Partition
 ~~~~~~~~~
 

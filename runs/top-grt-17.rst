@@ -46,10 +46,12 @@ of the later stages at the first detailed placement. The partition was the provi
 outline, with its obstruction pulled back 6.84 um from the pin edges as in the partition's own views
 (``VTT_ABSTRACT_SIZE="1183.68 952.56 6.84"``). ``make grt-top`` at five threads.
 
-``scripts/grt_capacity.tcl`` on the routed database::
+``scripts/grt_capacity.tcl`` on the routed database (usage holds the bank grid's straps and the wires)::
 
-    grt_capacity: u_core.u_correlator.u_bank0.u_macro (R0), 2700 cells: 17 tracks in 2376, 18 tracks in 324
-    grt_capacity: u_core.u_correlator.u_bank1.u_macro (MY), 2700 cells: 17 tracks in 2376, 18 tracks in 324
+    grt_capacity: u_core.u_correlator.u_bank0.u_macro (R0), 2700 cells, nominal 17 tracks in 2376, 18 tracks in 324
+    grt_capacity: u_core.u_correlator.u_bank0.u_macro usage 9.7 tracks a cell on average, 5 cells at or over capacity
+    grt_capacity: u_core.u_correlator.u_bank1.u_macro (MY), 2700 cells, nominal 17 tracks in 2376, 18 tracks in 324
+    grt_capacity: u_core.u_correlator.u_bank1.u_macro usage 12.3 tracks a cell on average, 6 cells at or over capacity
 
 Global routing ended without overflow after its first route (the three routes after repair wrote no congestion
 report)::

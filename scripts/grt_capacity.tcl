@@ -1,4 +1,5 @@
-# Metal5 capacity that global routing kept in the cells over each correlation bank, from a globally routed top.
+# Metal5 over each correlation bank in a globally routed top. The grid holds each cell's nominal tracks as its
+# capacity, and the router's reductions together with its wires as its usage.
 proc fail_now {text} {
   puts "grt_capacity: FAIL, $text"
   exit 1
@@ -27,6 +28,8 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   array unset count
   set cells 0
+  set used 0.0
+  set full 0
   for {set i 0} {$i < [llength $xs] - 1} {incr i} {
     if {[lindex $xs $i] < [$box xMin] || [lindex $xs [expr {$i + 1}]] > [$box xMax]} {
       continue
@@ -35,7 +38,13 @@ foreach inst [$block getInsts] {
       if {[lindex $ys $j] < [$box yMin] || [lindex $ys [expr {$j + 1}]] > [$box yMax]} {
         continue
       }
-      incr count([expr {int([$grid getCapacity $layer $i $j])}])
+      set capacity [$grid getCapacity $layer $i $j]
+      set usage [$grid getUsage $layer $i $j]
+      incr count([expr {int($capacity)}])
+      set used [expr {$used + $usage}]
+      if {$usage >= $capacity} {
+        incr full
+      }
       incr cells
     }
   }
@@ -46,7 +55,9 @@ foreach inst [$block getInsts] {
   foreach capacity [lsort -integer [array names count]] {
     lappend parts "$capacity tracks in $count($capacity)"
   }
-  puts "grt_capacity: [$inst getName] ([$inst getOrient]), $cells cells: [join $parts {, }]"
+  puts "grt_capacity: [$inst getName] ([$inst getOrient]), $cells cells, nominal [join $parts {, }]"
+  puts [format "grt_capacity: [$inst getName] usage %.1f tracks a cell on average, %d cells at or over capacity" \
+    [expr {$used / $cells}] $full]
 }
 if {$banks != 2} {
   fail_now "found $banks banks, expected 2"
