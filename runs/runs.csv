@@ -80,3 +80,10 @@ top-grt-16,vtt_top,global route probe at 48% (variant u48; stopped),-0.03,,0.10,
 top-grt-16,vtt_top,global route probe at 48% (variant u48k; stopped),-0.05,,0.10,732,,,as u48 with the end gaps kept free (VTT_END_KEEPOUTS=1): west end clear; 732 overflow after 20 iterations at the inner ends of both banks (bank data and write words; host address; tracker buses); 624 to 826 over the following rounds; slack after the tree
 release-2,vtt_partition,make signoff on a clean checkout (commit a678363),0.096,0.00,0.030,,0,1127526,SIGNOFF PASS 29 passed; record passed; hand-off LEF and Liberty byte-equal to the project folder's
 release-2,vtt_top,make signoff on a clean checkout (commit a678363),0.138,0.00,0.080,0,0,6186363,SIGNOFF OPEN 29 passed; open goals (die area); record passed; routed netlist and DEF byte-equal to top-route-7's base-eco4; own checks pass but the top floorplan check (utilization 45.1%; die area); flat timing +0.096 / hold +0.015 ns; 3 h 59 min; second ECO round's router 36 min on one thread
+top-grt-17,vtt_top,global route of the band at 54% with Metal5 whole (variant band54f; provisional abstract),-0.730,,-0.129,0,,5816007,router's Metal5 halving over macro Metal4 obstructions traced (transition layer rule) and left out with TOP_FULL_METAL5=1; slack with one corner loaded on the global routes (March engine paths); hold at bank 0's write pins
+top-grt-18,vtt_top,global route of the column floorplan at 54% (variant col54; provisional abstract),0.10,,-0.33,1399,,5816007,column of 462.24 um with both banks turned; 798 cells of capacity 0 over P2 from cells in the south strip; strip between the banks overflowed by repeaters placed for an upright bank
+top-grt-18,vtt_top,column floorplan revision 1 (variant col54r1),0.07,,-0.46,405,,5816007,repeaters beside the turned banks' pins; south strip free under the column; 405 overflow over P2 from read registers placed in the south strip under P2; hold at slow corner
+top-grt-18,vtt_top,column floorplan revision 2 (variant col54r2),0.15,,-0.73,0,,5816007,south strip free for 300 um on each side of the column; no overflow; hold at the banks' write pins at the slow corner; not taken further
+top-route-8,vtt_top,global route of the band at 54% on the partition's views (variant band54),0.011,,-0.27,0,,5816007,slack with one corner loaded on the global routes; hold at bank 0's write pins at the slow corner
+top-route-8,vtt_top,detailed route of band54 (stopped in the ninth iteration),,,,,2257,5816007,1753 Metal5 shorts in the banks' lowest 60 um: the partial cell row at the pin edge taken as open to Metal4; banks moved 0.5 um under a cell edge
+top-route-8,vtt_top,revision 1: banks 0.5 um under a cell edge (variant band54r1),-1.33,-34.29,0.07,52,,5816007,flow's figures after three repair rounds (both corners loaded); strip under the banks 39.8 um; overflow in the strip and at the pin edges; taken back

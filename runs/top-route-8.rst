@@ -37,5 +37,21 @@ The cause is the global-route cell row at the pin edge. Cells are 7.2 um, and th
 lies 2.7 um under the bank and 4.5 um over it. The Metal4 edge into that row (y 1,008.0) is clear of the bank, so
 the router entered the row on Metal4 from the strip and used all of its Metal5 tracks, although 11 of its 17 lie
 over the bank, where Metal4 cannot reach them. Before, the halving of Metal5 over the bank kept that row lightly
-used. Each bank now stands with its pin edge 0.5 um under a cell edge (y 1,007.50 um), which shuts Metal4 across
-that edge (``flow/vtt_top/floorplan.tcl``, with ``VTT_GRT_FULL_METAL5`` only). That floorplan is run top-route-9.
+used.
+
+Revision 1: banks under a cell edge (variant band54r1)
+------------------------------------------------------
+
+Each bank stood with its pin edge 0.5 um under a cell edge (y 1,007.50 um), which shuts Metal4 across that edge,
+and the top was built again from the floorplan. The strip under the banks lost 3.2 um (39.8 um), and global routing
+no longer converged: 52 overflow on 55 cells, all of it in the strip under the banks and at their pin edges, after
+two rounds of 30 iterations in which the router dropped the clock nets' wide rules (13 min 51 s). Setup read
+-7.79 ns before repair and -1.33 ns after the three repair rounds (the flow's figures, both corners loaded). The move
+was taken back.
+
+Revision 2: the pin-edge row counted as it is (variant band54r2)
+----------------------------------------------------------------
+
+The banks stand as in the first route (y 1,010.70 um), and the global router's Metal5 capacity in the cell row at
+each upright bank's pin edge is reduced by the share of the row that lies over the bank (0.63 here), so that the row
+keeps the tracks that the strip can reach (``flow/vtt_top/fastroute.tcl``). This is run top-route-9.

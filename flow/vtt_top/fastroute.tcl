@@ -28,4 +28,29 @@ if {[info exists ::env(VTT_GRT_FULL_METAL5)] && $::env(VTT_GRT_FULL_METAL5)} {
     }
   }
   puts "fastroute: Metal5 kept whole over macros (OR_DEFAULT on the vias of the other cut layers)"
+
+  # The cell row at an upright bank's pin edge lies partly under the bank. The router enters it on Metal4 across its
+  # lower edge, which is clear of the bank, and then counts all its Metal5 tracks, but those over the bank can be
+  # reached only through the bank's Metal4. Taking them for open left 1,781 Metal5 shorts at the pin edges after the
+  # detailed router's fifth pass (run top-route-8), so that row keeps only the tracks clear of the bank. Cells are
+  # 7.2 um (15 Metal2 pitches) from the die origin.
+  set gcell 7.2
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq "vtt_partition" || [$inst getOrient] ni {R0 MY}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set edge [expr {double([$box yMin]) / $dbu}]
+    set row_bottom [expr {floor($edge / $gcell) * $gcell}]
+    set row_top [expr {$row_bottom + $gcell}]
+    set over [expr {($row_top - $edge) / $gcell}]
+    set region [list [expr {double([$box xMin]) / $dbu}] [expr {$row_bottom + 0.1}] [expr {double([$box xMax]) / $dbu}] \
+      [expr {$row_top - 0.1}]]
+    set_global_routing_region_adjustment $region -layer Metal5 -adjustment [format %.2f $over]
+    puts [format "fastroute: Metal5 in the pin-edge row of %s (y %.1f to %.1f um) reduced by %.2f" [$inst getName] \
+      $row_bottom $row_top $over]
+  }
 }

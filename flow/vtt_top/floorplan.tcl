@@ -94,15 +94,6 @@ if {$column_floorplan} {
   set central_right $column_right
 } else {
   set bank_y [expr {floor(($core_top - $bank_height) * 200) / 200.0}]
-  # With Metal5 kept whole over the banks the global router took the partial cell row at a bank's pin edge as open:
-  # it entered that row on Metal4 from the strip below, across a cell edge clear of the bank, and gave its wires the
-  # Metal5 tracks that lie over the bank. The detailed router could reach them only through the bank's Metal4 and
-  # left 1,781 Metal5 shorts in the bank's lowest 60 um (run top-route-8). The pin edge therefore stands 0.5 um under
-  # a cell edge (cells of 7.2 um, 15 Metal2 pitches), so that Metal4 is shut across that edge.
-  if {[info exists ::env(VTT_GRT_FULL_METAL5)] && $::env(VTT_GRT_FULL_METAL5)} {
-    set gcell 7.2
-    set bank_y [expr {floor(($core_top - $bank_height) / $gcell) * $gcell - 0.5}]
-  }
   foreach index {0 1} pair {{0 1} {2 3}} orientation {R0 MY} {
     set slot [expr {($partition_x([lindex $pair 0]) + $partition_width + $partition_x([lindex $pair 1])) / 2}]
     set bank_x($index) [snap [expr {$slot - $bank_width / 2}] $site]
