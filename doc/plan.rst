@@ -929,6 +929,14 @@ halving with it. In that run 64 nets crossed the bank on all 17 tracks of a row,
 without violations (57,435 um of wire before, 54,650 after). Nets that climb to TopMetal1 over a bank were not tried
 there. The released build at 42% keeps the installed model.
 
+With Metal5 whole, the cell row at an upright bank's pin edge needs a model of its own. Cells are 7.2 um from the
+die origin, and at 54% the row from y 1,008.0 to 1,015.2 um lies 2.7 um under the bank and 4.5 um over it. The router
+enters it on Metal4 across its lower edge, which is clear of the bank, and counts all its Metal5 tracks, but those
+over the bank can be reached only through the bank's Metal4. On run top-route-8 the detailed router left 1,781 Metal5
+shorts in the banks' lowest 60 um and did not converge. So that row's Metal5 is reduced by the share of it over the
+bank (0.62 at 54%). Moving the bank down under a cell edge instead cost the strip 3.2 um and global routing its
+convergence (run top-route-8, revision 1).
+
 Column floorplan
 ~~~~~~~~~~~~~~~~
 

@@ -87,3 +87,5 @@ top-grt-18,vtt_top,column floorplan revision 2 (variant col54r2),0.15,,-0.73,0,,
 top-route-8,vtt_top,global route of the band at 54% on the partition's views (variant band54),0.011,,-0.27,0,,5816007,slack with one corner loaded on the global routes; hold at bank 0's write pins at the slow corner
 top-route-8,vtt_top,detailed route of band54 (stopped in the ninth iteration),,,,,2257,5816007,1753 Metal5 shorts in the banks' lowest 60 um: the partial cell row at the pin edge taken as open to Metal4; banks moved 0.5 um under a cell edge
 top-route-8,vtt_top,revision 1: banks 0.5 um under a cell edge (variant band54r1),-1.33,-34.29,0.07,52,,5816007,flow's figures after three repair rounds (both corners loaded); strip under the banks 39.8 um; overflow in the strip and at the pin edges; taken back
+top-route-9,vtt_top,global route with the pin-edge rows reduced (variant band54r2),-0.021,,-0.24,0,,5816007,slack with one corner loaded on the global routes
+top-route-9,vtt_top,detailed route of band54r2 (stopped in the fifth pass),,,,,2444,5816007,1627 Metal5 shorts over the banks' inner ends from TopMetal1 steps between Metal5 rows (TopVia1 pads); TopMetal1 shut over the banks next

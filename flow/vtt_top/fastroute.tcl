@@ -29,6 +29,22 @@ if {[info exists ::env(VTT_GRT_FULL_METAL5)] && $::env(VTT_GRT_FULL_METAL5)} {
   }
   puts "fastroute: Metal5 kept whole over macros (OR_DEFAULT on the vias of the other cut layers)"
 
+  # Over a bank the router also climbed to TopMetal1 to change Metal5 rows, and each TopVia1 pad (0.62 um on the
+  # 0.42 um Metal5 pitch) then shorted the Metal5 wires beside it: 1,627 Metal5 shorts over the banks' inner ends
+  # after the detailed router's fourth pass (run top-route-9). The halving had been there for those pads. TopMetal1
+  # is therefore shut to signals over the banks, and Metal5 over them carries only nets that cross.
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq "vtt_partition"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set_global_routing_region_adjustment [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+      [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]] -layer TopMetal1 -adjustment 1.0
+    puts "fastroute: TopMetal1 shut to signals over [$inst getName]"
+  }
+
   # The cell row at an upright bank's pin edge lies partly under the bank. The router enters it on Metal4 across its
   # lower edge, which is clear of the bank, and then counts all its Metal5 tracks, but those over the bank can be
   # reached only through the bank's Metal4. Taking them for open left 1,781 Metal5 shorts at the pin edges after the
