@@ -89,3 +89,4 @@ top-route-8,vtt_top,detailed route of band54 (stopped in the ninth iteration),,,
 top-route-8,vtt_top,revision 1: banks 0.5 um under a cell edge (variant band54r1),-1.33,-34.29,0.07,52,,5816007,flow's figures after three repair rounds (both corners loaded); strip under the banks 39.8 um; overflow in the strip and at the pin edges; taken back
 top-route-9,vtt_top,global route with the pin-edge rows reduced (variant band54r2),-0.021,,-0.24,0,,5816007,slack with one corner loaded on the global routes
 top-route-9,vtt_top,detailed route of band54r2 (stopped in the fifth pass),,,,,2444,5816007,1627 Metal5 shorts over the banks' inner ends from TopMetal1 steps between Metal5 rows (TopVia1 pads); TopMetal1 shut over the banks next
+top-route-9,vtt_top,global route with TopMetal1 shut over the banks (variant band54r3; stopped),,,,240,,5816007,240 overflow on 215 cells after 20 iterations at the banks' pin edges and in the strip under them; clock rules dropped; not converging

@@ -39,3 +39,16 @@ TopMetal1 shut over the banks (variant band54r3)
 TopMetal1 is now shut to signals over both banks by a region adjustment of 1.0, so that Metal5 over a bank carries
 only nets that cross it in one row, and the pin-edge rows keep their reduction. The run continues from the clock-tree
 database of band54r2.
+
+Global routing did not converge. After the first 20 iterations 240 overflow stood on 215 cells
+(``doc/top-route-9-congestion.png``), vertical at the banks' pin edges (y 1,000 to 1,050 um) and horizontal in the
+strip under them, most under bank 1 (x 3,200 to 3,800 um). The router then dropped the clock nets' wide rules and
+began again twice, and the run was stopped in its third round.
+
+What it shows
+-------------
+
+With the router's model made to match what detailed routing can do over a bank (Metal5 whole for nets that cross in
+one row, no TopMetal1 steps over the bank, the pin-edge row as the strip reaches it), the band at 54% overflows at the
+banks' pin edges and in the 43 um strip under them. The global routes without overflow of runs top-grt-17 and
+top-route-8 rested on TopMetal1 steps over the banks that the detailed router could not build.
