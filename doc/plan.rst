@@ -899,7 +899,7 @@ Global router over a bank
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The 7 of 17 Metal5 tracks that global routing kept over a bank come from the router's model of large vias, not from
-the bank. The kit's default TopVia1 has a 0.62 um pad on Metal5 against a 0.42 um pitch, so the router counts Metal5
+the bank's obstructions. The kit's default TopVia1 has a 0.62 um pad on Metal5 against a 0.42 um pitch, so the router counts Metal5
 as a transition layer and halves its capacity in every global-route cell that a macro's Metal4 obstruction enters
 (OpenROAD's ``GlobalRouter``, ``findTransitionLayers`` and ``adjustTransitionLayers``). The bank's obstructions are
 201 Metal4 stripes, so 62% of the cells over an upright bank and 40% over a turned one drop to 8 tracks, and a
@@ -926,8 +926,13 @@ a small die (run top-grt-17) showed it:
 With ``VTT_GRT_FULL_METAL5=1`` (``make ... TOP_FULL_METAL5=1``) the top's global-route settings tag the present
 default via of every other cut layer as ``OR_DEFAULT``, which leaves TopVia1 out of the router's default vias and the
 halving with it. In that run 64 nets crossed the bank on all 17 tracks of a row, and detailed routing finished them
-without violations (57,435 um of wire before, 54,650 after). Nets that climb to TopMetal1 over a bank were not tried
-there. The released build at 42% keeps the installed model.
+without violations (57,435 um of wire before, 54,650 after). The released build at 42% keeps the installed model.
+
+On the whole top the halving turned out to be needed after all. With Metal5 whole the router changed Metal5 rows
+over a bank by steps through TopMetal1, and each TopVia1 pad among the Metal5 wires shorted them: the detailed router
+stood at 2,257 and 2,444 violations, 1,753 and 1,627 of them Metal5 shorts over the banks, and did not converge (runs
+top-route-8 and top-route-9). Shutting TopMetal1 to signals over the banks, which leaves Metal5 to nets that cross in
+one row, is the model that detailed routing can build.
 
 With Metal5 whole, the cell row at an upright bank's pin edge needs a model of its own. Cells are 7.2 um from the
 die origin, and at 54% the row from y 1,008.0 to 1,015.2 um lies 2.7 um under the bank and 4.5 um over it. The router
@@ -1081,11 +1086,26 @@ Both floorplans route globally at 54% once the router keeps Metal5 whole over th
      - band, the partition's own views
      - 0
      - +0.011
+   * - top-route-9
+     - band, pin-edge rows reduced
+     - 0
+     - -0.021
+   * - top-route-9
+     - band, pin-edge rows reduced, TopMetal1 shut over the banks
+     - 240 after 20 iterations, not converging
+     - not reached
 
 The column's overflow never lay in the band. It came from the placer's use of the south strip beside the banks,
 from where nets had no way north but over a partition, and from bank output repeaters placed for an upright bank.
-The band is taken on, because it keeps the released partition, while the column would need the partition reshaped
-and signed off again.
+The band was taken on first, because it keeps the released partition. Its global routes without overflow rested on
+TopMetal1 steps over the banks that the detailed router could not build (runs top-route-8 and top-route-9). With
+those shut, the band at 54% overflows at the banks' pin edges and in the 43 um strip under them, which is where the
+48% probes bound as well. The column's banks carry no crossing nets, so that model should cost it little: in its
+global route without overflow (run top-grt-18, revision 2) 34 nets had TopMetal1 guides over the turned banks,
+against 251 nets over the band's banks in run top-route-9, but it was not routed again with TopMetal1 shut there.
+It is the candidate that stays. Its partition has been built at 1,085.76 x 1,039.50 um and misses sign-off by
+0.043 ns on one lane endpoint and six capacitance pins (run partition-route-10). Neither floorplan has been detailed
+routed at 54%.
 
 Partition
 ~~~~~~~~~

@@ -30,6 +30,17 @@ the specification's 54% overflowed global routing over both correlation banks (r
 probes at 48% (run top-grt-16) did not converge either: with the gaps beside the end partitions kept free of cells,
 624 to 852 overflow remained at the inner ends of both banks, where their data meets the correlator.
 
+The 54% work after release 1.1 (`doc/plan.rst`, Floorplan, and runs top-grt-17 to top-route-9) found that the global
+router halves Metal5 over any macro's Metal4 obstruction for the TopVia1 pad. Without the halving
+(`TOP_FULL_METAL5=1`) the band at 54% routes globally without overflow, but the detailed router stalls on Metal5
+shorts over the banks (2,257 and 2,444 violations), because the global router then steps between Metal5 rows through
+TopMetal1. With TopMetal1 shut over the banks the band overflows by 240 at the banks' pin edges. The third floorplan,
+both banks turned in a column between P1 and P2 under one band (`TOP_FLOORPLAN=column`), routes globally at 54%
+without overflow on the partition's planned abstract (+0.15 ns at the slow corner), and its partition at the new
+outline misses sign-off by 0.043 ns and six capacitance pins (run partition-route-10). Neither has been detailed
+routed at 54%, and `make signoff` still builds the released band at 42%. The figures of this paragraph come from
+commit bd21b12 onwards on this machine's build.
+
 | target | specification | measured | run |
 |---|---|---|---|
 | partition sign-off | SIGNOFF PASS | PASS, 29 checks | release-2 (and the `--record` run after top-route-7) |
@@ -63,8 +74,9 @@ probes at 48% (run top-grt-16) did not converge either: with the gaps beside the
 planned 17,500. The specification's bound at one lane is 464 cycles.
 
 Open, by class:
-- Die area and utilization: the top is built at 42% (45.1% finished) against 54%, for the reason above. In
-  `signoff/pending`.
+- Die area and utilization: the top is built at 42% (45.1% finished) against 54%, for the reasons above. In
+  `signoff/pending`. The column floorplan is the candidate that stays, with its top global route on the partition's
+  own views, detailed routing and the partition's last ECO round still to do.
 - Liberty revision: the flow, sign-off and the flat check time the standard cells with the flow platform's Liberty
   (revision 0.1.3). The kit also holds a later revision (0.1.4) whose input pins carry capacitance ranges up to about
   20% above that value; on it the partition's worst lane path reads -0.148 ns flat in func and bist at the slow corner
