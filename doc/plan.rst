@@ -1094,18 +1094,21 @@ Both floorplans route globally at 54% once the router keeps Metal5 whole over th
      - band, pin-edge rows reduced, TopMetal1 shut over the banks
      - 240 after 20 iterations, not converging
      - not reached
+   * - top-grt-18, revision 3
+     - column, the partition's own views, TopMetal1 shut over the banks
+     - 0
+     - -0.392 (correlator line totals)
 
 The column's overflow never lay in the band. It came from the placer's use of the south strip beside the banks,
 from where nets had no way north but over a partition, and from bank output repeaters placed for an upright bank.
 The band was taken on first, because it keeps the released partition. Its global routes without overflow rested on
 TopMetal1 steps over the banks that the detailed router could not build (runs top-route-8 and top-route-9). With
 those shut, the band at 54% overflows at the banks' pin edges and in the 43 um strip under them, which is where the
-48% probes bound as well. The column's banks carry no crossing nets, so that model should cost it little: in its
-global route without overflow (run top-grt-18, revision 2) 34 nets had TopMetal1 guides over the turned banks,
-against 251 nets over the band's banks in run top-route-9, but it was not routed again with TopMetal1 shut there.
-It is the candidate that stays. Its partition has been built at 1,085.76 x 1,039.50 um and misses sign-off by
+48% probes bound as well. The column's banks carry no crossing nets, so that model costs it little: with TopMetal1
+shut over its banks and on its partition's own views it routes globally without overflow, 0.39 ns short of setup at
+global route (run top-grt-18, revision 3). It is the candidate that stays. Its partition has been built at 1,085.76 x 1,039.50 um and misses sign-off by
 0.043 ns on one lane endpoint and six capacitance pins (run partition-route-10). Neither floorplan has been detailed
-routed at 54%.
+routed to the end at 54%.
 
 Partition
 ~~~~~~~~~

@@ -89,11 +89,35 @@ corners loaded) and hold -0.73 ns at the slow corner at bank 0's write data pins
 band as well (``doc/top-grt-18r2-congestion.png`` shows the five cells the first route left before its last
 iterations).
 
+At this point the column was left, because the band at 54% also routed globally on the released partition's own
+views (runs top-grt-17 and top-route-8) and the column needs the partition reshaped and signed off again. Its
+binding cut was none of the band's: the only overflow of the first two attempts came from cells that the placer
+stood in the south strip beside the banks.
+
+Revision 3: the partition's own views and TopMetal1 shut over the banks (variant col54r3)
+-----------------------------------------------------------------------------------------
+
+After runs top-route-8 and top-route-9 showed that the detailed router cannot build TopMetal1 steps over a bank,
+the column was routed again with TopMetal1 shut to signals over both banks, on the views of the partition at the
+column outline (run partition-route-10, ``build/vtt_partition/views-column``), from synthesis at twelve threads.
+
+Global routing ended without overflow in 23 s (``doc/top-grt-18r3-congestion.png`` shows the four overflows of the
+first route before its last iterations)::
+
+    Metal2          174386         69205           39.68%             0 /  0 /  0
+    Metal3          299762        123796           41.30%             0 /  0 /  0
+    Metal4          208626         26056           12.49%             0 /  0 /  0
+    Metal5          377750         77512           20.52%             0 /  0 /  0
+    TopMetal1          57694          2729            4.73%             0 /  0 /  0
+
+With one corner loaded on the global routes, setup was -0.392 ns at the slow corner, on the correlator's line totals
+(``stage8_line[1]`` to ``total_i[0][26]`` and the other lines' totals; the flow read -0.10 ns with both corners
+loaded). Of the guides, 21 nets still touch the banks on TopMetal1, in cells at the banks' edges. The detailed route
+of this database was started at twelve threads.
+
 Verdict
 -------
 
-The column floorplan routes globally at 54% with Metal5 kept whole over the banks, on the provisional abstract of
-its partition. Its binding cut was none of the band's: the only overflow of the first two attempts came from cells
-that the placer stood in the south strip beside the banks. It was not taken further, because the band at 54% routes
-globally on the released partition's own views as well (run top-grt-17), and the column would need the partition
-reshaped and signed off again at 1,085.76 x 1,039.50 um.
+The column floorplan routes globally at 54% on its partition's own views and with the router's model that the
+detailed router can build, with setup 0.39 ns short at global route. It is the candidate that stays. It has not been
+detailed routed to the end, and its partition misses sign-off by 0.043 ns (run partition-route-10).

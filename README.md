@@ -124,7 +124,7 @@ It runs `make ci`, which covers:
   macro, unconnected supply), and the floorplan and scan check with its failing case
 - `signoff run --early` on both levels
 
-It passed in 3 min 14 s on a clean clone of commit 2c6f6d5, with an empty HOME and no build folder (3 min 46 s on
-6aae4a0 beside a sign-off run's DRC; 196 seconds on commit 458502e on an otherwise idle machine). Until commit 170b247
+It passed in 4 min 6 s on a clean clone of commit 217927f, with an empty HOME and no build folder, beside a top
+placement at twelve threads (3 min 14 s on 2c6f6d5, 196 seconds on commit 458502e on an otherwise idle machine). Until commit 170b247
 the build folder's link was part of the repository. Every clone, CI's included, therefore shared one build folder, and
 earlier CI times did not start from an empty build.
