@@ -36,10 +36,11 @@ router halves Metal5 over any macro's Metal4 obstruction for the TopVia1 pad. Wi
 shorts over the banks (2,257 and 2,444 violations), because the global router then steps between Metal5 rows through
 TopMetal1. With TopMetal1 shut over the banks the band overflows by 240 at the banks' pin edges. The third floorplan,
 both banks turned in a column between P1 and P2 under one band (`TOP_FLOORPLAN=column`), routes globally at 54%
-without overflow on the partition's planned abstract (+0.15 ns at the slow corner), and its partition at the new
-outline misses sign-off by 0.043 ns and six capacitance pins (run partition-route-10). Neither has been detailed
-routed at 54%, and `make signoff` still builds the released band at 42%. The figures of this paragraph come from
-commit bd21b12 onwards on this machine's build.
+without overflow on its partition's own views with TopMetal1 shut over the banks, 0.39 ns short of setup at the
+slow corner at global route (run top-grt-18). Its partition at the new outline misses sign-off by 0.043 ns and six
+capacitance pins (run partition-route-10). Neither floorplan has been detailed routed to the end at 54%, and `make
+signoff` still builds the released band at 42%. These figures come from the runs named, made at commits bd21b12 to
+this one.
 
 | target | specification | measured | run |
 |---|---|---|---|
