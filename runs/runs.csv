@@ -92,3 +92,4 @@ top-route-9,vtt_top,detailed route of band54r2 (stopped in the fifth pass),,,,,2
 top-route-9,vtt_top,global route with TopMetal1 shut over the banks (variant band54r3; stopped),,,,240,,5816007,240 overflow on 215 cells after 20 iterations at the banks' pin edges and in the strip under them; clock rules dropped; not converging
 partition-route-10,vtt_partition,signoff of the partition at the column outline (variant column-eco),-0.043,-0.043,0.041,,,1128648,SIGNOFF FAIL: one lane endpoint setup; 6 capacitance pins over (fanout buffers to 388 fF); record's wire length from the released outline; 53.3% utilization; 24.63 mW
 top-grt-18,vtt_top,column floorplan revision 3 on the partition's own views with TopMetal1 shut over the banks (variant col54r3),-0.392,,,0,,5816007,slack with one corner loaded on the global routes (correlator line totals); partition views of run partition-route-10; detailed route started
+top-route-10,vtt_top,detailed route of the column floorplan at 54% (variant col54r3),,,,0,0,5816007,converged in the sixth pass in 15 min 44 s at twelve threads; 2247479 um of wire; 119 antenna nets left to the ECO rounds
