@@ -1106,9 +1106,10 @@ TopMetal1 steps over the banks that the detailed router could not build (runs to
 those shut, the band at 54% overflows at the banks' pin edges and in the 43 um strip under them, which is where the
 48% probes bound as well. The column's banks carry no crossing nets, so that model costs it little: with TopMetal1
 shut over its banks and on its partition's own views it routes globally without overflow, 0.39 ns short of setup at
-global route (run top-grt-18, revision 3). It is the candidate that stays. Its partition has been built at 1,085.76 x 1,039.50 um and misses sign-off by
-0.043 ns on one lane endpoint and six capacitance pins (run partition-route-10). Neither floorplan has been detailed
-routed to the end at 54%.
+global route (run top-grt-18, revision 3), and detailed routing converges on it to no violations in six passes
+(15 min 44 s, run top-route-10). It is the candidate that stays. Its partition has been built at 1,085.76 x 1,039.50 um and misses sign-off by
+0.043 ns on one lane endpoint and six capacitance pins (run partition-route-10). Neither level has been signed off
+on it yet.
 
 Partition
 ~~~~~~~~~

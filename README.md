@@ -37,9 +37,10 @@ shorts over the banks (2,257 and 2,444 violations), because the global router th
 TopMetal1. With TopMetal1 shut over the banks the band overflows by 240 at the banks' pin edges. The third floorplan,
 both banks turned in a column between P1 and P2 under one band (`TOP_FLOORPLAN=column`), routes globally at 54%
 without overflow on its partition's own views with TopMetal1 shut over the banks, 0.39 ns short of setup at the
-slow corner at global route (run top-grt-18). Its partition at the new outline misses sign-off by 0.043 ns and six
-capacitance pins (run partition-route-10). Neither floorplan has been detailed routed to the end at 54%, and `make
-signoff` still builds the released band at 42%. These figures come from the runs named, made at commits bd21b12 to
+slow corner at global route (run top-grt-18), and its detailed route converges to no violations in 15 min 44 s
+(run top-route-10, picture `doc/top-route-10.png`; -0.06 ns in the flow's final report, 119 antenna nets left to
+the ECO rounds). Its partition at the new outline misses sign-off by 0.043 ns and six capacitance pins (run
+partition-route-10). Neither level is signed off on it yet, and `make signoff` still builds the released band at 42%. These figures come from the runs named, made at commits bd21b12 to
 this one.
 
 | target | specification | measured | run |
@@ -76,8 +77,9 @@ planned 17,500. The specification's bound at one lane is 464 cycles.
 
 Open, by class:
 - Die area and utilization: the top is built at 42% (45.1% finished) against 54%, for the reasons above. In
-  `signoff/pending`. The column floorplan is the candidate that stays, with its top global route on the partition's
-  own views, detailed routing and the partition's last ECO round still to do.
+  `signoff/pending`. The column floorplan is the candidate that stays: its top is detailed routed at 54%, and the
+  top's ECO rounds and sign-off, the partition's last ECO round at its new outline, the project's checks and a
+  clean-clone `make signoff` are still to do.
 - Liberty revision: the flow, sign-off and the flat check time the standard cells with the flow platform's Liberty
   (revision 0.1.3). The kit also holds a later revision (0.1.4) whose input pins carry capacitance ranges up to about
   20% above that value; on it the partition's worst lane path reads -0.148 ns flat in func and bist at the slow corner
