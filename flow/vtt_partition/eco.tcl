@@ -75,7 +75,15 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == 
   }
 }
 
+# With sign-off's parasitics alone, every net that repair makes or changes has none (EST-0027, wire load models): the
+# first round at the column outline left six new fanout buffers at up to 388 fF against 300 and one setup endpoint
+# that repair had closed on wire loads at -0.043 ns (run partition-route-10). The nets are first estimated from
+# placement, which sets the estimate that repair keeps up to date on the nets it changes, and sign-off's parasitics
+# are then read again over the rest, as in the top's ECO round.
 global_route -start_incremental
+estimate_parasitics -placement
+read_spef -corner slow $::env(VTT_SPEF_DIR)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(VTT_SPEF_DIR)/fast_1p32V_m40C.spef
 foreach pin $slow_pins {
   set box [[sta::sta_to_db_pin $pin] getBBox]
   set dbu [$block getDbUnitsPerMicron]
