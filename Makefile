@@ -36,8 +36,11 @@ PARTITION_WORK = $(CURDIR)/build/vtt_partition
 PARTITION_CONFIG = $(CURDIR)/flow/vtt_partition/config.mk
 
 # The column floorplan of the top (doc/plan.rst) takes a narrower, taller partition of the same area, built in a
-# variant of its own (PARTITION_SHAPE=column).
-PARTITION_SHAPE ?= band
+# variant of its own (PARTITION_SHAPE=column); PARTITION_SHAPE=band, the default, builds the partition of release 1.1.
+# The shape follows the top's floorplan (TOP_FLOORPLAN, flow/vtt_top/top.mk) unless set.
+TOP_FLOORPLAN ?= band
+PARTITION_SHAPE ?= $(TOP_FLOORPLAN)
+export VTT_PARTITION_SHAPE = $(PARTITION_SHAPE)
 PARTITION_COLUMN_DIE_WIDTH = 1085.76
 ifneq ($(LANES),)
 PARTITION_VARIANT = lanes$(LANES)
@@ -89,7 +92,7 @@ finish-partition: route-partition
 # to a flow variant of its own, whose final report and GDS the flow then makes. That variant is the partition's
 # hand-off and sign-off database.
 PARTITION_ECO_SOURCE ?= $(PARTITION_RESULTS)
-PARTITION_ECO_VARIANT ?= eco
+PARTITION_ECO_VARIANT ?= $(if $(filter column,$(PARTITION_SHAPE)),column-eco,eco)
 PARTITION_ECO_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/vtt_partition/$(PARTITION_ECO_VARIANT)
 PARTITION_ECO_PARASITICS = $(PARTITION_WORK)/eco-parasitics/$(PARTITION_ECO_VARIANT)
 PARTITION_ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PARTITION_CONFIG) \
@@ -144,7 +147,7 @@ image-routed-partition:
 # corner is written in a session of its own. The LEF's obstruction ends 6.84 um inside the north and south edges (at
 # y 1,100.7 um in the north), so that the top's global router reaches the routing rows along the pin edges (run
 # top-grt-4). The partition's own shapes in those bands stay obstructed.
-PARTITION_VIEWS_DIR ?= $(CURDIR)/build/vtt_partition/views
+PARTITION_VIEWS_DIR ?= $(CURDIR)/build/vtt_partition/views$(if $(filter column,$(PARTITION_SHAPE)),-column)
 PARTITION_VIEWS_ODB ?= $(PARTITION_ECO_RESULTS)/6_final.odb
 PARTITION_VIEWS_PULLBACK = 6.84
 .PHONY: views-partition
@@ -202,11 +205,11 @@ signoff:
 	$(MAKE) --no-print-directory finish-top PARTITION_VIEWS=$(PARTITION_HANDOFF) NUM_CORES=$(TOP_CORES) || failed=1; \
 	$(MAKE) --no-print-directory eco-top PARTITION_VIEWS=$(PARTITION_HANDOFF) NUM_CORES=$(TOP_CORES) || failed=1; \
 	$(MAKE) --no-print-directory eco-top PARTITION_VIEWS=$(PARTITION_HANDOFF) NUM_CORES=$(TOP_CORES) \
-	  TOP_ECO_SOURCE=$(TOP_WORK)/results/ihp-sg13g2/vtt_top/base-eco TOP_ECO_VARIANT=base-eco2 || failed=1; \
+	  TOP_ECO_SOURCE=$(TOP_WORK)/results/ihp-sg13g2/vtt_top/$(TOP_VARIANT)-eco TOP_ECO_VARIANT=$(TOP_VARIANT)-eco2 || failed=1; \
 	$(MAKE) --no-print-directory eco-top PARTITION_VIEWS=$(PARTITION_HANDOFF) NUM_CORES=$(TOP_CORES) ECO_DONT_USE=sg13g2_buf_1 ECO_BUFFER_INPUT_PORTS=1 \
-	  TOP_ECO_SOURCE=$(TOP_WORK)/results/ihp-sg13g2/vtt_top/base-eco2 TOP_ECO_VARIANT=base-eco3 || failed=1; \
+	  TOP_ECO_SOURCE=$(TOP_WORK)/results/ihp-sg13g2/vtt_top/$(TOP_VARIANT)-eco2 TOP_ECO_VARIANT=$(TOP_VARIANT)-eco3 || failed=1; \
 	$(MAKE) --no-print-directory eco-top PARTITION_VIEWS=$(PARTITION_HANDOFF) NUM_CORES=$(TOP_CORES) ECO_DONT_USE=sg13g2_buf_1 ECO_BUFFER_INPUT_PORTS=1 \
-	  TOP_ECO_SOURCE=$(TOP_WORK)/results/ihp-sg13g2/vtt_top/base-eco3 TOP_ECO_VARIANT=base-eco4 || failed=1; \
+	  TOP_ECO_SOURCE=$(TOP_WORK)/results/ihp-sg13g2/vtt_top/$(TOP_VARIANT)-eco3 TOP_ECO_VARIANT=$(TOP_VARIANT)-eco4 || failed=1; \
 	$(MAKE) --no-print-directory views-top PARTITION_VIEWS=$(PARTITION_HANDOFF) NUM_CORES=$(TOP_CORES) || failed=1; \
 	signoff run signoff/vtt_partition.toml -j $(TOP_CORES) --out $(SIGNOFF_OUT)/vtt_partition || failed=1; \
 	signoff run signoff/vtt_top.toml -j $(TOP_CORES) --out $(SIGNOFF_OUT)/vtt_top || failed=1; \

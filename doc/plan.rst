@@ -1107,9 +1107,34 @@ those shut, the band at 54% overflows at the banks' pin edges and in the 43 um s
 48% probes bound as well. The column's banks carry no crossing nets, so that model costs it little: with TopMetal1
 shut over its banks and on its partition's own views it routes globally without overflow, 0.39 ns short of setup at
 global route (run top-grt-18, revision 3), and detailed routing converges on it to no violations in six passes
-(15 min 44 s, run top-route-10). It is the candidate that stays. Its partition has been built at 1,085.76 x 1,039.50 um and misses sign-off by
-0.043 ns on one lane endpoint and six capacitance pins (run partition-route-10). Neither level has been signed off
-on it yet.
+(15 min 44 s, run top-route-10). It is the candidate that stays. Its partition, built at 1,085.76 x 1,039.50 um,
+passes every sign-off check at its outline but the record of the band partition's wire length after a corrected
+ECO round: setup +0.098 ns, hold +0.041 ns (run partition-route-11).
+
+ECO rounds and the column's clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's first ECO round on the column converges (run top-route-11): -0.42 ns of setup on sign-off's parasitics
+before it, -0.16 ns left by sizing, a detailed route to no violations. Its second round does not. Every canceller
+output (``coef*_rsp_data``) and five scan outputs then missed hold by 0.12 to 0.15 ns at the fast corner, the round
+put 119 hold cells into the three-row south strip under the partitions, the strip's global routes overflowed, and 26
+canceller nets came back routed around the die at up to 1 pF.
+
+The cause is the top's clock tree in the column, not the strip. The column holds the correlation banks' read and
+write registers at the banks' pins, and with them about 720 of the top's flops lie up to 1,050 um below the spine
+(372 of tap 4's 582 flops and 344 more on gated branches, in the first round's result). Their trees run down the
+column from the spine's taps, and the first round found taps 3 and 4 clocking their registers at 3.17 and 3.20 ns
+at the slow corner, against the partitions' 2.0 ns and the other taps' 1.86 to 2.40 ns. The port
+budgets count from the register nearest the mean clock arrival of the top, which is now one of those late column
+registers (``u_core.u_correlator.bank0_data[0]``, 1.40 ns at the fast corner), while the partitions launch their
+canceller outputs 0.99 ns after the clock's entry at that corner.
+
+The column therefore needs its own clock entry: a drop of the spine down the column, double-width TopMetal1 in the
+strip between the banks, to a tap at the middle of the column's registers, whose tree then spans about 300 um instead
+of 1,050. The drop's wire, about 600 um of TopMetal1, would add some 20 ps; which TopMetal1 track in the strip stays
+clear of the banks' supply straps was not yet worked out. This is the next change to the column floorplan; it moves the spine, the taps and the
+sinks' assignment to taps (``clock_spine.tcl``, ``spine_wire.tcl``, ``pre_cts.tcl``), so the top is built again
+from its floorplan.
 
 Partition
 ~~~~~~~~~

@@ -18,6 +18,16 @@ proc figure {name value target} {
   puts [format "check: %-34s %-12s %s" $name $value $target]
 }
 
+# FLOORPLAN
+# The floorplan is the one the flow was set to build (VTT_TOP_FLOORPLAN, doc/plan.rst, top floorplan): the north band
+# with both banks at its top (band), or both banks turned in a column between P1 and P2 under one band over the whole
+# length (column).
+set floorplan [expr {[info exists ::env(VTT_TOP_FLOORPLAN)] ? $::env(VTT_TOP_FLOORPLAN) : "band"}]
+if {$floorplan ni {band column}} {
+  error "check_top_floorplan: unknown floorplan $floorplan"
+}
+puts "check: floorplan $floorplan"
+
 # OUTLINE
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
@@ -72,30 +82,72 @@ if {[llength $partitions] == 4} {
       fail "partition $index is not east of partition [expr {$index - 1}]"
     }
   }
-  foreach {west east} {0 1 1 2 2 3} {
+  foreach {west east} [expr {$floorplan eq "column" ? {0 1 2 3} : {0 1 1 2 2 3}}] {
     set gap [um [expr {[[$partition($east) getBBox] xMin] - [[$partition($west) getBBox] xMax]}]]
     figure "channel P$west-P$east (um)" [format %.2f $gap] "0 to 30"
     if {$gap < 0 || $gap > 30.0} {
       fail "channel between partitions $west and $east is $gap um"
     }
   }
+  # The column between P1 and P2 holds both banks side by side, turned, with the strip for their registers between
+  # them: at least two bank heights wide.
+  if {$floorplan eq "column"} {
+    set column_left [[$partition(1) getBBox] xMax]
+    set column_right [[$partition(2) getBBox] xMin]
+    set column [um [expr {$column_right - $column_left}]]
+    set bank_heights 0.0
+    foreach inst $banks {
+      set bank_heights [expr {$bank_heights + [um [[$inst getMaster] getHeight]]}]
+    }
+    figure "column P1-P2 (um)" [format %.2f $column] "both banks side by side, at least [format %.2f $bank_heights]"
+    if {$column < $bank_heights} {
+      fail "the column between partitions 1 and 2 is $column um, less than the banks' $bank_heights um"
+    }
+  }
   set strip [um [expr {$row_y - [$core yMin]}]]
   set band [um [expr {[$core yMax] - [[$partition(0) getBBox] yMax]}]]
   set band_bottom [[$partition(0) getBBox] yMax]
   figure "south strip (um)" [format %.2f $strip] "about 10"
-  figure "north band (um)" [format %.2f $band] "a bank and its pin strip, at least 220"
+  # In the band floorplan the band holds a bank and its pin strip. In the column floorplan it holds the logic alone,
+  # sized at 147.42 um (doc/plan.rst, column floorplan), and is held to 140 um.
+  set band_least [expr {$floorplan eq "column" ? 140.0 : 220.0}]
+  figure "north band (um)" [format %.2f $band] \
+    [expr {$floorplan eq "column" ? "the logic above the column, at least 140" : "a bank and its pin strip, at least 220"}]
   if {$strip < 7.5 || $strip > 15.0} {
     fail "south strip is $strip um"
   }
-  if {$band < 220.0} {
+  if {$band < $band_least} {
     fail "north band is $band um"
   }
 }
 
-# Correlation banks as drawn (pins south) at the top of the band, the west one R0 and the east one mirrored (MY), each
-# over the channel between a pair of partitions and clear of every partition's north pin window.
+# Band floorplan: correlation banks as drawn (pins south) at the top of the band, the west one R0 and the east one
+# mirrored (MY), each over the channel between a pair of partitions and clear of every partition's north pin window.
+# Column floorplan: the west bank turned R90 (pins east) and the east one MXR90 (pins west), so that their pin edges
+# face each other, both inside the column and below the band, at one height.
 if {[llength $banks] != 2} {
   fail "[llength $banks] correlation banks, expected 2"
+} elseif {$floorplan eq "column"} {
+  set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $banks]
+  foreach inst $banks expected {R90 MXR90} {
+    figure "bank [$inst getName]" [$inst getOrient] $expected
+    if {[$inst getOrient] ne $expected} {
+      fail "bank [$inst getName] is [$inst getOrient], not $expected"
+    }
+    set box [$inst getBBox]
+    if {[info exists column_left] && ([$box xMin] < $column_left || [$box xMax] > $column_right)} {
+      fail "bank [$inst getName] is not inside the column between partitions 1 and 2"
+    }
+    if {[info exists band_bottom] && [$box yMax] > $band_bottom} {
+      fail "bank [$inst getName] reaches into the north band"
+    }
+    if {[info exists row_y] && [$box yMin] < $row_y} {
+      fail "bank [$inst getName] reaches into the south strip"
+    }
+  }
+  if {[[[lindex $banks 0] getBBox] yMin] != [[[lindex $banks 1] getBBox] yMin]} {
+    fail "the banks do not stand at one height"
+  }
 } else {
   set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $banks]
   foreach inst $banks expected {R0 MY} pair {{0 1} {2 3}} {

@@ -77,13 +77,15 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == 
 
 # With sign-off's parasitics alone, every net that repair makes or changes has none (EST-0027, wire load models): the
 # first round at the column outline left six new fanout buffers at up to 388 fF against 300 and one setup endpoint
-# that repair had closed on wire loads at -0.043 ns (run partition-route-10). The nets are first estimated from
-# placement, which sets the estimate that repair keeps up to date on the nets it changes, and sign-off's parasitics
-# are then read again over the rest, as in the top's ECO round.
+# that repair had closed on wire loads at -0.043 ns (run partition-route-10). With ECO_PLACEMENT_ESTIMATES the nets
+# are first estimated from placement, which sets the estimate that repair keeps up to date on the nets it changes,
+# and sign-off's parasitics are then read again over the rest, as in the top's ECO round.
 global_route -start_incremental
-estimate_parasitics -placement
-read_spef -corner slow $::env(VTT_SPEF_DIR)/slow_1p08V_125C.spef
-read_spef -corner fast $::env(VTT_SPEF_DIR)/fast_1p32V_m40C.spef
+if {$::env(ECO_PLACEMENT_ESTIMATES)} {
+  estimate_parasitics -placement
+  read_spef -corner slow $::env(VTT_SPEF_DIR)/slow_1p08V_125C.spef
+  read_spef -corner fast $::env(VTT_SPEF_DIR)/fast_1p32V_m40C.spef
+}
 foreach pin $slow_pins {
   set box [[sta::sta_to_db_pin $pin] getBBox]
   set dbu [$block getDbUnitsPerMicron]
@@ -95,7 +97,14 @@ puts [format "eco: %d bank inputs over %.3f ns buffered" [llength $slow_pins] $t
 
 # REPAIR
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+# ECO_SETUP_SEQUENCE, where set, limits setup repair to those moves: with buffering at a 0.1 ns margin the round at the
+# column outline strung 15 buf_1 rebuffer cells in series on a lane path (1.6 ns) and left setup at -0.214 ns (run
+# partition-route-11).
+if {$::env(ECO_SETUP_SEQUENCE) ne ""} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_SETUP_SEQUENCE) -verbose
+} else {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+}
 
 # Cells that existed before with the same master are locked, so that only new and resized cells move.
 foreach inst [$block getInsts] {

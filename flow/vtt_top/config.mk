@@ -68,6 +68,12 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 # The placement optimizer after legalization stopped with 'bad optional access' on the first run.
 export ENABLE_DPO = 0
+# In the column floorplan the first legalization takes the reach of the later stages (1,000 um across, 600 um up or
+# down), with which every column run was placed (runs top-grt-18 and top-route-10). The band's 48% probes failed
+# without it (DPL-0036 on 16 TAP and register flops, run top-grt-16); the column was not tried without it.
+ifeq ($(VTT_TOP_FLOORPLAN),column)
+export DETAIL_PLACEMENT_ARGS ?= -max_displacement {1000 600}
+endif
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_place.tcl
 # Repair keeps slew and capacitance 20% inside their limits. After detailed routing 12 repeaters drove up to 485 fF

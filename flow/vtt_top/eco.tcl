@@ -84,11 +84,11 @@ puts "eco: $diodes antenna diodes"
 # The tree builder left a register's clock pin on a branch net that also drives leaf buffers over 1.1 mm, and its
 # clock slew read 254 ps at the typical corner against 150 (u_core.u_host_access.host_wdata[27], run top-route-2).
 # Such a pin moves to the output net of the nearest leaf buffer on the same branch; the repair below then times it.
-# A pin with no leaf buffer within 150 um stays: in the column floorplan a bank 1 read register
-# in the south strip under P2 was moved to a leaf 1,055 um north in the band, and its new clock net was routed down
-# over P2 on TopMetal1 and left three shorts with the partition's supply pins through 35 passes of the ECO route
-# (first ECO round of variant col54r3).
-set clock_move_reach [expr {round(150.0 * [$block getDbUnitsPerMicron])}]
+# In the column floorplan a pin with no leaf buffer within 150 um stays: a bank 1 read register in the south strip
+# under P2 was moved to a leaf 1,055 um north in the band, and its new clock net was routed down over P2 on
+# TopMetal1 and left three shorts with the partition's supply pins through 35 passes of the ECO route (run
+# top-route-11). The band of release 1.1 moves every such pin, as it was signed off.
+set clock_move_reach [expr {$::env(VTT_TOP_FLOORPLAN) eq "column" ? round(150.0 * [$block getDbUnitsPerMicron]) : 1e12}]
 proc vtt_net_loads {net} {
   set loads 0
   foreach iterm [$net getITerms] {

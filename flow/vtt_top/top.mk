@@ -1,12 +1,27 @@
 # TOP
 TOP_WORK = $(CURDIR)/build/vtt_top
 TOP_CONFIG = $(CURDIR)/flow/vtt_top/config.mk
+
+# FLOORPLANS
+# TOP_FLOORPLAN=column stands both banks turned in a column between P1 and P2, under one band over the
+# whole length, with the partition narrowed to 1,085.76 um (doc/plan.rst, top floorplan). It is built at the
+# specification's 54% in variant column, with its own provisional abstract, the obstruction pulled back from the pin
+# edges as in the partition's own views, and the global router's Metal5 kept whole over the banks (TOP_FULL_METAL5=1,
+# fastroute.tcl).
+# TOP_FLOORPLAN=band, the default until the column is signed off, is release 1.1's floorplan, in variant base: every top cell in the north band above the
+# partitions, both banks at its top. At 54% that band is 234 um high, and global routing overflowed over both banks,
+# where only Metal5 runs east-west (runs top-grt-9 to top-grt-11); at 42% it is 268 um and leaves 77 um under each
+# bank, and global routing ends without overflow (run top-grt-12).
+TOP_FLOORPLAN ?= band
+ifeq ($(TOP_FLOORPLAN),column)
+TOP_VARIANT ?= column
+TOP_UTILIZATION ?= 54
+TOP_FULL_METAL5 ?= 1
+else
 TOP_VARIANT ?= base
-# Every top cell stands in the north band above the partitions (doc/plan.rst, top floorplan). At the specification's
-# 54% the band is 234 um high, and global routing overflowed over both correlation banks, where only Metal5 runs
-# east-west (runs top-grt-9 to top-grt-11). At 42% the band is 268 um and leaves 77 um under each bank, and global
-# routing ends without overflow (run top-grt-12).
 TOP_UTILIZATION ?= 42
+TOP_FULL_METAL5 ?= 0
+endif
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/vtt_top/$(TOP_VARIANT)
 TOP_LOGS = $(TOP_WORK)/logs/ihp-sg13g2/vtt_top/$(TOP_VARIANT)
 TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/vtt_top/$(TOP_VARIANT)
@@ -17,13 +32,6 @@ PARTITION_HANDOFF ?= $(CURDIR)/build/vtt_partition/views
 PROVISIONAL_VIEWS = $(TOP_WORK)/abstract
 PROVISIONAL_SIZE =
 
-# FLOORPLANS
-# TOP_FLOORPLAN=column stands both banks turned in a column between P1 and P2, under one band over the whole length,
-# with the partition narrowed to 1,085.76 um (doc/plan.rst, top floorplan). It has its own provisional abstract, with
-# the obstruction pulled back from the pin edges as in the partition's own views. TOP_FULL_METAL5=1 keeps the global
-# router's Metal5 whole over the banks (fastroute.tcl). The released build is the band at 42% without either.
-TOP_FLOORPLAN ?= band
-TOP_FULL_METAL5 ?= 0
 export VTT_TOP_FLOORPLAN = $(TOP_FLOORPLAN)
 export VTT_GRT_FULL_METAL5 = $(TOP_FULL_METAL5)
 ifeq ($(TOP_FLOORPLAN),column)
