@@ -111,6 +111,57 @@ for {set index 0} {$index < $tap_count} {incr index} {
   lappend taps $tap
 }
 
+# COLUMN TAP
+# In the column floorplan the correlation banks' read and write registers stand in the strip between the turned
+# banks, up to 1,050 um below the spine. On trees from the spine's taps the tree builder balanced every register of
+# taps 3 and 4 to the farthest of them, at 3.17 and 3.20 ns at the slow corner against the partitions' 2.0 ns, and
+# the top's port budgets, which count from its register nearest the mean arrival, moved with them (run
+# top-route-11). A ninth tap therefore stands in that strip at the middle of the banks' height, reached by a drop of
+# the spine down the strip on double-width TopMetal1 (spine_wire.tcl), and roots the tree of every top sink below the
+# banks' top edge (pre_cts.tcl). The strip's middle lies between its two Metal4 supply stripes and clear of the
+# TopMetal1 pads where the TopMetal2 straps meet them.
+if {[info exists ::env(VTT_TOP_FLOORPLAN)] && $::env(VTT_TOP_FLOORPLAN) eq "column"} {
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "vtt_partition"} {
+      lappend banks $inst
+    }
+  }
+  if {[llength $banks] != 2} {
+    error "clock spine: [llength $banks] banks found for the column tap, expected 2"
+  }
+  set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $banks]
+  set strip_middle [expr {([[[lindex $banks 0] getBBox] xMax] + [[[lindex $banks 1] getBBox] xMin]) / 2}]
+  set banks_bottom [tcl::mathfunc::min {*}[lmap bank $banks {[$bank getBBox] yMin}]]
+  set banks_top [tcl::mathfunc::max {*}[lmap bank $banks {[$bank getBBox] yMax}]]
+  set target_y [expr {($banks_bottom + $banks_top) / 2}]
+  set tap_row ""
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] origin_x origin_y
+    set row_box [$row getBBox]
+    if {[$row_box xMin] > $strip_middle - $buffer_width || [$row_box xMax] < $strip_middle + $buffer_width} {
+      continue
+    }
+    if {$tap_row eq "" || abs($origin_y - $target_y) < abs([lindex [$tap_row getOrigin] 1] - $target_y)} {
+      set tap_row $row
+    }
+  }
+  if {$tap_row eq ""} {
+    error "clock spine: no row crosses the middle of the strip between the banks"
+  }
+  lassign [$tap_row getOrigin] tap_row_x tap_row_y
+  set x [expr {$tap_row_x + round(($strip_middle - $buffer_width / 2 - $tap_row_x) / double($site)) * $site}]
+  set x [vtt_clear_x $x $buffer_width $site \
+    [vtt_metal4_stripes $block $tap_row_y [expr {$tap_row_y + [[$tap_row getSite] getHeight]}]]]
+  set tap [odb::dbInst_create $block $buffer_master clk_top_tap$tap_count]
+  $tap setOrient [$tap_row getOrient]
+  $tap setLocation $x $tap_row_y
+  $tap setPlacementStatus FIRM
+  lappend taps $tap
+  puts [format "clock spine: column tap at (%.3f, %.3f) um for the sinks below %.3f um" [expr {$x / 1000.0}] \
+    [expr {$tap_row_y / 1000.0}] [expr {$banks_top / 1000.0}]]
+}
+
 # NETS
 # The port net keeps only the root buffer and the partition pins move to the spine. The top's own sinks go to the
 # tap nearest them by x once they are placed (pre_cts.tcl); until then they hang on the middle tap.

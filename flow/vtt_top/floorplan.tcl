@@ -123,9 +123,12 @@ foreach {west east} [expr {$column_floorplan ? {0 1 2 3} : {0 1 1 2 2 3}}] {
 # it, short of P1's and P2's canceller pins. On the first column placements the correlator's cells ran into the strip
 # under P2, from where their nets had no way north but over the partition (run top-grt-18). With the strip open
 # only 20 um either side of each partition's coef_* pins, its port and hold buffers found no legal place after
-# the clock tree.
+# the clock tree. The strip under the column itself stays open: with it blocked too, the tree builder put two of the
+# column tap's tree buffers (clock_spine.tcl) into the blocked strip beside the column, at (2,135, 3.8) and (2,694,
+# 3.8) um, where legalization failed; with it open the tree legalized (run top-route-11).
 if {$column_floorplan} {
-  hard_blockage $block $dbu [expr {$column_left - 300.0}] $core_bottom [expr {$column_right + 300.0}] $partition_y
+  hard_blockage $block $dbu [expr {$column_left - 300.0}] $core_bottom $column_left $partition_y
+  hard_blockage $block $dbu $column_right $core_bottom [expr {$column_right + 300.0}] $partition_y
   hard_blockage $block $dbu $column_left $partition_y $bank_x(0) [expr {$partition_y + $bank_width}]
   hard_blockage $block $dbu [expr {$bank_x(1) + $bank_height}] $partition_y $column_right \
     [expr {$partition_y + $bank_width}]

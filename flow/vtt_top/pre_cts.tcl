@@ -21,10 +21,18 @@ puts "clock tree: partition clk pins off the spine for the tree step: $::vtt_spi
 
 # TAPS
 # Every top sink on clk moves to the spine tap nearest it by x, so that each tap's tree covers one stretch of the band.
-proc vtt_tap_of {x taps} {
+# In the column floorplan every sink below the banks' top edge moves to the column tap, which stands below the spine
+# in the strip between the banks (clock_spine.tcl).
+proc vtt_tap_of {x y taps} {
+  if {$::vtt_column_tap ne "" && $y < $::vtt_column_reach} {
+    return $::vtt_column_tap
+  }
   set best ""
   set distance 0
   foreach tap $taps {
+    if {$tap eq $::vtt_column_tap} {
+      continue
+    }
     set tap_x [lindex [$tap getLocation] 0]
     if {$best eq "" || abs($x - $tap_x) < $distance} {
       set best $tap
@@ -35,10 +43,22 @@ proc vtt_tap_of {x taps} {
 }
 
 set taps {}
+set ::vtt_column_tap ""
+set ::vtt_column_reach 0
+set root_y [lindex [[$block findInst clk_spine_root] getLocation] 1]
 foreach inst [$block getInsts] {
   if {[regexp {^clk_top_tap[0-9]+$} [$inst getName]]} {
     lappend taps $inst
+    if {[lindex [$inst getLocation] 1] != $root_y} {
+      set ::vtt_column_tap $inst
+    }
+  } elseif {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "vtt_partition"} {
+    set ::vtt_column_reach [expr {max($::vtt_column_reach, [[$inst getBBox] yMax])}]
   }
+}
+if {$::vtt_column_tap ne ""} {
+  puts [format "clock tree: sinks below %.3f um go to the column tap [$::vtt_column_tap getName]" \
+    [expr {$::vtt_column_reach / 1000.0}]]
 }
 
 # CLOCK GATE CLONES
@@ -61,7 +81,8 @@ foreach gate [$block getInsts] {
   foreach iterm [$gated_net getITerms] {
     if {[$iterm isInputSignal]} {
       set box [[$iterm getInst] getBBox]
-      dict lappend groups [[vtt_tap_of [expr {([$box xMin] + [$box xMax]) / 2}] $taps] getName] $iterm
+      dict lappend groups [[vtt_tap_of [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}] $taps] getName] $iterm
     }
   }
   if {[dict size $groups] < 2} {
@@ -113,7 +134,7 @@ foreach tap $taps {
       continue
     }
     set box [[$iterm getInst] getBBox]
-    set nearest [vtt_tap_of [expr {([$box xMin] + [$box xMax]) / 2}] $taps]
+    set nearest [vtt_tap_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $taps]
     if {$nearest ne $tap} {
       $iterm disconnect
       $iterm connect [[$nearest findITerm X] getNet]

@@ -47,12 +47,30 @@ proc vtt_spine_lay {} {
 
   # Height
   # The spine runs at the height of the taps' input pins, over a Metal1 strip of the root's output that spans it.
+  # A tap that does not stand in the root's row (the column floorplan's column tap, clock_spine.tcl) is reached by a
+  # drop of the spine instead.
+  set root_y [lindex [$root getLocation] 1]
+  set drop_taps {}
+  set row_taps {}
+  foreach tap $taps {
+    if {[lindex [$tap getLocation] 1] == $root_y} {
+      lappend row_taps $tap
+    } else {
+      lappend drop_taps $tap
+    }
+  }
+  set taps $row_taps
   lassign [lindex [vtt_spine_pin_boxes [[lindex $taps 0] findITerm A] Metal1] 0] ax0 ay0 ax1 ay1
   set spine_y [expr {($ay0 + $ay1) / 2 / 5 * 5}]
   set tap_xs {}
   foreach tap $taps {
     lassign [lindex [vtt_spine_pin_boxes [$tap findITerm A] Metal1] 0] ax0 ay0 ax1 ay1
     lappend tap_xs [expr {($ax0 + $ax1) / 2 / 5 * 5}]
+  }
+  set drop_points {}
+  foreach tap $drop_taps {
+    lassign [lindex [vtt_spine_pin_boxes [$tap findITerm A] Metal1] 0] ax0 ay0 ax1 ay1
+    lappend drop_points [list [expr {($ax0 + $ax1) / 2 / 5 * 5}] [expr {($ay0 + $ay1) / 2 / 5 * 5}]]
   }
   set root_tap_x ""
   foreach box [vtt_spine_pin_boxes [$root findITerm X] Metal1] {
@@ -66,7 +84,7 @@ proc vtt_spine_lay {} {
   }
 
   set stack_down {TopVia1EWNS Via4_YY Via3_YY Via2_YY Via1_YY}
-  set xs [concat $root_tap_x $tap_xs]
+  set xs [concat $root_tap_x $tap_xs [lmap point $drop_points {lindex $point 0}]]
   foreach iterm $partition_pins {
     set box [$iterm getBBox]
     lappend xs [expr {([$box xMin] + [$box xMax]) / 2 / 5 * 5}]
@@ -95,6 +113,16 @@ proc vtt_spine_lay {} {
     $encoder addITerm $iterm
   }
 
+  # Drops to taps below the spine, on TopMetal1 with the spine's rule down to the pin's height, then a stack
+  foreach tap $drop_taps point $drop_points {
+    lassign $point x y
+    $encoder newPath [dict get $junction $x] ROUTED $spine_rule
+    set landing [$encoder addPoint $x $y]
+    $encoder newPath $landing ROUTED
+    vtt_spine_stack $encoder $tech $stack_down
+    $encoder addITerm [$tap findITerm A]
+  }
+
   # Drops to the partitions
   foreach iterm $partition_pins {
     set box [$iterm getBBox]
@@ -116,8 +144,9 @@ proc vtt_spine_lay {} {
   $encoder end
   odb::delete_dbWireEncoder $encoder
 
-  puts [format "clock spine: TopMetal1 at y %.3f um from x %.3f to %.3f um, %d partition drops" \
-    [expr {$spine_y / 1000.0}] [expr {$west / 1000.0}] [expr {$east / 1000.0}] [llength $partition_pins]]
+  puts [format "clock spine: TopMetal1 at y %.3f um from x %.3f to %.3f um, %d partition drops, %d tap drops" \
+    [expr {$spine_y / 1000.0}] [expr {$west / 1000.0}] [expr {$east / 1000.0}] [llength $partition_pins] \
+    [llength $drop_taps]]
 }
 
 # SPECIAL WIRING
