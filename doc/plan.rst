@@ -1121,20 +1121,23 @@ put 119 hold cells into the three-row south strip under the partitions, the stri
 canceller nets came back routed around the die at up to 1 pF.
 
 The cause is the top's clock tree in the column, not the strip. The column holds the correlation banks' read and
-write registers at the banks' pins, and with them about 720 of the top's flops lie up to 1,050 um below the spine
-(372 of tap 4's 582 flops and 344 more on gated branches, in the first round's result). Their trees run down the
+write registers at the banks' pins, and with them 839 of the top's flops stand below the band, up to 1,050 um below
+the spine (in the first round's result, 372 of them on tap 4's tree). Their trees run down the
 column from the spine's taps, and the first round found taps 3 and 4 clocking their registers at 3.17 and 3.20 ns
 at the slow corner, against the partitions' 2.0 ns and the other taps' 1.86 to 2.40 ns. The port
 budgets count from the register nearest the mean clock arrival of the top, which is now one of those late column
 registers (``u_core.u_correlator.bank0_data[0]``, 1.40 ns at the fast corner), while the partitions launch their
 canceller outputs 0.99 ns after the clock's entry at that corner.
 
-The column therefore needs its own clock entry: a drop of the spine down the column, double-width TopMetal1 in the
-strip between the banks, to a tap at the middle of the column's registers, whose tree then spans about 300 um instead
-of 1,050. The drop's wire, about 600 um of TopMetal1, would add some 20 ps; which TopMetal1 track in the strip stays
-clear of the banks' supply straps was not yet worked out. This is the next change to the column floorplan; it moves the spine, the taps and the
-sinks' assignment to taps (``clock_spine.tcl``, ``spine_wire.tcl``, ``pre_cts.tcl``), so the top is built again
-from its floorplan.
+The column therefore has its own clock entry: a ninth tap, the column tap, stands in the strip between the banks
+at the middle of their height, and the spine drops to it down the strip's middle on double-width TopMetal1, between
+the strip's two Metal4 supply stripes and clear of the TopMetal1 pads where the TopMetal2 straps meet them (about
+655 um of wire, ``clock_spine.tcl`` and ``spine_wire.tcl``). Every top sink below the banks' top edge hangs on it
+(``pre_cts.tcl``). At the clock tree (run top-route-11, variant ``coltest``) every tap's registers then stood
+within 0.18 ns of the partitions' 1.83 ns at the slow corner on placement parasitics: the column tap's at 1.75 ns,
+taps 3 and 4 at 2.01 and 1.80 ns, where the same step of the build without it had them at 3.03 and 3.18 ns. The
+strip under the column is left open; with it blocked, two of the column tap's tree buffers were put into the
+blocked strip beside the column, where legalization failed.
 
 Partition
 ~~~~~~~~~

@@ -1,0 +1,109 @@
+Top route 11 (column floorplan at 54%, ECO rounds)
+===================================================
+
+The ECO rounds of the column floorplan's routed top of run top-route-10, which is now the flow's default
+(``TOP_FLOORPLAN=column``, variant ``column``; run top-route-10 built it as ``col54r3``, and its folders were renamed).
+Each round is ``make eco-top`` at twelve threads, as ``make signoff`` chains them: ``column-eco`` from ``column``,
+``column-eco2`` from it, and the third and fourth rounds with ``ECO_DONT_USE=sg13g2_buf_1 ECO_BUFFER_INPUT_PORTS=1``.
+
+First round (column-eco)
+------------------------
+
+The first attempt of run top-route-10 stood at three violations through 35 passes of its ECO route. A detailed
+route of its database stopped after the first pass (``-droute_end_iter 1``) showed all of them on one net:
+``clknet_leaf_72_u_core.u_correlator.datapath_clk_clk_top_tap4``, routed on TopMetal1 down over P2 from the band to
+the south strip (y 18.7 to 1,046.8 um at x 2,958 um), where it shorted with the partition's VSS pins. The round had
+moved the clock pin of ``u_core.u_correlator.bank1_data[21]``, a bank 1 read register that placement had put in the
+south strip under P2 at (2,951, 11.3) um, off its branch net onto the nearest leaf buffer, 1,055 um north in the
+band. ``flow/vtt_top/eco.tcl`` now keeps a register on its branch net when no leaf buffer is within 150 um; the
+round kept two (1,059 um and 164 um) and moved one.
+
+Round again, on the partition's views of run partition-route-11's second round: setup -0.42 ns and hold -0.01 ns on
+sign-off's parasitics before repair; supply links laid (88 a net), 234 antenna diodes, three register clock pins and
+one bank clock pin handled, 15 output ports buffered. After the clock and port changes setup read -0.71 ns, and setup
+repair (sizing, pin swaps, 300 iterations) ended at -0.158 ns with 20 endpoints; 14 hold buffers. 306 nets were routed
+again::
+
+    violations after each pass: 4886, 646, 605, 55, 5, 2, 2, 0
+    detailed route 34 min 29 s (cpu 1 h 1 min); 12 nets over the antenna rule left
+
+The flow's final report read -0.01 ns.
+
+The one-thread pass
+~~~~~~~~~~~~~~~~~~~
+
+The first "guides tiles" pass (the fifth pass above, 55 violations in, 5 out) took 27 min 29 s of the route's
+34 min 29 s, with cpu 29 min 52 s: one thread, and the route's peak memory rose to 5.2 GB in it. A stack of the
+running router showed the main thread waiting in ``FlexDR::guideTilesFlow`` and one worker thread in
+``FlexDRWorker::init`` (``initMazeCost_connFig``), so the pass is one worker over a very large region. In that flow
+each violation's nets give a worker box for every global-route guide of theirs that touches the violation, and boxes
+of one direction that touch are merged into one, with no bound on the size. The round's global routes hold 263
+guides over 800 um long, up to 1,346 um (``net12835`` on Metal5), so a violation on a long band net gives a worker
+over a millimetre-long strip of the densest part of the top. The clock move above was not its cause: the pass ran
+as long without it. Nothing in the project's flow bounds that box; it is the router's own, and it is not fixed here.
+The second round's pass (below) took seconds.
+
+Second round (column-eco2), first attempt
+-----------------------------------------
+
+On sign-off's parasitics of the first round: setup -0.28 ns, hold -0.15 ns. The hold misses were the canceller
+outputs and five scan outputs (``coef*_rsp_data``, ``scan_out``), 0.12 to 0.15 ns at the fast corner: the top times
+its output budgets from the clock arrival at the register nearest its mean, and that stood about 0.15 ns later than
+the partitions' launch. Hold repair put in 138 hold buffers, 119 of them in the south strip under the partitions
+(270 hold cells there in all, against 151), and the incremental global route ended with congestion (GRT-0115). The
+route itself converged in 4 min 39 s (2,621 violations to 0), but 26 canceller nets came back routed around the die,
+up to 0.997 pF each (``net578``, from P2's ``coef_rsp_data[11]`` to its hold buffer 30 um away, ran up the P2-P3
+channel, along the band and down the column), and sign-off's parasitics of the result read -10.15 ns of setup on
+those outputs. The third round then stopped in its antenna repair on routing congestion (GRT-0232).
+
+The strip is three rows high and cannot take hold cells for every canceller output. A minimum output delay of
+-0.3 ns on the partition's canceller outputs was tried, to hold them inside the partition, and taken back: the
+partition's outputs already change more than 0.33 ns after its own mean clock arrival (run partition-route-11).
+The hold path of ``coef1_rsp_data[13]`` at the fast corner on the first round's result shows the cause: the data
+leaves P1's pin at 0.99 ns and reaches the port at 1.31 ns, and the budget counts from the clock at
+``u_core.u_correlator.bank0_data[0]``, 1.40 ns, the register that sign-off's budget helper takes as nearest the
+top's mean arrival. That register hangs on tap 4, whose tree reaches the banks' registers in the column, up to
+1,050 um below the spine: the first round's log had taps 3 and 4 clocking their registers at 3.17 and 3.20 ns at the
+slow corner, against the partitions' 2.0 ns. Of the first round's flops, 839 stand below the band, 372 of them on
+tap 4.
+
+Column tap (variant coltest)
+----------------------------
+
+The column's clock, as the plan's "ECO rounds and the column's clock" describes it: a ninth tap in the strip between
+the banks at (2,405.76, 408.24) um, fed by a drop of the spine on double-width TopMetal1, clocks every top sink below
+the banks' top edge (799.6 um). The top was built again from its floorplan in variant ``coltest`` with
+``make cts-top`` and ``make grt-top TOP_FLOORPLAN=column TOP_VARIANT=coltest`` at seven threads, on the partition's
+views of the second round of run partition-route-11 (the later views differ only in their obstruction slices).
+``check_clock_trunk.tcl`` on the floorplan passed: 4,956.8 um of the spine on TopMetal1 at 3.28 um.
+
+The first clock tree step failed to legalize two of the column tap's tree buffers, which the tree builder had put into
+the blocked south strip beside the column at (2,135, 3.8) and (2,694, 3.8) um (DPL-0036). The south strip under the
+column itself was then left open (``floorplan.tcl``), and the step passed. The tree step's report, slow corner,
+placement parasitics, against the partitions' registers at 1.83 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap
+     - without the column tap (variant column)
+     - with it (variant coltest)
+   * - column tap (clk_top_tap8)
+     - none
+     - 1.746 ns
+   * - clk_top_tap3
+     - 3.029 ns
+     - 2.012 ns
+   * - clk_top_tap4
+     - 3.181 ns
+     - 1.795 ns
+   * - clk_top_tap5
+     - 2.148 ns
+     - 1.893 ns
+   * - clk_top_tap0, 1, 2, 6
+     - 1.809 to 1.924 ns
+     - 1.832 to 1.885 ns
+
+Global route: 0 overflow (25.8% of the resources used), and the flow's repair ended at setup +0.20 ns and hold
++0.07 ns in the flow's own estimate, where variant ``column`` stood at -0.10 ns and +0.10 ns at the same step. The
+repair's slew report left one bank address pin, ``u_bank0.u_macro/A_ADDR[2]``, at 0.85 ns against 0.60 ns.

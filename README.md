@@ -39,9 +39,19 @@ both banks turned in a column between P1 and P2 under one band (`TOP_FLOORPLAN=c
 without overflow on its partition's own views with TopMetal1 shut over the banks, 0.39 ns short of setup at the
 slow corner at global route (run top-grt-18), and its detailed route converges to no violations in 15 min 44 s
 (run top-route-10, picture `doc/top-route-10.png`; -0.06 ns in the flow's final report, 119 antenna nets left to
-the ECO rounds). Its partition at the new outline misses sign-off by 0.043 ns and six capacitance pins (run
-partition-route-10). Neither level is signed off on it yet, and `make signoff` still builds the released band at 42%. These figures come from the runs named, made at commits bd21b12 to
-this one.
+the ECO rounds). Its partition at the new outline (`PARTITION_SHAPE=column`), built again from synthesis at commit
+d525d25, passes every sign-off check but the record of the band partition's wire length (`SIGNOFF FAIL vtt_partition
+(not signed off): 29 passed; failed: record`; setup +0.098 ns, hold +0.041 ns, 24.63 mW, run partition-route-11).
+The top's first ECO round on it converged, but its second left the canceller outputs short of hold, filled the
+three-row south strip with hold cells and routed 26 of those nets around the die: 839 of the top's flops, at the
+banks' pins up to 1,050 um below the spine, were clocked 1.2 ns late from the spine's taps, and the top's port
+budgets moved with them (run top-route-11). A column tap on a TopMetal1 drop of the spine now clocks them (commit
+55c0cd0): at the clock tree every tap's registers stand within 0.18 ns of the partitions' 1.83 ns, and the top
+rebuilt on it routes globally at 54% without overflow (+0.20 ns in the flow's estimate, against -0.10 ns without the
+column tap) and detailed-routes to no violations (variant `coltest`, run top-route-11). Its ECO rounds and sign-off
+are not done yet, and `make signoff` still builds the released band at 42%; `TOP_FLOORPLAN=column` selects the
+column floorplan, its partition and its views throughout. These figures come from the runs named, made at commits
+bd21b12 to this one.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -77,51 +87,20 @@ planned 17,500. The specification's bound at one lane is 464 cycles.
 
 Open, by class:
 - Die area and utilization: the top is built at 42% (45.1% finished) against 54%, for the reasons above. In
-  `signoff/pending`. The column floorplan is the candidate that stays: its top is detailed routed at 54%, and the
-  top's ECO rounds and sign-off, the partition's last ECO round at its new outline, the project's checks and a
-  clean-clone `make signoff` are still to do.
+  `signoff/pending`. The column floorplan is the candidate that stays: its partition passes sign-off at its outline
+  but for the band's recorded wire length, and its top with the column tap is detailed routed at 54%; the top's ECO
+  rounds and sign-off, `signoff run --record` for the new outline, the project's checks on it, the IR taps of
+  `signoff/vtt_top.toml` for its die (the band's today), making it the default and a clean-clone `make signoff` are
+  still to do.
 - Liberty revision: the flow, sign-off and the flat check time the standard cells with the flow platform's Liberty
   (revision 0.1.3). The kit also holds a later revision (0.1.4) whose input pins carry capacitance ranges up to about
   20% above that value; on it the partition's worst lane path reads -0.148 ns flat in func and bist at the slow corner
   (`make check-flat-timing-kit`, `doc/checks.rst`). Until commit a678363 the flat check read that revision, which was
   the 0.24 ns that it found against the partition's own sign-off.
-- The second ECO round's router spends about 37 minutes on one thread in its first pass over the guides' tiles, at 84
-  violations (runs top-route-7 and release-2; release-1's first round stood at 94). The tiles were not read.
-
-## Layout of the repository
-
-| folder | contents |
-|---|---|
-| `rtl/` | Verilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
-| `tb/`, `model/` | self-checking testbench of `vtt_top` and its bit-exact reference model |
-| `constraints/` | SDC by level and mode |
-| `flow/` | the Tcl flow library (`flow/lib`) and each level's setup, floorplan, grid, clock and scan scripts, on OpenROAD-flow-scripts |
-| `scripts/` | the project's own checks (scan shift, MBIST and four-state simulations, flat timing, electromigration, clock trunks, floorplans) |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | specification, interface, design review, integration notes, own checks |
-| `runs/` | the run table and a record of each run that decided something |
-
-## Building
-
-`make help` lists the targets. Each level is built stage by stage (`make synth-partition` to `finish-partition`,
-`eco-partition`, `views-partition`, and `synth-top` to `finish-top`, `eco-top`, `views-top`), and each stage restarts
-from the last saved database. `make signoff` builds both levels from a clean checkout to GDS and runs `signoff run` on
-each level and the project's own checks. The build folder `build/` is not part of the repository, and a clone starts
-with none. Results repeat at a fixed thread count (`NUM_CORES`), so `make signoff` runs each stage at the count that
-its recorded run used. The partition's placement runs at four threads and its later stages at six. The top's stages
-run at seven threads through global route and at twelve after it.
-
-## Tools
-
-The project needs the installed `signoff` command, which is the project's sign-off (only SIGNOFF PASS is signed off),
-OpenROAD with OpenROAD-flow-scripts, Yosys with its built-in `read_slang`, Verilator, Icarus Verilog, KLayout and the IHP
-SG13G2 kit.
-
-## Test command
-
-    .ci/run
-
-It runs `make ci`, which covers:
+- The ECO route's first pass over the guides' tiles runs on one thread: 36 min 39 s in release-2's second round,
+  27 min 29 s of 34 min 29 s in the column's first round (run top-route-11). It is one detailed-router worker over
+  the merged global-route guides of a violation's nets, which the router merges without a size bound; the column's
+  global routes hold guides up to 1,346 um long. The router's own flow, not fixed here.
 - the top's design, bench, coverage and mutant checks, and the partition's design and bench checks
 - the partition through global placement with its stage checks (unconstrained endpoint, unmatched constraint, illegal
   macro, unconnected supply), and the floorplan and scan check with its failing case
