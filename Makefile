@@ -211,8 +211,8 @@ signoff:
 	$(MAKE) --no-print-directory eco-top PARTITION_VIEWS=$(PARTITION_HANDOFF) NUM_CORES=$(TOP_CORES) ECO_DONT_USE=sg13g2_buf_1 ECO_BUFFER_INPUT_PORTS=1 \
 	  TOP_ECO_SOURCE=$(TOP_WORK)/results/ihp-sg13g2/vtt_top/$(TOP_VARIANT)-eco3 TOP_ECO_VARIANT=$(TOP_VARIANT)-eco4 || failed=1; \
 	$(MAKE) --no-print-directory views-top PARTITION_VIEWS=$(PARTITION_HANDOFF) NUM_CORES=$(TOP_CORES) || failed=1; \
-	signoff run signoff/vtt_partition.toml -j $(TOP_CORES) --out $(SIGNOFF_OUT)/vtt_partition || failed=1; \
-	signoff run signoff/vtt_top.toml -j $(TOP_CORES) --out $(SIGNOFF_OUT)/vtt_top || failed=1; \
+	signoff run signoff/vtt_partition.toml -j $(TOP_CORES) -D results=$(PARTITION_ECO_RESULTS) --out $(SIGNOFF_OUT)/vtt_partition || failed=1; \
+	signoff run signoff/vtt_top.toml -j $(TOP_CORES) $(TOP_SIGNOFF_VARS) --out $(SIGNOFF_OUT)/vtt_top || failed=1; \
 	$(MAKE) --no-print-directory -k checks PARTITION_VIEWS=$(PARTITION_HANDOFF) TOP_SIGNOFF=$(SIGNOFF_OUT)/vtt_top || failed=1; \
 	$(MAKE) --no-print-directory power-reports PARTITION_VIEWS=$(PARTITION_HANDOFF) TOP_SIGNOFF=$(SIGNOFF_OUT)/vtt_top || failed=1; \
 	$(MAKE) --no-print-directory paths-reports PARTITION_VIEWS=$(PARTITION_HANDOFF) TOP_SIGNOFF=$(SIGNOFF_OUT)/vtt_top || failed=1; \
@@ -231,5 +231,5 @@ ci-function:
 
 # CI starts with no routed partition, so the top is judged against the views its flow was synthesized with.
 ci-early-top: synth-top
-	signoff run signoff/vtt_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D partition_views=$(PARTITION_VIEWS) \
+	signoff run signoff/vtt_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D floorplan=$(TOP_FLOORPLAN) -D partition_views=$(PARTITION_VIEWS) \
 	  --out build/ci/top-early

@@ -360,12 +360,14 @@ if {$signal_above} {
 
 # SUPPLY TAPS
 # Six taps a rail on TopMetal2, evenly along the length, each on a strap of its own net.
-set channel [open signoff/vtt_top.toml]
+# The floorplan's taps are in its own part of the top's sign-off configuration.
+set sources_file signoff/vtt_top_$floorplan.toml
+set channel [open $sources_file]
 set config [read $channel]
 close $channel
 foreach net_name {VDD VSS} {
   if {![regexp "sources\\.$net_name = \\\[(\[^\\n\]*)\\\]\\n" $config -> points]} {
-    fail "signoff/vtt_top.toml has no sources for $net_name"
+    fail "$sources_file has no sources for $net_name"
     continue
   }
   set taps [regexp -all -inline {\["(\w+)", ([\d.]+), ([\d.]+)\]} $points]

@@ -1,7 +1,10 @@
-include = "signoff/vtt_top.limits.toml"
+# The floorplan's own part (its supply taps) comes from signoff/vtt_top_FLOORPLAN.toml: band (release 1.1, the
+# default) or column (-D floorplan=column).
+include = ["signoff/vtt_top.limits.toml", "signoff/vtt_top_$floorplan.toml"]
 design = "design.json"
 
 [vars]
+floorplan = "band"
 results = "build/vtt_top/results/ihp-sg13g2/vtt_top/base-eco4"
 partition_views = "build/vtt_partition/views"
 
@@ -146,11 +149,4 @@ modes = ["shift"]
 reason = "in test mode the reset synchronizers pass the pins straight through, so that shifting never resets the chains; the resets are held inactive while shifting"
 
 # POWER
-# VDD and VSS enter from the chip grid at six TopMetal2 taps each, spaced evenly along the length on the middle
-# TopMetal2 pair over the partitions. scripts/check_top_floorplan.tcl holds these points to the placed straps.
-
-[power]
-from_ns = "storm_start_ns"             # the storm phase of the workload run, every line pending
-to_ns = "storm_end_ns"
-sources.VDD = [["TopMetal2", 413.28, 636.82], ["TopMetal2", 1239.84, 636.82], ["TopMetal2", 2066.40, 636.82], ["TopMetal2", 2892.96, 636.82], ["TopMetal2", 3719.52, 636.82], ["TopMetal2", 4546.08, 636.82]]
-sources.VSS = [["TopMetal2", 413.28, 650.82], ["TopMetal2", 1239.84, 650.82], ["TopMetal2", 2066.40, 650.82], ["TopMetal2", 2892.96, 650.82], ["TopMetal2", 3719.52, 650.82], ["TopMetal2", 4546.08, 650.82]]
+# The storm window and the supply taps are in signoff/vtt_top_band.toml and signoff/vtt_top_column.toml.

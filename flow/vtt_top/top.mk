@@ -40,6 +40,10 @@ PROVISIONAL_VIEWS = $(TOP_WORK)/abstract-column
 PROVISIONAL_SIZE = 1085.76 1039.50 6.84
 endif
 export PARTITION_VIEWS ?= $(if $(wildcard $(PARTITION_HANDOFF)/vtt_partition.lef),$(PARTITION_HANDOFF),$(PROVISIONAL_VIEWS))
+# Sign-off of the top's final database (the fourth ECO round) with the floorplan's own supply taps
+# (signoff/vtt_top_FLOORPLAN.toml) and the partition's views.
+TOP_SIGNOFF_VARS = -D floorplan=$(TOP_FLOORPLAN) -D results=$(TOP_WORK)/results/ihp-sg13g2/vtt_top/$(TOP_VARIANT)-eco4 \
+	-D partition_views=$(PARTITION_HANDOFF)
 
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
 	WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=$(NUM_CORES)
@@ -108,7 +112,7 @@ TOP_ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(
 .PHONY: eco-top
 eco-top:
 	test $(TOP_ECO_SPEF_SLOW) -nt $(TOP_ECO_SOURCE)/6_final.odb || \
-	  signoff run signoff/vtt_top.toml -j $(NUM_CORES) --only parasitics -D results=$(TOP_ECO_SOURCE) \
+	  signoff run signoff/vtt_top.toml -j $(NUM_CORES) --only parasitics -D floorplan=$(TOP_FLOORPLAN) -D results=$(TOP_ECO_SOURCE) \
 	  -D partition_views=$(PARTITION_VIEWS) --out $(TOP_ECO_PARASITICS)
 	mkdir -p $(TOP_ECO_RESULTS)
 	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_0_eco_grt.odb
@@ -185,7 +189,7 @@ check-top-floorplan-bad:
 	else echo "check-top-floorplan failed on the bad floorplan, as it must"; fi
 
 early-top:
-	signoff run signoff/vtt_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff-early-top
+	signoff run signoff/vtt_top.toml --early $(TOP_RESULTS)/3_place.odb -D floorplan=$(TOP_FLOORPLAN) --out build/signoff-early-top
 
 image-top:
 	QT_QPA_PLATFORM=offscreen VTT_ODB=$(TOP_RESULTS)/3_place.odb VTT_IMAGE=$(CURDIR)/doc/vtt_top_placed.png $(OPENROAD) flow/vtt_top/image.tcl
