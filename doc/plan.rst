@@ -1129,7 +1129,7 @@ budgets count from the register nearest the mean clock arrival of the top, which
 registers (``u_core.u_correlator.bank0_data[0]``, 1.40 ns at the fast corner), while the partitions launch their
 canceller outputs 0.99 ns after the clock's entry at that corner.
 
-The column therefore has its own clock entry: a ninth tap, the column tap, stands in the strip between the banks
+The column therefore has its own clock entry: a further tap, the column tap, stands in the strip between the banks
 at the middle of their height, and the spine drops to it down the strip's middle on double-width TopMetal1, between
 the strip's two Metal4 supply stripes and clear of the TopMetal1 pads where the TopMetal2 straps meet them (about
 655 um of wire, ``clock_spine.tcl`` and ``spine_wire.tcl``). Every top sink below the banks' top edge hangs on it

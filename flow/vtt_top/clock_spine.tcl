@@ -1,7 +1,8 @@
 # CLOCK SPINE
 # clk enters in the middle of the north edge. A root buffer at the foot of the band drives the spine, a double-width
 # TopMetal1 wire east and west along the band with a drop to each partition's clk pin, and eight taps, each the root
-# of the top's own tree for one eighth of the length. Local taps keep the top's trees shallow, so that the top's
+# of the top's own tree for one eighth of the length (seven and a column tap in the column floorplan). Local taps keep
+# the top's trees shallow, so that the top's
 # registers can be clocked with the partitions' (one tree over the whole length clocked them 1.1 ns later in run
 # top-route-2). TopMetal1 runs against its preferred direction here, which no router does over 2 mm, so the spine is
 # laid as pre-routed wiring of its net: the trunk and drops with the non-default rule, and stacked vias down to the
@@ -28,7 +29,7 @@ set clock_net [[$block findBTerm clk] getNet]
 
 # BUFFERS
 # All stand in the band's row two rows above the partitions: the root under the clk pin, the taps at the middles of
-# eight equal stretches of the core's length.
+# equal stretches of the core's length.
 set buffer_master [$db findMaster sg13g2_buf_16]
 set spine_row ""
 foreach row [$block getRows] {
@@ -43,7 +44,9 @@ set middle [expr {([$clk_box xMin] + [$clk_box xMax]) / 2}]
 set site [[$spine_row getSite] getWidth]
 set root_x [expr {($middle - [um 6.0]) / $site * $site}]
 set core [$block getCoreArea]
-set tap_count 8
+# The column floorplan has seven taps along the spine besides its column tap (below), so that the root drives eight
+# buffers, the kit's fanout limit: with eight and the column tap sign-off found the root at nine (run top-route-11).
+set tap_count [expr {[info exists ::env(VTT_TOP_FLOORPLAN)] && $::env(VTT_TOP_FLOORPLAN) eq "column" ? 7 : 8}]
 set stretch [expr {double([$core dx]) / $tap_count}]
 # The spine's via stacks drop through Metal4 onto each buffer's pins, so no buffer may stand under a Metal4 supply
 # stripe. At the 42% die the root stood over the VDD stripe of the P1-P2 channel and tap 4 under a VSS stripe of the
@@ -116,7 +119,7 @@ for {set index 0} {$index < $tap_count} {incr index} {
 # banks, up to 1,050 um below the spine. On trees from the spine's taps the tree builder balanced every register of
 # taps 3 and 4 to the farthest of them, at 3.17 and 3.20 ns at the slow corner against the partitions' 2.0 ns, and
 # the top's port budgets, which count from its register nearest the mean arrival, moved with them (run
-# top-route-11). A ninth tap therefore stands in that strip at the middle of the banks' height, reached by a drop of
+# top-route-11). A further tap therefore stands in that strip at the middle of the banks' height, reached by a drop of
 # the spine down the strip on double-width TopMetal1 (spine_wire.tcl), and roots the tree of every top sink below the
 # banks' top edge (pre_cts.tcl). The strip's middle lies between its two Metal4 supply stripes and clear of the
 # TopMetal1 pads where the TopMetal2 straps meet them.
