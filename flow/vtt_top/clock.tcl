@@ -66,20 +66,43 @@ dict for {tap mean} $before {
 # A bank's clock must arrive no later than the earliest of its read registers' clocks. The builder put both banks
 # on the macro tree, 0.09 and 0.13 ns after their read registers (run top-cts-2), so a late bank's clock pin moves up
 # one buffer level of the tree at a time.
+# The read registers are found through the output repeaters at the bank's pins (pin_repeaters.tcl), which in the
+# column floorplan stand on every data output: with only the pins' direct loads searched, no register was found, the
+# earliest read arrival read 0.0 ns, and each bank's clock was moved up four levels (run top-route-11). A bank whose
+# read registers are not found keeps its clock.
+proc vtt_bank_read_loads {pin depth} {
+  set registers {}
+  foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    set cell [$load instance]
+    set master [get_property $cell ref_name]
+    if {[string match sg13g2_*df* $master]} {
+      lappend registers $cell
+    } elseif {$depth > 0 && [string match sg13g2_buf* $master]} {
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend registers {*}[vtt_bank_read_loads $output [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $registers
+}
+
 proc vtt_bank_read_clock {bank} {
-  set earliest ""
-  foreach data [get_pins [get_full_name $bank]/A_DOUT*] {
-    foreach load [get_pins -of_objects [get_nets -of_objects $data] -filter "direction == input"] {
-      set cell [$load instance]
-      if {[string match sg13g2_*df* [get_property $cell ref_name]]} {
+  # The pins' direct loads first, as in the band floorplan, where most outputs have no repeater; then through them.
+  foreach depth {0 2} {
+    set earliest ""
+    foreach data [get_pins [get_full_name $bank]/A_DOUT*] {
+      foreach cell [vtt_bank_read_loads $data $depth] {
         set arrival [vtt_arrival [get_pins [get_full_name $cell]/CLK]]
         if {$earliest eq "" || $arrival < $earliest} {
           set earliest $arrival
         }
       }
     }
+    if {$earliest ne ""} {
+      return $earliest
+    }
   }
-  return [expr {$earliest eq "" ? 0.0 : $earliest}]
+  return ""
 }
 
 set block [ord::get_db_block]
@@ -89,6 +112,10 @@ foreach bank [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist" -h
   for {set level 0} {$level < 4} {incr level} {
     set bank_clock [vtt_arrival [get_pins $name/A_CLK]]
     set earliest [vtt_bank_read_clock $bank]
+    if {$earliest eq ""} {
+      puts [format "clock tree: bank %s clock %.3f ns, no read register found, clock kept" $name $bank_clock]
+      break
+    }
     puts [format "clock tree: bank %s clock %.3f ns, earliest read register %.3f ns" $name $bank_clock $earliest]
     if {$bank_clock <= $earliest} {
       break
