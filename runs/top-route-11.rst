@@ -107,3 +107,39 @@ placement parasitics, against the partitions' registers at 1.83 ns:
 Global route: 0 overflow (25.8% of the resources used), and the flow's repair ended at setup +0.20 ns and hold
 +0.07 ns in the flow's own estimate, where variant ``column`` stood at -0.10 ns and +0.10 ns at the same step. The
 repair's slew report left one bank address pin, ``u_bank0.u_macro/A_ADDR[2]``, at 0.85 ns against 0.60 ns.
+
+The routed top (variant ``coltest``, built again by ``make finish-top`` at ten threads from the floorplan on the same
+views) detailed-routes to no violations in ten passes, 24 min 22 s (violations after the third to the tenth pass:
+7,143, 707, 173, 43, 26, 24, 24, 2, 0), 2,131,687 um of wire, 125 nets over the antenna rule; the flow's final report
+(made with ``do-finish`` after the partition's final views had replaced those it was built on) read setup +0.28 ns.
+``make check-top-floorplan-final`` holds it to every target of the column floorplan: 57.6% utilization outside the
+partitions, die 5,816,007 um2, channels 4.80 um, column 462.24 um, band 147.42 um, taps on their straps.
+
+Sign-off before any ECO round
+-----------------------------
+
+``signoff run signoff/vtt_top.toml -D floorplan=column`` on ``coltest`` at ten threads, to see what the ECO rounds
+face:
+
+- slack: setup -0.298 ns, four endpoints (``u_apb.reg_addr[2]`` to ``u_core.u_registers.read_word[10]``); hold met;
+- antenna: 125 nets, which the first ECO round's diodes are for;
+- electrical: two bank data inputs at 0.662 ns slew against 0.595 ns, one pin at 307 fF, and ``clk_spine_root/X``
+  at fanout 9 against 8: the column tap is the root's ninth buffer. The column floorplan now has seven taps along
+  the spine besides the column tap (``clock_spine.tcl``);
+- macros: the partition's LEF differs from the one the layout was built with, in one obstruction's slices, since the
+  views were replaced during the build;
+- ir: 1.69% on VDD and 1.84% on VSS against 0.64%, worst at the west end of the band (342, 1,133) um, before the
+  first ECO round lays the band's supply links.
+
+The rest passed: placement, grid, routing, LVS, equivalence, crossings, clocks, gate-level simulation, power.
+
+Variant column
+--------------
+
+The top was then built again as ``make signoff TOP_FLOORPLAN=column`` builds it (``make grt-top`` at seven threads,
+``make finish-top`` at twelve, on the final views), with the seven spine taps. Its clock tree step first moved each
+bank's clock up four levels: in the column every bank data output has a repeater at the pin (``pin_repeaters.tcl``),
+so ``clock.tcl`` found no read register among the pins' loads and took the earliest read arrival as 0.0 ns. It now
+looks through the repeaters when no direct load is a register, and leaves the clock where no register is found.
+Again from the clock tree step, every tap's registers stood between 1.80 and 2.04 ns against the partitions' 1.83 ns,
+and each bank's clock was moved up two levels, to 1.74 ns for bank 0, against its read registers' earliest 1.85 ns.
