@@ -30,7 +30,13 @@ proc via_array {block swire name lower cut upper box cut_size cut_pitch enclosur
     }
     $via setViaParams $params
   }
-  odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+  # The array's centre stands on the manufacturing grid, so that every cut's edges do (its half-width is a whole number
+  # of grid steps): centred on the pin alone, the Via4 arrays of the turned banks put 1,182,720 cut edges off the 5 nm
+  # grid (sign-off's DRC, run top-route-11).
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set x [expr {round(($x0 + $x1) / 2.0 / $grid) * $grid}]
+  set y [expr {round(($y0 + $y1) / 2.0 / $grid) * $grid}]
+  odb::dbSBox_create $swire $via $x $y STRIPE
   return [expr {$columns * $rows}]
 }
 
