@@ -124,6 +124,9 @@ export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.05
 # Slews are repaired to 30% inside their limit on extracted parasitics, for the reason given at GRT_SLEW_MARGIN.
 export ECO_SLEW_MARGIN = 30
+# The banks' input slew limit (0.595 ns at the slow corner), against which the column floorplan's round buffers bank
+# inputs (eco.tcl).
+export ECO_BANK_PIN_SLEW = 0.5952
 # Setup repair moves of a round. Buffering is left out by default, for the reason given in eco.tcl.
 export ECO_SETUP_SEQUENCE ?= unbuffer,sizeup,swap
 # Cells that a round may not use, such as sg13g2_buf_1 in the third round (make signoff).

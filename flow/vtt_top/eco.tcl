@@ -435,6 +435,31 @@ report_worst_slack -min
 if {$::env(ECO_DONT_USE) ne ""} {
   set_dont_use [get_lib_cells $::env(ECO_DONT_USE)]
 }
+# BANK INPUTS
+# In the column floorplan a bank data input can stay over the macro's slew limit with no cell over its own: the first
+# round left both banks' A_DIN[27] at 0.638 ns against 0.595 ns behind an inv_1 whose input, a nand2_1 driving 168 fF,
+# slewed at 1.56 ns, which repair does not count as a violation (run top-route-11). As in the partition's round, every
+# bank input over the slew margin of its limit gets a buffer at its pin. The band floorplan leaves its banks' inputs
+# to repair, as it was signed off.
+if {$::env(VTT_TOP_FLOORPLAN) eq "column"} {
+  set bank_slew_target [expr {$::env(ECO_BANK_PIN_SLEW) * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+  set slow_bank_pins {}
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $macro"] -filter "direction == input"] {
+    if {[get_nets -quiet -of_objects $pin] ne "" &&
+        max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $bank_slew_target} {
+      lappend slow_bank_pins $pin
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  foreach pin $slow_bank_pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+      -buffer_name eco_bank_pin_buffer -net_name eco_bank_pin_net
+  }
+  puts [format "eco: %d bank inputs over %.3f ns buffered" [llength $slow_bank_pins] $bank_slew_target]
+}
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10 -verbose
 # As at global route, setup repair by default only sizes, swaps pins and removes buffers (ECO_SETUP_SEQUENCE), for
 # at most 300 iterations. With buffering and no bound it swung for over 1,000 iterations on the band floorplan (run
