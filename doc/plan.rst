@@ -1139,6 +1139,15 @@ taps 3 and 4 at 2.01 and 1.80 ns, where the same step of the build without it ha
 strip under the column is left open; with it blocked, two of the column tap's tree buffers were put into the
 blocked strip beside the column, where legalization failed.
 
+With the column tap the top routes globally at 54% without overflow and detailed-routes to no violations, and after
+one ECO round it passes sign-off's timing in every mode and corner (setup +0.012 ns, hold +0.067 ns), its IR drop
+limits once the band's supply links are in, its die-area goal and the project's floorplan check (run top-route-11,
+variant ``coltest``). That build still missed on six antenna nets, on both banks' ``A_DIN[27]`` slew (0.638 against
+0.595 ns, behind an inverter whose input slews at 1.56 ns), on the spine root's fanout (nine buffers against eight)
+and on off-grid Via4 cuts in the turned banks' strap vias. The flow now has seven spine taps besides the column tap,
+snaps those vias to the grid and buffers slow bank inputs in the column's ECO rounds; the top built again with them
+(variant ``column``) is routed, and its ECO rounds and sign-off come next.
+
 Partition
 ~~~~~~~~~
 

@@ -143,3 +143,50 @@ so ``clock.tcl`` found no read register among the pins' loads and took the earli
 looks through the repeaters when no direct load is a register, and leaves the clock where no register is found.
 Again from the clock tree step, every tap's registers stood between 1.80 and 2.04 ns against the partitions' 1.83 ns,
 and each bank's clock was moved up two levels, to 1.74 ns for bank 0, against its read registers' earliest 1.85 ns.
+
+First ECO round of the column-tap top (coltest-eco)
+---------------------------------------------------
+
+``make eco-top TOP_FLOORPLAN=column TOP_VARIANT=coltest`` at twelve threads on the partition's final views. On
+sign-off's parasitics before repair: setup -0.30 ns (tns -0.84 ns), hold +0.07 ns. The round laid the band's supply
+links, 225 antenna diodes, moved two register clock pins off branch nets and no bank clock; sizing repair reached
++0.051 ns with one cell sized and one pin swap, and no hold buffer was needed. 191 nets were routed again::
+
+    violations after each pass: 552, 507, 52, 50, 5, 5, 0 (after the second pass listed)
+    detailed route 1 h 9 min 20 s (cpu 2 h 53 min); 6 nets over the antenna rule left
+
+Two "guides tiles" passes took most of the time: 23 min 47 s on one thread for 52 to 50 violations, then the
+stubborn-tiles pass took them to 5. The flow's final report read +0.33 ns.
+
+``signoff run --only slack,electrical,antenna,ir -D floorplan=column`` at four threads::
+
+    FAIL  antenna      0 of 1 items passed
+            fail nets: 6 nets break an antenna rule: net9705 on Metal4 at place9705/A (ratio 269.51, at most 200.00), ...
+    FAIL  electrical   15 of 28 items passed
+            fail slew/func/slow_1p08V_125C: 2 pins over; worst u_core.u_correlator.u_bank0.u_macro/A_DIN[27] 0.6376 ns
+            (at most 0.5952), u_core.u_correlator.u_bank1.u_macro/A_DIN[27] 0.6376 ns (at most 0.5952)
+            fail fanout/func/slow_1p08V_125C: 1 pins over; worst clk_spine_root/X 9 (at most 8)
+    PASS  slack        63 of 63 items passed
+    PASS  ir           2 of 2 items passed
+
+Setup +0.012 ns and hold +0.067 ns over every mode and corner, and the static drop within both limits once the
+band's supply links were in. ``A_DIN[27]`` of both banks is driven by one ``inv_1`` whose input, a ``nand2_1``
+driving 168 fF, slews at 1.56 ns: no cell is over its own limit, so repair does not act, and the macro's pin is. The
+top's ECO round now buffers such bank inputs in the column floorplan, as the partition's round does (not yet run).
+The antenna nets are what the next rounds' diodes are for; the fanout is fixed by the seven spine taps above.
+
+Variant column, built again
+---------------------------
+
+The Via4 arrays of the turned banks' pin straps (``bank_straps.tcl``) were centred on their pins, and 256 of the
+2,249 arrays stood off the 5 nm grid, which sign-off's DRC of variant ``coltest`` counted as 1,182,720 off-grid Via4
+cut edges. Each array's centre is now snapped to the manufacturing grid, and none of them is off it (a floorplan of
+variant ``coltest2``). Variant ``column`` was built again from its floorplan with that fix (the build without it is
+kept as ``column-v1``: its detailed route converged to no violations in 14 min 59 s, 2,143,502 um, 122 antenna
+nets, +0.40 ns in the flow's final report). At global route: 0 overflow, setup +0.17 ns and hold +0.09 ns in the
+flow's estimate, as in ``column-v1``.
+Its detailed route converged to no violations in seven passes, 15 min 21 s at twelve threads, with 122 nets over the
+antenna rule; the flow's final report read +0.40 ns. On the finished top, every bank strap via stands on the grid,
+``make check-top-floorplan-final`` meets every target (57.5% outside the partitions, 5,816,007 um2), and
+``check_clock_trunk.tcl`` passes. The routed picture is ``doc/top-route-11.png``. Its first ECO round was started;
+its result is not in this record.

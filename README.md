@@ -47,11 +47,18 @@ three-row south strip with hold cells and routed 26 of those nets around the die
 banks' pins up to 1,050 um below the spine, were clocked 1.2 ns late from the spine's taps, and the top's port
 budgets moved with them (run top-route-11). A column tap on a TopMetal1 drop of the spine now clocks them (commit
 55c0cd0): at the clock tree every tap's registers stand within 0.18 ns of the partitions' 1.83 ns, and the top
-rebuilt on it routes globally at 54% without overflow (+0.20 ns in the flow's estimate, against -0.10 ns without the
-column tap) and detailed-routes to no violations (variant `coltest`, run top-route-11). Its ECO rounds and sign-off
-are not done yet, and `make signoff` still builds the released band at 42%; `TOP_FLOORPLAN=column` selects the
-column floorplan, its partition and its views throughout. These figures come from the runs named, made at commits
-bd21b12 to this one.
+rebuilt on it routes globally at 54% without overflow and detailed-routes to no violations (variant `coltest`, run
+top-route-11). After one ECO round that top passes sign-off's timing in every mode and corner (setup +0.012 ns,
+hold +0.067 ns) and its IR drop limits, and its floorplan check meets every target (57.6% finished, die 5,816,007
+um2, channels 4.80 um); sign-off's die-area goal passes on it. What it still misses, by sign-off run before and after
+that round: six antenna nets, both banks' `A_DIN[27]` at 0.638 ns against 0.595 ns, the spine root's fanout of 9
+against 8, 1,182,720 Via4 cut edges off the 5 nm grid in the turned banks' strap vias, and a partition LEF that
+changed under the build. The last four have fixes committed after it (commits 55c0cd0 to 5323f03: seven spine taps
+besides the column tap, bank strap vias on the grid, bank inputs buffered in the ECO round, a build on the final
+views), of which the last is not yet run. The top has been built again with them through detailed routing (variant
+`column`); its ECO rounds and sign-off are the next step. `make signoff` still builds the released band at 42%;
+`TOP_FLOORPLAN=column` selects the column floorplan, its partition, views and sign-off taps throughout. These
+figures come from the runs named, made at commits bd21b12 to this one.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -88,10 +95,10 @@ planned 17,500. The specification's bound at one lane is 464 cycles.
 Open, by class:
 - Die area and utilization: the top is built at 42% (45.1% finished) against 54%, for the reasons above. In
   `signoff/pending`. The column floorplan is the candidate that stays: its partition passes sign-off at its outline
-  but for the band's recorded wire length, and its top with the column tap is detailed routed at 54%; the top's ECO
-  rounds and sign-off, `signoff run --record` for the new outline, the project's checks on it, the IR taps of
-  `signoff/vtt_top.toml` for its die (the band's today), making it the default and a clean-clone `make signoff` are
-  still to do.
+  but for the band's recorded wire length, and its column-tap top met timing and IR after one ECO round with the
+  misses listed above. Still to do: the ECO rounds and sign-off of variant `column`, `signoff run --record` for the
+  new outline, the project's checks on it (flat timing, clock balance and trunks, scan, MBIST, four-state, EM), making
+  it the default and a clean-clone `make signoff` as release 1.2.
 - Liberty revision: the flow, sign-off and the flat check time the standard cells with the flow platform's Liberty
   (revision 0.1.3). The kit also holds a later revision (0.1.4) whose input pins carry capacitance ranges up to about
   20% above that value; on it the partition's worst lane path reads -0.148 ns flat in func and bist at the slow corner
