@@ -108,12 +108,51 @@ Open, by class:
   27 min 29 s of 34 min 29 s in the column's first round (run top-route-11). It is one detailed-router worker over
   the merged global-route guides of a violation's nets, which the router merges without a size bound; the column's
   global routes hold guides up to 1,346 um long. The router's own flow, not fixed here.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | Verilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
+| `tb/`, `model/` | self-checking testbench of `vtt_top` and its bit-exact reference model |
+| `constraints/` | SDC by level and mode |
+| `flow/` | the Tcl flow library (`flow/lib`) and each level's setup, floorplan, grid, clock and scan scripts, on OpenROAD-flow-scripts |
+| `scripts/` | the project's own checks (scan shift, MBIST and four-state simulations, flat timing, electromigration, clock trunks, floorplans) |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `doc/` | specification, interface, design review, integration notes, own checks |
+| `runs/` | the run table and a record of each run that decided something |
+
+## Building
+
+`make help` lists the targets. Each level is built stage by stage (`make synth-partition` to `finish-partition`,
+`eco-partition`, `views-partition`, and `synth-top` to `finish-top`, `eco-top`, `views-top`), and each stage restarts
+from the last saved database. `make signoff` builds both levels from a clean checkout to GDS and runs `signoff run` on
+each level and the project's own checks. The build folder `build/` is not part of the repository, and a clone starts
+with none. Results repeat at a fixed thread count (`NUM_CORES`), so `make signoff` runs each stage at the count that
+its recorded run used. The partition's placement runs at four threads and its later stages at six. The top's stages
+run at seven threads through global route and at twelve after it. `TOP_FLOORPLAN=column` builds the column
+floorplan at 54% instead of the released band at 42%: its partition (variant `column`, views in
+`build/vtt_partition/views-column`), its top (variant `column` and its ECO rounds) and its sign-off supply taps
+(`-D floorplan=column`).
+
+## Tools
+
+The project needs the installed `signoff` command, which is the project's sign-off (only SIGNOFF PASS is signed off),
+OpenROAD with OpenROAD-flow-scripts, Yosys with its built-in `read_slang`, Verilator, Icarus Verilog, KLayout and the IHP
+SG13G2 kit.
+
+## Test command
+
+    .ci/run
+
+It runs `make ci`, which covers:
 - the top's design, bench, coverage and mutant checks, and the partition's design and bench checks
 - the partition through global placement with its stage checks (unconstrained endpoint, unmatched constraint, illegal
   macro, unconnected supply), and the floorplan and scan check with its failing case
 - `signoff run --early` on both levels
 
-It passed in 4 min 6 s on a clean clone of commit 217927f, with an empty HOME and no build folder, beside a top
-placement at twelve threads (3 min 14 s on 2c6f6d5, 196 seconds on commit 458502e on an otherwise idle machine). Until commit 170b247
+It passed in 3 min 58 s on a clean clone of commit 7d16c2b, with an empty HOME and no build folder, beside a top ECO
+round at twelve threads (4 min 14 s on b138199, 4 min 6 s on 217927f, 196 seconds on commit 458502e on an otherwise
+idle machine). Until commit 170b247
 the build folder's link was part of the repository. Every clone, CI's included, therefore shared one build folder, and
 earlier CI times did not start from an empty build.
