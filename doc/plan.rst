@@ -1145,8 +1145,10 @@ limits once the band's supply links are in, its die-area goal and the project's 
 variant ``coltest``). That build still missed on six antenna nets, on both banks' ``A_DIN[27]`` slew (0.638 against
 0.595 ns, behind an inverter whose input slews at 1.56 ns), on the spine root's fanout (nine buffers against eight)
 and on off-grid Via4 cuts in the turned banks' strap vias. The flow now has seven spine taps besides the column tap,
-snaps those vias to the grid and buffers slow bank inputs in the column's ECO rounds; the top built again with them
-(variant ``column``) is routed, and its ECO rounds and sign-off come next.
+snaps those vias to the grid and buffers slow bank inputs in the column's ECO rounds. The top built again with them
+(variant ``column``) cleared those misses in its first ECO round and then read setup -0.039 ns on two endpoints,
+recovery -0.106 ns on 14 tracker reset pins (the round holds the reset tree), one pin at 344 fF and seven antenna
+nets; its later rounds and sign-off come next.
 
 Partition
 ~~~~~~~~~

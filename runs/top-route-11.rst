@@ -188,5 +188,35 @@ flow's estimate, as in ``column-v1``.
 Its detailed route converged to no violations in seven passes, 15 min 21 s at twelve threads, with 122 nets over the
 antenna rule; the flow's final report read +0.40 ns. On the finished top, every bank strap via stands on the grid,
 ``make check-top-floorplan-final`` meets every target (57.5% outside the partitions, 5,816,007 um2), and
-``check_clock_trunk.tcl`` passes. The routed picture is ``doc/top-route-11.png``. Its first ECO round was started;
-its result is not in this record.
+``check_clock_trunk.tcl`` passes. The routed picture is ``doc/top-route-11.png``.
+
+First ECO round of variant column (column-eco)
+----------------------------------------------
+
+``make eco-top TOP_FLOORPLAN=column`` at twelve threads. On sign-off's parasitics before repair: setup -0.11 ns,
+hold +0.03 ns; after the round's clock and port steps -0.34 ns and -0.05 ns. It put in 223 antenna diodes, buffered
+the two bank inputs over 0.417 ns (both banks' ``A_DIN[27]``), held 586 reset tree nets, repaired setup to +0.083 ns
+(six cells sized, two pin swaps) and put in one hold buffer. 225 nets were routed again::
+
+    violations after each pass: 5966, 599, 512, 77, 50, 50, 0
+    detailed route 32 min 23 s (cpu 1 h 59 min), 2,147,741 um; 7 nets over the antenna rule left
+
+The first "guides tiles" pass took 11 min 16 s. The flow's final report read +0.30 ns.
+
+``signoff run --only slack,electrical,antenna,ir -D floorplan=column`` at twelve threads::
+
+    FAIL  antenna      0 of 1 items passed
+            fail nets: 7 nets break an antenna rule: _02504_ on Metal5 at _22151_/A (ratio 365.44, at most 200.00), ...
+    FAIL  electrical   21 of 28 items passed
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout12047/X 344.1 fF (at most 300)
+    FAIL  slack        59 of 63 items passed
+            fail recovery/func/slow_1p08V_125C: -0.10607 ns (at least 0), u_reset_sync.second_stage$_DFF_PN0_/Q to
+            u_core.u_tracker.integrator[6][12]$_DFFE_PN0P_/RESET_B; 14 of 3075 endpoints miss, by 1.043 ns in all
+            fail setup/func/slow_1p08V_125C: -0.038787 ns (at least 0), u_core.u_tracker.request_line[0]$_DFF_PN0_/Q
+            to u_core.u_scheduler.pending_slope[1][15]$_DFF_PN0_/D; 2 of 6927 endpoints miss, by 0.0479 ns in all
+    PASS  ir           2 of 2 items passed
+
+Hold +0.080 ns. The bank input slews and the spine root's fanout, which failed on ``coltest-eco``, pass. Left after
+one round: setup -0.039 ns on two scheduler endpoints, recovery -0.106 ns on 14 tracker reset pins, which the round
+cannot repair since it holds the reset tree's nets, one fanout buffer at 344 fF and seven antenna nets. The later
+rounds of ``make signoff``'s chain (three more) were not run in this record.

@@ -55,8 +55,10 @@ that round: six antenna nets, both banks' `A_DIN[27]` at 0.638 ns against 0.595 
 against 8, 1,182,720 Via4 cut edges off the 5 nm grid in the turned banks' strap vias, and a partition LEF that
 changed under the build. The last four have fixes committed after it (commits 55c0cd0 to 5323f03: seven spine taps
 besides the column tap, bank strap vias on the grid, bank inputs buffered in the ECO round, a build on the final
-views), of which the last is not yet run. The top has been built again with them through detailed routing (variant
-`column`); its ECO rounds and sign-off are the next step. `make signoff` still builds the released band at 42%;
+views). The top built again with them (variant `column`) routes to no violations in 15 min 21 s, and after its
+first ECO round sign-off finds its bank slews, root fanout and IR clean, hold +0.080 ns, and setup -0.039 ns on two
+endpoints, recovery -0.106 ns on 14 reset pins that the round's held reset tree leaves alone, one pin at 344 fF and
+seven antenna nets (run top-route-11). Its later ECO rounds and whole sign-off are the next step. `make signoff` still builds the released band at 42%;
 `TOP_FLOORPLAN=column` selects the column floorplan, its partition, views and sign-off taps throughout. These
 figures come from the runs named, made at commits bd21b12 to this one.
 
