@@ -93,3 +93,6 @@ top-route-9,vtt_top,global route with TopMetal1 shut over the banks (variant ban
 partition-route-10,vtt_partition,signoff of the partition at the column outline (variant column-eco),-0.043,-0.043,0.041,,,1128648,SIGNOFF FAIL: one lane endpoint setup; 6 capacitance pins over (fanout buffers to 388 fF); record's wire length from the released outline; 53.3% utilization; 24.63 mW
 top-grt-18,vtt_top,column floorplan revision 3 on the partition's own views with TopMetal1 shut over the banks (variant col54r3),-0.392,,,0,,5816007,slack with one corner loaded on the global routes (correlator line totals); partition views of run partition-route-10; detailed route started
 top-route-10,vtt_top,detailed route of the column floorplan at 54% (variant col54r3),,,,0,0,5816007,converged in the sixth pass in 15 min 44 s at twelve threads; 2247479 um of wire; 119 antenna nets left to the ECO rounds
+partition-route-11,vtt_partition,signoff of the partition at the column outline built again from synthesis at d525d25 with the corrected ECO round (variant column-eco),0.098,0,0.041,,0,1128648,SIGNOFF FAIL on record alone (the band partition's recorded wire length); 29 passed; 53.3%; 24.63 mW; 1076900 um of wire
+top-route-11,vtt_top,column floorplan with the column tap (variant coltest) after one ECO round,0.012,,0.067,0,,5816007,sign-off slack and IR pass (DRC not run after the round; before it off-grid strap vias); 6 antenna nets; A_DIN[27] slew 0.638 ns; spine root fanout 9; die-area goal met
+top-route-11,vtt_top,column floorplan with all fixes (variant column) after one ECO round,-0.039,,0.080,0,,5816007,recovery -0.106 ns on 14 reset pins; one pin at 344 fF; 7 antenna nets; IR; bank slews and root fanout pass; DRC and later rounds not run
