@@ -458,6 +458,29 @@ if {$::env(VTT_TOP_FLOORPLAN) eq "column"} {
       -buffer_name eco_bank_pin_buffer -net_name eco_bank_pin_net
   }
   puts [format "eco: %d bank inputs over %.3f ns buffered" [llength $slow_bank_pins] $bank_slew_target]
+
+  # RESET TREE SIZING
+  # Global placement's repair strung the column's reset from the synchronizer in the west group to the drift tracker
+  # as a chain of eleven buf_1 over 1.2 mm, 7.2 ns from the synchronizer's output to an integrator's reset pin, with
+  # stages up to 1.03 ns at 175 fF. With the tree held through repair, the first round left a recovery miss of
+  # -0.106 ns on 14 integrator pins (run top-route-11). Every buf_1 and buf_2 on a recovery path under the setup
+  # margin is made a buf_4 here. The tree's nets stay held from repair; the sized cells' nets are routed again as
+  # their masters changed.
+  set reset_sized {}
+  foreach path [find_timing_paths -path_group asynchronous -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)] {
+    foreach point [get_property $path points] {
+      set inst [[sta::sta_to_db_pin [get_property $point pin]] getInst]
+      if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2} && [$inst getName] ni $reset_sized} {
+        lappend reset_sized [$inst getName]
+      }
+    }
+  }
+  foreach name $reset_sized {
+    replace_cell $name sg13g2_buf_4
+  }
+  puts "eco: [llength $reset_sized] reset tree buffers on recovery paths under the margin made buf_4"
+  report_checks -path_group asynchronous -path_delay max -format end -group_path_count 3
 }
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10 -verbose
