@@ -255,6 +255,12 @@ proc vtt_band_supply_links {} {
     }
     # A jog is at least TopMetal2's minimum width tall.
     set jog_bottom [expr {min($strap_bottom, $top - [$top_metal2 getWidth] - [vtt_band_um 0.1])}]
+    # Links and their TopMetal1 straps stay within the length of the net's band straps, so that every cut lands on a
+    # strap. Unbounded, the east end's VDD strap of the column floorplan moved six cut pitches east, past the straps'
+    # end at 4,819.20 um and the die's edge at 4,823.28 um, and its cuts' TopMetal2 left 135 TM2.b and 46 TM2.a
+    # markers in sign-off's DRC (run top-route-12).
+    set strap_x0 [tcl::mathfunc::max {*}[lmap strap $straps {lindex $strap 0}]]
+    set strap_x1 [tcl::mathfunc::min {*}[lmap strap $straps {lindex $strap 2}]]
     foreach pin $pins {
       lassign $pin px0 px1 pin_top owner
       if {$owner ne $name} {
@@ -283,6 +289,9 @@ proc vtt_band_supply_links {} {
       set chosen ""
       foreach span $spans {
         lassign $span x0 x1 span_columns
+        if {$x0 < $strap_x0 || $x1 > $strap_x1} {
+          continue
+        }
         if {![vtt_band_clear $metal2_boxes $x0 [expr {$bottom + [vtt_band_um 1.0]}] $x1 \
             [expr {$top - [vtt_band_um 1.0]}] $metal2_space $name]} {
           continue
@@ -291,6 +300,9 @@ proc vtt_band_supply_links {} {
           set shift [expr {$away * $step * [vtt_band_um 1.96]}]
           set s0 [expr {$x0 + $shift}]
           set s1 [expr {$x1 + $shift}]
+          if {$s0 < $strap_x0 || $s1 > $strap_x1} {
+            break
+          }
           set j0 [expr {min($x0, $s0)}]
           set j1 [expr {max($x1, $s1)}]
           if {$step > 0 && ![vtt_band_clear $metal2_boxes $j0 $jog_bottom $j1 [expr {$top - [vtt_band_um 1.0]}] \
