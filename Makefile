@@ -35,10 +35,10 @@ help:
 PARTITION_WORK = $(CURDIR)/build/vtt_partition
 PARTITION_CONFIG = $(CURDIR)/flow/vtt_partition/config.mk
 
-# The column floorplan of the top (doc/plan.rst) takes a narrower, taller partition of the same area, built in a
-# variant of its own (PARTITION_SHAPE=column); PARTITION_SHAPE=band, the default, builds the partition of release 1.1.
+# The column floorplan of the top (doc/plan.rst), the default, takes a narrower, taller partition of the same area,
+# built in a variant of its own (PARTITION_SHAPE=column); PARTITION_SHAPE=band builds the partition of release 1.1.
 # The shape follows the top's floorplan (TOP_FLOORPLAN, flow/vtt_top/top.mk) unless set.
-TOP_FLOORPLAN ?= band
+TOP_FLOORPLAN ?= column
 PARTITION_SHAPE ?= $(TOP_FLOORPLAN)
 export VTT_PARTITION_SHAPE = $(PARTITION_SHAPE)
 PARTITION_COLUMN_DIE_WIDTH = 1085.76

@@ -14,18 +14,18 @@ vtt_partition,bench_storm_cycles,10011
 vtt_partition,bench_storm_end_ns,229875
 vtt_partition,bench_storm_event_spacing,709
 vtt_partition,bench_storm_start_ns,144855
-vtt_partition,cell_area_um2,272283
-vtt_partition,core_area_um2,1.11132e+06
-vtt_partition,die_area_um2,1.12753e+06
+vtt_partition,cell_area_um2,273838
+vtt_partition,core_area_um2,1.11251e+06
+vtt_partition,die_area_um2,1.12865e+06
 vtt_partition,excepted_endpoints,0
 vtt_partition,exceptions,4
-vtt_partition,hold_slack_ns,0.030152
+vtt_partition,hold_slack_ns,0.040803
 vtt_partition,period_ns,8.4918
-vtt_partition,power_mw,24.9986
-vtt_partition,setup_slack_ns,0.095924
+vtt_partition,power_mw,24.6312
+vtt_partition,setup_slack_ns,0.098128
 vtt_partition,synth_cells,15819
 vtt_partition,timed_endpoints,13338
-vtt_partition,wire_length_um,1.04809e+06
+vtt_partition,wire_length_um,1.07693e+06
 vtt_top,bench_clear_cycles,515
 vtt_top,bench_correction_cycles,459
 vtt_top,bench_corrections_completed,23
@@ -41,16 +41,16 @@ vtt_top,bench_storm_cycles,10011
 vtt_top,bench_storm_end_ns,229875
 vtt_top,bench_storm_event_spacing,709
 vtt_top,bench_storm_start_ns,144855
-vtt_top,cell_area_um2,434191
-vtt_top,core_area_um2,6.13837e+06
-vtt_top,die_area_um2,6.18636e+06
-vtt_top,excepted_endpoints,6952
+vtt_top,cell_area_um2,423445
+vtt_top,core_area_um2,5.76948e+06
+vtt_top,die_area_um2,5.81601e+06
+vtt_top,excepted_endpoints,6978
 vtt_top,exceptions,18
-vtt_top,hold_slack_ns,0.080367
+vtt_top,hold_slack_ns,0.079443
 vtt_top,max_delays_ns,53
 vtt_top,period_ns,8.4918
-vtt_top,power_mw,150.365
-vtt_top,setup_slack_ns,0.137684
+vtt_top,power_mw,145.386
+vtt_top,setup_slack_ns,0.054067
 vtt_top,synth_cells,20929
-vtt_top,timed_endpoints,30669
-vtt_top,wire_length_um,2.54743e+06
+vtt_top,timed_endpoints,30673
+vtt_top,wire_length_um,2.15647e+06

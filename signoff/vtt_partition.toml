@@ -1,9 +1,10 @@
 include = "signoff/vtt_partition.limits.toml"
 design = "designs/vtt_partition.json"
 
-# The ECO round's variant (make eco-partition) is the partition's final database.
+# The ECO round's variant (make eco-partition) is the partition's final database: column-eco at the column
+# floorplan's outline (the default), eco at release 1.1's band outline.
 [vars]
-results = "build/vtt_partition/results/ihp-sg13g2/vtt_partition/eco"
+results = "build/vtt_partition/results/ihp-sg13g2/vtt_partition/column-eco"
 
 [files]
 synth = "$results/1_2_yosys.v"

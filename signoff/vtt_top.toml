@@ -1,12 +1,12 @@
-# The floorplan's own part (its supply taps) comes from signoff/vtt_top_FLOORPLAN.toml: band (release 1.1, the
-# default) or column (-D floorplan=column).
+# The floorplan's own part (its supply taps) comes from signoff/vtt_top_FLOORPLAN.toml: column (the default, at the
+# specification's 54%) or band (release 1.1 at 42%, -D floorplan=band with its own results and views).
 include = ["signoff/vtt_top.limits.toml", "signoff/vtt_top_$floorplan.toml"]
 design = "design.json"
 
 [vars]
-floorplan = "band"
-results = "build/vtt_top/results/ihp-sg13g2/vtt_top/base-eco4"
-partition_views = "build/vtt_partition/views"
+floorplan = "column"
+results = "build/vtt_top/results/ihp-sg13g2/vtt_top/column-eco4"
+partition_views = "build/vtt_partition/views-column"
 
 [files]
 synth = "$results/1_2_yosys.v"

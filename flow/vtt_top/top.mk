@@ -3,16 +3,15 @@ TOP_WORK = $(CURDIR)/build/vtt_top
 TOP_CONFIG = $(CURDIR)/flow/vtt_top/config.mk
 
 # FLOORPLANS
-# TOP_FLOORPLAN=column stands both banks turned in a column between P1 and P2, under one band over the
+# TOP_FLOORPLAN=column, the default, stands both banks turned in a column between P1 and P2, under one band over the
 # whole length, with the partition narrowed to 1,085.76 um (doc/plan.rst, top floorplan). It is built at the
 # specification's 54% in variant column, with its own provisional abstract, the obstruction pulled back from the pin
 # edges as in the partition's own views, and the global router's Metal5 kept whole over the banks (TOP_FULL_METAL5=1,
 # fastroute.tcl).
-# TOP_FLOORPLAN=band, the default until the column is signed off, is release 1.1's floorplan, in variant base: every top cell in the north band above the
-# partitions, both banks at its top. At 54% that band is 234 um high, and global routing overflowed over both banks,
+# TOP_FLOORPLAN=band is release 1.1's floorplan, in variant base: every top cell in the north band above the partitions, both banks at its top. At 54% that band is 234 um high, and global routing overflowed over both banks,
 # where only Metal5 runs east-west (runs top-grt-9 to top-grt-11); at 42% it is 268 um and leaves 77 um under each
 # bank, and global routing ends without overflow (run top-grt-12).
-TOP_FLOORPLAN ?= band
+TOP_FLOORPLAN ?= column
 ifeq ($(TOP_FLOORPLAN),column)
 TOP_VARIANT ?= column
 TOP_UTILIZATION ?= 54
