@@ -194,21 +194,27 @@ proc holding {kind net layer x0 y0 x1 y1} {
 }
 
 # The cuts of each via array that meets the box between two nodes. The two nodes of a via can stand apart, each on
-# the nearest node of its own wire, so the array lies somewhere between them.
+# the nearest node of its own wire, so the array lies somewhere between them, and every bin under that box is
+# searched. With the nodes' own bins alone, two TopVia2 arrays of the column floorplan's bank grid, in the bin at the
+# corner between their nodes' bins, were not found (run top-route-12).
 proc crossing {net layer x0 y0 x1 y1} {
-  set size [expr {round($::bin_size * $::dbu)}]
   set left [expr {min($x0, $x1)}]
   set right [expr {max($x0, $x1)}]
   set bottom [expr {min($y0, $y1)}]
   set top [expr {max($y0, $y1)}]
   set found {}
-  foreach key [lsort -unique [list via/$net/$layer/[expr {$x0 / $size}],[expr {$y0 / $size}] \
-                                   via/$net/$layer/[expr {$x1 / $size}],[expr {$y1 / $size}]]] {
+  set seen {}
+  foreach bin [bins $left $bottom $right $top] {
+    set key via/$net/$layer/$bin
     if {![dict exists $::shapes $key]} {
       continue
     }
     foreach shape [dict get $::shapes $key] {
       lassign $shape xmin ymin xmax ymax cuts
+      if {[dict exists $seen $shape]} {
+        continue
+      }
+      dict set seen $shape 1
       if {$xmin <= $right && $xmax >= $left && $ymin <= $top && $ymax >= $bottom} {
         lappend found $cuts
       }

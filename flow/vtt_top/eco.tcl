@@ -312,6 +312,39 @@ proc vtt_bank_read_registers {inst} {
   return [lsort -unique $registers]
 }
 
+# The late arrival of a pin is its slow corner's. In the column floorplan a bank's lead is also taken on the early
+# arrivals, which are the fast corner's: the fourth round of run top-route-12 left bank 1 0.032 ns ahead of its read
+# registers at the slow corner and 0.0005 ns behind them at the fast corner, where make check-clock-balance failed.
+proc vtt_early_arrival {pin} {
+  return [tcl::mathfunc::min {*}[get_property $pin arrival_min_rise]]
+}
+proc vtt_bank_leads {bank_pin register_pins} {
+  set late_bank [vtt_arrival $bank_pin]
+  set late {}
+  set early {}
+  foreach pin $register_pins {
+    lappend late [expr {[vtt_arrival $pin] - $late_bank}]
+  }
+  set leads [list [tcl::mathfunc::min {*}$late]]
+  if {$::env(VTT_TOP_FLOORPLAN) eq "column"} {
+    set early_bank [vtt_early_arrival $bank_pin]
+    foreach pin $register_pins {
+      lappend early [expr {[vtt_early_arrival $pin] - $early_bank}]
+    }
+    lappend leads [tcl::mathfunc::min {*}$early]
+  }
+  return $leads
+}
+proc vtt_buffer_delays {buffer} {
+  set input [get_pins [$buffer getName]/A]
+  set output [get_pins [$buffer getName]/X]
+  set delays [list [expr {[vtt_arrival $output] - [vtt_arrival $input]}]]
+  if {$::env(VTT_TOP_FLOORPLAN) eq "column"} {
+    lappend delays [expr {[vtt_early_arrival $output] - [vtt_early_arrival $input]}]
+  }
+  return $delays
+}
+
 proc vtt_early_bank_clocks {block} {
   set moved 0
   foreach inst [$block getInsts] {
@@ -325,17 +358,14 @@ proc vtt_early_bank_clocks {block} {
     }
     set name [$inst getName]
     set bank [vtt_arrival [get_pins $name/A_CLK]]
-    set earliest ""
-    foreach register $registers {
-      set arrival [vtt_arrival [get_pins [$register getName]/CLK]]
-      if {$earliest eq "" || $arrival < $earliest} {
-        set earliest $arrival
-      }
-    }
+    set register_pins [lmap register $registers {get_pins [$register getName]/CLK}]
+    set earliest [tcl::mathfunc::min {*}[lmap pin $register_pins {vtt_arrival $pin}]]
+    # The bank's lead on its earliest read register, late arrivals first and then (column) early ones
+    set leads [vtt_bank_leads [get_pins $name/A_CLK] $register_pins]
     set predicted $bank
     set net [$clock getNet]
     set target $net
-    for {set level 0} {$level < 3 && $predicted > $earliest - 0.01} {incr level} {
+    for {set level 0} {$level < 3 && [tcl::mathfunc::min {*}$leads] < 0.01} {incr level} {
       set driver [$target getFirstOutput]
       if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
         break
@@ -345,20 +375,22 @@ proc vtt_early_bank_clocks {block} {
       if {$input eq "NULL" || [$input isSpecial]} {
         break
       }
-      set skipped [expr {[vtt_arrival [get_pins [$buffer getName]/X]] - [vtt_arrival [get_pins [$buffer getName]/A]]}]
-      set predicted [expr {$predicted - $skipped}]
+      set skipped [vtt_buffer_delays $buffer]
+      set predicted [expr {$predicted - [lindex $skipped 0]}]
+      set leads [lmap lead $leads delay $skipped {expr {$lead + $delay}}]
       set target $input
     }
     if {$target eq $net} {
-      puts [format "eco: %s clock at %.3f ns, its %d read registers from %.3f ns, unchanged" $name $bank \
-        [llength $registers] $earliest]
+      puts [format "eco: %s clock at %.3f ns, its %d read registers from %.3f ns, leads %s, unchanged" $name $bank \
+        [llength $registers] $earliest [lmap lead $leads {format %.3f $lead}]]
       continue
     }
     $clock disconnect
     $clock connect $target
     incr moved
-    puts [format "eco: %s clock at %.3f ns, its %d read registers from %.3f ns; moved from %s to %s, about %.3f ns" \
-      $name $bank [llength $registers] $earliest [$net getName] [$target getName] $predicted]
+    puts [format "eco: %s clock at %.3f ns, its %d read registers from %.3f ns; moved from %s to %s, about %.3f ns, leads %s" \
+      $name $bank [llength $registers] $earliest [$net getName] [$target getName] $predicted \
+      [lmap lead $leads {format %.3f $lead}]]
   }
   return $moved
 }
