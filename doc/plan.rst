@@ -886,7 +886,8 @@ bank. Every placement tried put about 440 nets across each column, and global ro
 10,627 (runs top-grt-9 to top-grt-11). Fences per unit in the placer were tried as well and failed (run top-place-10).
 The top is therefore built on the same band at 42%, the highest utilization tried that routes. The die is 4,959.36 x
 1,239.84 um, the band is 268.38 um high with 77 um under each bank, and the channels are 29.76 um (62 sites). Global
-routing ends without overflow (runs top-grt-12 and top-route-3). The 54% outline stays open in ``signoff/pending``.
+routing ends without overflow (runs top-grt-12 and top-route-3). That band is release 1.1's floorplan; the column
+floorplan below replaced it at 54%.
 
 We also counted a band with a bank at each end, so that no bank column lies between the logic and most of its
 partitions, and did not build it. Each bank has 217 signal nets (129 of its 346 signal pins are tied), spread evenly
@@ -1148,7 +1149,20 @@ and on off-grid Via4 cuts in the turned banks' strap vias. The flow now has seve
 snaps those vias to the grid and buffers slow bank inputs in the column's ECO rounds. The top built again with them
 (variant ``column``) cleared those misses in its first ECO round and then read setup -0.039 ns on two endpoints,
 recovery -0.106 ns on 14 tracker reset pins (the round holds the reset tree), one pin at 344 fF and seven antenna
-nets; its later rounds and sign-off come next.
+nets.
+
+The recovery miss came from the reset tree that global placement's repair built: the synchronizer stands in the west
+group, and the reset reached the drift tracker through an ``a21o_2`` and eleven ``buf_1`` over 1.2 mm, 7.2 ns from
+the synchronizer's output. The column's ECO rounds now make every ``buf_1`` and ``buf_2`` on a recovery path under
+the setup margin a ``buf_4`` before the reset tree is held (twelve buffers, +0.58 ns on the same parasitics). Three
+more faults showed only at the whole sign-off and the project's checks of the fourth round (run top-route-12): the
+band's supply link over P3's east-most VDD pin had moved its TopMetal1 strap past the TopMetal2 straps' end and the
+die's edge (sign-off's DRC, TM2.a and TM2.b), so links now stay within their straps' length; bank 1 was clocked
+0.0005 ns after its read registers at the fast corner while 0.03 ns before them at the slow corner, so the column's
+bank step now takes the early arrivals as well; and the project's electromigration check missed two via arrays of
+the turned banks' grid that lay in a bin between their nodes' bins. With those fixes the column is the floorplan of
+``make signoff`` (``TOP_FLOORPLAN=column``, the default since commit 21e2ab2), and the band of release 1.1 is built
+with ``TOP_FLOORPLAN=band``.
 
 Partition
 ~~~~~~~~~

@@ -14,12 +14,12 @@ top-place-5,vtt_top,place,0.01,0.00,-0.12,,,373652,partition's real abstract (10
 partition-signoff-5,vtt_partition,sign-off,-0.062,,-0.001,0,0,269095,sign-off on run 5: DRC LVS routing and IR pass; slew 0.69 ns at A_DIN; port skew 0.86 ns; output hold -0.001 ns at fast
 partition-cts-6,vtt_partition,global route (stopped),-0.02,,0.08,,,244314,outline for 53% routed (50.7% placed); trunk on Metal5 blocked clock nets held to Metal4-Metal5 in global route
 top-grt-1,vtt_top,global route (trial),,,,36075,,,placement top-place-5; 17684 of the overflow over the partitions from scan links stitched across them; 536 in the north channel
-top-place-6,vtt_top,place,-0.03,-0.03,-0.11,,,374668,outline height to the nearest row (54.5%); chains stitched along the west column, channel and central region; ideal clocks
+top-place-6,vtt_top,place,-0.03,-0.03,-0.11,,,374668,"outline height to the nearest row (54.5%); chains stitched along the west column, channel and central region; ideal clocks"
 top-grt-2,vtt_top,global route (trial),,,,38724,,,placement top-place-6; 19415 of the overflow over the partitions on host_wdata/host_addr/host_rdata nets; 688 in the north channel; spine kept special and unrouted by the router
 top-grt-3,vtt_top,global route (trial),,,,22755,,,placement top-place-6; obstruction pulled back from the pin edge 33162; lower upper-layer adjustments 22755; 441 nets across the channel at x 1090 against about 265 tracks
 top-place-7,vtt_top,place,0.02,0.00,,,,371968,partition views of run 6 (1018.08 x 1107.54 um); outline for 41% (north channel 117.18 um); ideal clocks
 top-grt-4,vtt_top,global route (trial),,,,265,,,placement top-place-7; obstruction clear of the pin-edge row; lower upper-layer adjustments; left: bank 1 tie-high nets under partition 2 and the broadcast at x 2000
-top-cts-1,vtt_top,clock tree (incomplete),0.04,,0.06,,,,with -clk_nets clk_top only (no tree on the gated clocks, pclk, tck); placement top-place-7; latency balancing tries to put delay cells in front of the partitions on the dont_touch spine (ODB-0372)
+top-cts-1,vtt_top,clock tree (incomplete),0.04,,0.06,,,,"with -clk_nets clk_top only (no tree on the gated clocks, pclk, tck); placement top-place-7; latency balancing tries to put delay cells in front of the partitions on the dont_touch spine (ODB-0372)"
 partition-route-7,vtt_partition,sign-off,-0.107,,0.074,0,,272634,clock balance passes port skew; 53.2% finished; trunk re-laid after routing shorts 19 nets (routing and LVS); one slew miss 0.623 ns
 top-cts-2,vtt_top,clock tree,0.04,,0.10,,,,partition clk pins off the spine for the tree step; every clock built; top registers 1.0 ns after the partition registers; banks 0.09 and 0.13 ns after their read registers; global route stopped unconverged
 top-grt-5,vtt_top,global route (trial),,,,165,,,after the tree on the 41% outline; 1749 overflow at 0.3/0.1 adjustments and 165 at 0.15/0.05; channel corner at x 1750-2250 and partition south pins
@@ -40,10 +40,10 @@ top-grt-10,vtt_top,global route (stopped),0.00,0.00,0.10,6778,,,bank grid Metal5
 top-place-10,vtt_top,place (stopped),,,,,,,power-domain unit fences: GPL-0301 at 151% and thousands of cells over the banks and partitions; dropped
 top-grt-11,vtt_top,global route (stopped),-4.21,,0.10,10627,,,54% band with the west end kept free beyond a 350 um pocket; stopped at iteration 20; overflow in both bank columns
 partition-route-9,vtt_partition,sign-off,0.096,0.00,0.030,0,0,1127526,band outline 1183.68 x 952.56; first build failed routing and lvs on a trunk short at the root buffer; rebuilt from the tree: SIGNOFF PASS 29 checks; power 24.93 mW and IR 0.071% over the storm window
-top-grt-12,vtt_top,global route,-2.09,-73.91,0.10,0,,,band at 42% (variant band42, die 4959.36 x 1239.84): no overflow; rebuffer chains removed; repair at global route sizes and swaps only; wire buffers over partitions legalized within 1000 x 600 um
+top-grt-12,vtt_top,global route,-2.09,-73.91,0.10,0,,,"band at 42% (variant band42, die 4959.36 x 1239.84): no overflow; rebuffer chains removed; repair at global route sizes and swaps only; wire buffers over partitions legalized within 1000 x 600 um"
 top-route-3,vtt_top,global route,-0.86,-25.85,-1.07,0,,,rebuilt at 42% with 29.76 um channels; legalization after repair moved cells up to 477 um (-0.35 before it; -1.63 after); second repair after legalization; flow hold mixes corners (fast corner alone +0.10 in the probe)
 top-route-3-d62,vtt_top,global route (stopped),-0.42,,0.10,,,,PLACE_DENSITY 0.62 probe: -0.73 after placement and -0.42 after the tree; global route needed congestion iterations; stopped and dropped
-top-route-3,vtt_top,route (sign-off timing checks),-2.835,-122.4,0.065,0,2,6148813,route without antenna rounds: 0 router violations; sign-off: 2 spine/supply shorts on Metal4, 175 antenna nets, 40 slew and 31 capacitance pins, port skew 0.869 ns, recovery -0.236 ns
+top-route-3,vtt_top,route (sign-off timing checks),-2.835,-122.4,0.065,0,2,6148813,"route without antenna rounds: 0 router violations; sign-off: 2 spine/supply shorts on Metal4, 175 antenna nets, 40 slew and 31 capacitance pins, port skew 0.869 ns, recovery -0.236 ns"
 top-signoff-4,vtt_top,sign-off,-2.835,-122.4,0.065,0,2,6148813,SIGNOFF FAIL 21 passed; failed routing (2 spine/supply shorts) antenna (175) ir (on the shorted grid) drc (2 NW.b1) lvs (VDD-VSS-clk_spine) clocks (port skew 0.869); open slack electrical goals
 top-route-4-base,vtt_top,route (reference),,,,,0,,old tap averaging and old layer adjustments: global route -1.25 ns after three repair rounds; detailed route 0 violations in 50 min with 141 antenna nets; its ECO round (318 diodes) routed clean then stood at 69 violations for over an hour after an in-session antenna repair and was stopped
 top-route-4-grt,vtt_top,global route (scratch),-0.81,-49.7,,0,,,first global route alone from the clk clock tree: 56 band nets below the band at Metal3 0.15 / Metal5 0.05 (-12.09 ns); 19 at 0.10 / 0.05 (-2.51 ns); none at 0.10 / 0 (-0.81 ns)
@@ -96,3 +96,5 @@ top-route-10,vtt_top,detailed route of the column floorplan at 54% (variant col5
 partition-route-11,vtt_partition,signoff of the partition at the column outline built again from synthesis at d525d25 with the corrected ECO round (variant column-eco),0.098,0,0.041,,0,1128648,SIGNOFF FAIL on record alone (the band partition's recorded wire length); 29 passed; 53.3%; 24.63 mW; 1076900 um of wire
 top-route-11,vtt_top,column floorplan with the column tap (variant coltest) after one ECO round,0.012,,0.067,0,,5816007,sign-off slack and IR pass (DRC not run after the round; before it off-grid strap vias); 6 antenna nets; A_DIN[27] slew 0.638 ns; spine root fanout 9; die-area goal met
 top-route-11,vtt_top,column floorplan with all fixes (variant column) after one ECO round,-0.039,,0.080,0,,5816007,recovery -0.106 ns on 14 reset pins; one pin at 344 fF; 7 antenna nets; IR; bank slews and root fanout pass; DRC and later rounds not run
+top-route-12,vtt_top,column floorplan: ECO rounds 2 to 4 on the first round of top-route-11 (chain A) and sign-off,0.054,,0.079,0,181,5816010,SIGNOFF FAIL on drc (a band supply link past the straps' end at the east edge: 46 TM2.a and 135 TM2.b) and goals (the die-area pending row to remove); the project's clock balance (bank 1 0.0005 ns late at the fast corner) and EM (two via arrays not found by the check) failed
+top-route-12,vtt_top,column floorplan: all four ECO rounds again with the link; bank clock and EM check fixes (chain B) and sign-off,0.073,,0.080,0,0,5816010,SIGNOFF PASS vtt_top: 30 passed; IR 0.44%; 145.39 mW; 2156760 um of wire; first round's route 38 min 7 s of which 30 min 30 s in the guides-tiles passes

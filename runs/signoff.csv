@@ -41,16 +41,16 @@ vtt_top,bench_storm_cycles,10011
 vtt_top,bench_storm_end_ns,229875
 vtt_top,bench_storm_event_spacing,709
 vtt_top,bench_storm_start_ns,144855
-vtt_top,cell_area_um2,423445
+vtt_top,cell_area_um2,423439
 vtt_top,core_area_um2,5.76948e+06
 vtt_top,die_area_um2,5.81601e+06
-vtt_top,excepted_endpoints,6978
+vtt_top,excepted_endpoints,6976
 vtt_top,exceptions,18
-vtt_top,hold_slack_ns,0.079443
+vtt_top,hold_slack_ns,0.080013
 vtt_top,max_delays_ns,53
 vtt_top,period_ns,8.4918
-vtt_top,power_mw,145.386
-vtt_top,setup_slack_ns,0.054067
+vtt_top,power_mw,145.392
+vtt_top,setup_slack_ns,0.073143
 vtt_top,synth_cells,20929
-vtt_top,timed_endpoints,30673
-vtt_top,wire_length_um,2.15647e+06
+vtt_top,timed_endpoints,30672
+vtt_top,wire_length_um,2.15676e+06

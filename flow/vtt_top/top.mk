@@ -193,8 +193,9 @@ early-top:
 image-top:
 	QT_QPA_PLATFORM=offscreen VTT_ODB=$(TOP_RESULTS)/3_place.odb VTT_IMAGE=$(CURDIR)/doc/vtt_top_placed.png $(OPENROAD) flow/vtt_top/image.tcl
 
+# The routed picture is of the last ECO round where it exists.
 image-routed-top:
-	QT_QPA_PLATFORM=offscreen VTT_ODB=$(TOP_RESULTS)/6_final.odb VTT_IMAGE=$(CURDIR)/doc/vtt_top_routed.png VTT_IMAGE_RESOLUTION=3.5 \
+	QT_QPA_PLATFORM=offscreen VTT_ODB=$(or $(wildcard $(TOP_WORK)/results/ihp-sg13g2/vtt_top/$(TOP_VARIANT)-eco4/6_final.odb),$(TOP_RESULTS)/6_final.odb) VTT_IMAGE=$(CURDIR)/doc/vtt_top_routed.png VTT_IMAGE_RESOLUTION=3.5 \
 	  $(OPENROAD) flow/vtt_top/image.tcl
 
 # The bad case lays a VDD strap across the spine and removes one bank strap. The proof must fail on it.
