@@ -117,3 +117,21 @@ own run, die 5,816,010 um2 (goal 5,824,000 um2), 2,156,760 um of wire, DRC clean
 kit's SRAM as black boxes, each signed off on its own), LVS, antenna, routing, equivalence, gate-level simulation,
 mutants and coverage passed. The figures were recorded in ``runs/signoff.csv``; against chain A's recorded figures
 they moved by +0.019 ns of setup, +0.001 ns of hold, one timed endpoint and 290 um of wire.
+
+The project's checks on chain B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -k checks`` with chain B's sign-off outputs and the partition's sign-off run at its column outline: every
+check passed.
+
+- scan shift: partition 4 chains (1,068 shift cycles), top 21 chains (2,392 shift cycles); MBIST: partition, and
+  the top from the TAP on all 18 banks with its fails named; four-state: no control output unknown at either level;
+- flat timing in every mode and corner: func and bist setup +0.074 ns and hold +0.283 ns at the slow corner, hold
+  +0.080 ns at the fast corner, shift setup +4.293 ns;
+- electromigration of both levels within 0.6 of the LEF's DC limit at 1.25 times the workload's current;
+- clock trunks: the partition's two Metal5 trunks at 0.4 um or wider, the top's spine on TopMetal1 at 3.28 um;
+- clock balance at both corners: top against partition mean skew -0.058 ns (slow) and -0.044 ns (fast) against 0.3 ns;
+  bank 0 0.100 and 0.030 ns and bank 1 0.124 and 0.042 ns before their read registers (slow, fast);
+- floorplans: the partition's every check; the top's channels 4.80 um, column 462.24 um, band 147.42 um, 57.7%
+  utilization outside the partitions, die 5,816,007 um2 against at most 5,824,000 um2, taps on their straps, five
+  scan chains of the top's own at most 996 flops.
