@@ -10,8 +10,8 @@ the check fails. A missing input, an unread report and a crash are failures. The
 ``power-reports`` and ``paths-reports``, and ``make signoff`` runs it after the sign-off runs of both levels.
 
 Unless a target is given another input, each check takes the final database of its level: the ECO round's
-``6_final.odb`` where it exists (the top's fourth round, ``base-eco4``, first), else the latest stage of the base
-flow. The checks that read sign-off's views take them from ``build/signoff/vtt_partition`` and
+``6_final.odb`` where it exists (the top's fourth round, ``column-eco4`` on the default floorplan, first), else the
+latest stage of the base flow. The checks that read sign-off's views take them from ``build/signoff/vtt_partition`` and
 ``build/signoff/vtt_top``.
 
 .. list-table::
@@ -216,7 +216,8 @@ the widest supply shape that holds both nodes) or its via array (times the cuts)
 
 The solver joins each cell to its rail through nodes on the cell's own pin, and those rows run at a slant between the
 rail and the pin. They are counted as cell rows and not held to a wire width. The two nodes of a via row can stand up to
-a few microns apart, so the via array is looked up in the box between them. A stacked via's landing pads carry current
+a few microns apart, so the via array is looked up in the box between them, in every 50 um bin under that box (with
+the two nodes' bins alone, two TopVia2 arrays of the column floorplan's bank grid were missed, run top-route-12). A stacked via's landing pads carry current
 along the via's extent, so each pad counts as a wire of the via's size on its metal layer. A row that lands on no
 supply shape fails.
 

@@ -135,3 +135,9 @@ check passed.
 - floorplans: the partition's every check; the top's channels 4.80 um, column 462.24 um, band 147.42 um, 57.7%
   utilization outside the partitions, die 5,816,007 um2 against at most 5,824,000 um2, taps on their straps, five
   scan chains of the top's own at most 996 flops.
+
+``make check-flat-timing-kit`` on the same outputs, which times the standard cells with the kit's later Liberty
+revision (0.1.4) that neither the flow nor sign-off reads, fails in func and bist at the slow corner at -0.207 ns
+(hold +0.234 ns there, +0.049 ns at the fast corner): the recovery path from ``u_reset_sync.second_stage`` to
+``u_partition2/u_rotator.command_slope_in[6]``. Shift and the fast corner pass. It stays a listed weakness, as the
+band's -0.148 ns did.

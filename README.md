@@ -7,109 +7,78 @@ then rotate that line's row and column of 16-bit I/Q canceller coefficients whil
 channel. The block is built in IHP SG13G2 at 117.76 MHz as two levels, `vtt_partition` (four copies) and `vtt_top`,
 with 18 single-port SRAMs. The specification is `doc/plan.rst` and `doc/interface.rst`.
 
-![Routed top of run top-route-7 after four ECO rounds (variant base-eco4), with four partitions in a row along the south edge and the top's logic, clock spine and both correlation banks in the north band above them](doc/vtt_top_routed.png)
+![Routed top after its fourth ECO round (run top-route-12, variant column-eco4): four partitions in a row, both correlation banks turned in the column between P1 and P2, and the top's logic and clock spine in the band along the north edge](doc/vtt_top_routed.png)
 
 ## Status
 
-**The partition is signed off. The top passes every sign-off check except its die area goal (`SIGNOFF OPEN vtt_top
-(not signed off): 29 passed; open: goals`). The project's own checks pass except the top's floorplan check, on
-utilization and die area.** The latest release is 1.1, commit a678363 (`doc/release.rst`, which also lists release
-1.0). The RTL was frozen at commit 033b6a8; commit 9cd10e0 changed two top units for timing
-(`doc/plan.rst`, Changes after freeze): a register access registers its answer before it returns it, and the tracker
-reads a line's integrator a cycle ahead of its add.
+**Both levels are signed off at the specification's targets, the top at 54% on the column floorplan
+(`SIGNOFF PASS vtt_partition: 29 passed`, `SIGNOFF PASS vtt_top: 30 passed`), and every one of the project's own
+checks passes.** The latest release is 1.2, commit bde9894 (`doc/release.rst`, which also lists releases 1.0 and
+1.1). The RTL was frozen at commit 033b6a8; commit 9cd10e0 changed two top units for timing (`doc/plan.rst`,
+Changes after freeze): a register access registers its answer before it returns it, and the tracker reads a line's
+integrator a cycle ahead of its add.
 
-The figures below come from run release-2 (`runs/release-2.rst`): `make signoff` as one command on a fresh clone
-of commit a678363 with no build folder, 3 h 59 min on 15 cores, which ended with status 2 on the top's floorplan check
-(utilization and die area) alone. It gave `SIGNOFF PASS vtt_partition: 29 passed` and `SIGNOFF OPEN vtt_top (not
-signed off): 29 passed; open: goals`, with sign-off's record check passing at both levels, and every own check but the
-top's floorplan check passed. Its routed top and both levels' hand-off LEF came out byte for byte equal to those of the
-project folder's build (run top-route-7 with its fourth ECO round, and run top-signoff-9).
+RELEASE_RUN_PARAGRAPH
 
-The top stands on the north band floorplan at 42% utilization, the highest tried that routes; three placements at
-the specification's 54% overflowed global routing over both correlation banks (runs top-grt-9 to top-grt-11). Two
-probes at 48% (run top-grt-16) did not converge either: with the gaps beside the end partitions kept free of cells,
-624 to 852 overflow remained at the inner ends of both banks, where their data meets the correlator.
-
-The 54% work after release 1.1 (`doc/plan.rst`, Floorplan, and runs top-grt-17 to top-route-9) found that the global
-router halves Metal5 over any macro's Metal4 obstruction for the TopVia1 pad. Without the halving
-(`TOP_FULL_METAL5=1`) the band at 54% routes globally without overflow, but the detailed router stalls on Metal5
-shorts over the banks (2,257 and 2,444 violations), because the global router then steps between Metal5 rows through
-TopMetal1. With TopMetal1 shut over the banks the band overflows by 240 at the banks' pin edges. The third floorplan,
-both banks turned in a column between P1 and P2 under one band (`TOP_FLOORPLAN=column`), routes globally at 54%
-without overflow on its partition's own views with TopMetal1 shut over the banks, 0.39 ns short of setup at the
-slow corner at global route (run top-grt-18), and its detailed route converges to no violations in 15 min 44 s
-(run top-route-10, picture `doc/top-route-10.png`; -0.06 ns in the flow's final report, 119 antenna nets left to
-the ECO rounds). Its partition at the new outline (`PARTITION_SHAPE=column`), built again from synthesis at commit
-d525d25, passes every sign-off check but the record of the band partition's wire length (`SIGNOFF FAIL vtt_partition
-(not signed off): 29 passed; failed: record`; setup +0.098 ns, hold +0.041 ns, 24.63 mW, run partition-route-11).
-The top's first ECO round on it converged, but its second left the canceller outputs short of hold, filled the
-three-row south strip with hold cells and routed 26 of those nets around the die: 839 of the top's flops, at the
-banks' pins up to 1,050 um below the spine, were clocked 1.2 ns late from the spine's taps, and the top's port
-budgets moved with them (run top-route-11). A column tap on a TopMetal1 drop of the spine now clocks them (commit
-55c0cd0): at the clock tree every tap's registers stand within 0.18 ns of the partitions' 1.83 ns, and the top
-rebuilt on it routes globally at 54% without overflow and detailed-routes to no violations (variant `coltest`, run
-top-route-11). After one ECO round that top passes sign-off's timing in every mode and corner (setup +0.012 ns,
-hold +0.067 ns) and its IR drop limits, and its floorplan check meets every target (57.6% finished, die 5,816,007
-um2, channels 4.80 um); sign-off's die-area goal passes on it. What it still misses, by sign-off run before and after
-that round: six antenna nets, both banks' `A_DIN[27]` at 0.638 ns against 0.595 ns, the spine root's fanout of 9
-against 8, 1,182,720 Via4 cut edges off the 5 nm grid in the turned banks' strap vias, and a partition LEF that
-changed under the build. The last four have fixes committed after it (commits 55c0cd0 to 5323f03: seven spine taps
-besides the column tap, bank strap vias on the grid, bank inputs buffered in the ECO round, a build on the final
-views). The top built again with them (variant `column`) routes to no violations in 15 min 21 s, and after its
-first ECO round sign-off finds its bank slews, root fanout and IR clean, hold +0.080 ns, and setup -0.039 ns on two
-endpoints, recovery -0.106 ns on 14 reset pins that the round's held reset tree leaves alone, one pin at 344 fF and
-seven antenna nets (run top-route-11). Its later ECO rounds and whole sign-off are the next step. `make signoff` still builds the released band at 42%;
-`TOP_FLOORPLAN=column` selects the column floorplan, its partition, views and sign-off taps throughout. These
-figures come from the runs named, made at commits bd21b12 to this one.
+The top's floorplan (`doc/plan.rst`, Floorplan, Top): four partitions of 1,085.76 x 1,039.50 um in a row with 4.80 um
+channels, both correlation banks turned side by side in a 462.24 um column between P1 and P2 with their read and
+write registers in the strip between them, and one band of 147.42 um along the north edge over all of it for the
+top's logic; die 4,823.28 x 1,205.82 um (5,816,007 um2, 4:1). The band of release 1.1 did not route at 54%: over a
+bank only Metal5 runs east-west, and each bank walled the band (runs top-grt-9 to top-route-9). The column floorplan
+routes globally without overflow (run top-grt-18), has its own clock tap on a TopMetal1 drop of the spine for the
+column's registers (run top-route-11), and after four ECO rounds passes sign-off (run top-route-12). The band is
+still built by `make signoff TOP_FLOORPLAN=band`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | PASS, 29 checks | release-2 (and the `--record` run after top-route-7) |
-| partition setup, slow corner, func and bist | >= 0 ns | +0.096 ns | release-2 (release-1 and partition-route-9 equal) |
-| partition hold, fast and slow corners | >= 0 ns | +0.030 ns | same |
+| partition sign-off | SIGNOFF PASS | PASS, 29 checks | release-3 |
+| partition setup, slow corner, func and bist | >= 0 ns | +0.098 ns | release-3 (partition-route-11 equal) |
+| partition hold, fast and slow corners | >= 0 ns | +0.041 ns | same |
 | partition routing, DRC, LVS, antennas, slew, capacitance | clean | clean | same |
-| partition static IR drop at 1.25 x storm power | <= 0.96% of the supply | 0.089% (worst rail) | release-2, `doc/power_vtt_partition.rst` |
-| partition power over the storm window | estimate | 25.00 mW | same |
-| partition utilization, finished | 53% | 53.2% | `make check-floorplan-final` |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 passed; open goals (die area) | release-2 (top-signoff-9 equal) |
-| top setup, slow corner, func and bist | >= 0 ns | +0.138 ns (typ +3.247, fast +3.870; shift slow +4.341); -0.580 ns in release-1 | release-2, `doc/paths_vtt_top.rst` |
-| top hold, every mode and corner | >= 0 ns | +0.080 ns (fast corner; slow +0.274, typ +0.162) | release-2 |
-| top slew, capacitance | Liberty limits | no pin over; release-1 had 6 capacitance pins on bank outputs | release-2 |
-| top antennas | clean | clean (2 nets over after the third round; the fourth round put in 2 diodes) | release-2 |
-| top routing, DRC, LVS, grid, clocks, port skew, levels | clean | pass | release-2 |
-| top static IR drop | <= 0.64% at storm power | 0.4525% (5.43 mV) at storm power | release-2, `doc/power_vtt_top.rst` |
-| top power over the storm window | estimate | 150.37 mW | same |
-| top electromigration | <= 60% of the LEF's DC limit | pass | `make check-em-top` in release-2 |
-| flat timing across the levels | >= 0 ns | setup +0.096 ns (func and bist, slow corner), hold +0.015 ns (fast corner), every mode and corner met; -0.148 ns on the kit's later standard-cell Liberty revision (listed weakness below) | `make check-flat-timing` in release-2; `make check-flat-timing-kit` on `base-eco4` at commit a678363 |
-| clock balance, top against partitions | mean skew <= 0.3 ns | pass at both corners | `make check-clock-balance` in release-2 |
-| top scan shift, MBIST, four-state | pass | 21 chains shift (chains 16 to 18 of 996 flops); clean MBIST from the TAP on 18 banks, faults named; no control output unknown | `make checks` in release-2 |
-| top utilization, (top cells + banks) / (core - partitions) | 54% | 45.1% finished (die 4,974.48 x 1,243.62 um, 6,186,363 um2 against the goal's 5,824,000 um2) | `make check-top-floorplan-final` |
-| clock trunks | TopMetal1 (top), Metal5 (partition) | pass | `make check-clock-trunk-top check-clock-trunk-partition` |
-| plain channels between partitions | <= 30 um | 29.76 um | `make check-top-floorplan-final` |
+| partition static IR drop at 1.25 x storm power | <= 0.96% of the supply | 0.06% (0.71 mV VDD, 0.67 mV VSS) | same |
+| partition power over the storm window | estimate | 24.63 mW | same |
+| partition utilization, finished | 53% | 53.3% | `make check-floorplan-final` |
+| top sign-off | SIGNOFF PASS | PASS, 30 checks | release-3 (top-route-12, chain B, equal) |
+| top setup, every mode and corner | >= 0 ns | +0.073 ns | same |
+| top hold, every mode and corner | >= 0 ns | +0.080 ns (fast corner) | same |
+| top slew, capacitance, fanout | Liberty limits | no pin over | same |
+| top antennas | clean | clean | same |
+| top routing, DRC, LVS, grid, clocks, port skew, levels | clean | pass | same |
+| top static IR drop | <= 0.64% at storm power | 0.44% (VDD 5.23 mV, VSS 5.34 mV) | same |
+| top power over the storm window | estimate | 145.39 mW (each partition at 24.63 mW) | same |
+| top die area | <= 5,824,000 um2 at 54% | 5,816,010 um2 | same |
+| top utilization, (top cells + banks) / (core - partitions) | 54% | 57.7% finished | `make check-top-floorplan-final` |
+| top electromigration | <= 60% of the LEF's DC limit at 1.25 x storm current | pass, both levels | `make check-em` |
+| flat timing across the levels | >= 0 ns | setup +0.074 ns (func and bist, slow corner), hold +0.080 ns (fast corner), every mode and corner met | `make check-flat-timing` |
+| clock balance, top against partitions | mean skew <= 0.3 ns; each bank before its read registers | -0.058 ns slow, -0.044 ns fast; banks 0.030 to 0.124 ns before | `make check-clock-balance` |
+| top scan shift, MBIST, four-state | pass | 21 chains shift (the top's own at most 996 flops); clean MBIST from the TAP on 18 banks, faults named; no control output unknown | `make checks` |
+| clock trunks | TopMetal1 (top), Metal5 (partition) | pass | `make check-clock-trunk` |
+| plain channels between partitions | <= 30 um | 4.80 um | `make check-top-floorplan-final` |
 | top outline | 4:1 | 4.000:1 | same |
 | correction bound, canceller ports idle | 464 cycles at one lane | 459 | bench +test=bound |
 | top's own cells | 20,713 at freeze | 20,929 after the RTL changes (synthesis) | top-route-7 |
-| coverage | 90% of lines and branches | passes on the new RTL; mutants with the same two survivors as at freeze | `signoff run signoff/vtt_top.toml --only lock,design,bench,coverage,mutants` |
+| coverage | 90% of lines and branches | pass; mutants with the same survivors as at freeze | sign-off's coverage and mutants checks |
+
+The own checks' figures come from `make -k checks` on the project folder's build of chain B (run top-route-12),
+whose databases came out equal to those of run release-3 (`6_final.def` of every ECO round compared).
 
 `LANES` is 1. At first synthesis a partition had 16,851 cells at one lane and 31,775 at two, and one lane is nearest the
 planned 17,500. The specification's bound at one lane is 464 cycles.
 
 Open, by class:
-- Die area and utilization: the top is built at 42% (45.1% finished) against 54%, for the reasons above. In
-  `signoff/pending`. The column floorplan is the candidate that stays: its partition passes sign-off at its outline
-  but for the band's recorded wire length, and its column-tap top met timing and IR after one ECO round with the
-  misses listed above. Still to do: the ECO rounds and sign-off of variant `column`, `signoff run --record` for the
-  new outline, the project's checks on it (flat timing, clock balance and trunks, scan, MBIST, four-state, EM), making
-  it the default and a clean-clone `make signoff` as release 1.2.
 - Liberty revision: the flow, sign-off and the flat check time the standard cells with the flow platform's Liberty
   (revision 0.1.3). The kit also holds a later revision (0.1.4) whose input pins carry capacitance ranges up to about
-  20% above that value; on it the partition's worst lane path reads -0.148 ns flat in func and bist at the slow corner
-  (`make check-flat-timing-kit`, `doc/checks.rst`). Until commit a678363 the flat check read that revision, which was
-  the 0.24 ns that it found against the partition's own sign-off.
-- The ECO route's first pass over the guides' tiles runs on one thread: 36 min 39 s in release-2's second round,
-  27 min 29 s of 34 min 29 s in the column's first round (run top-route-11). It is one detailed-router worker over
-  the merged global-route guides of a violation's nets, which the router merges without a size bound; the column's
-  global routes hold guides up to 1,346 um long. The router's own flow, not fixed here.
+  20% above that value. On it the column build reads -0.207 ns flat in func and bist at the slow corner, on the
+  recovery path from the top's reset synchronizer to a reset pin in P2 (`make check-flat-timing-kit` on chain B of
+  run top-route-12; the band's release 1.1 read -0.148 ns on the partition's lane paths, `doc/checks.rst`). Every
+  other mode and corner passes on it (hold +0.049 ns at the fast corner).
+- The ECO route's passes over the guides' tiles run on one thread: 36 min 39 s in release-2's second round, and
+  30 min 30 s of the column's first round's 38 min 7 s detailed route (run top-route-12). Each is one
+  detailed-router worker over the merged global-route guides of a violation's nets, which the router merges without
+  a size bound; the column's global routes hold guides up to 1,346 um long (run top-route-11). The router's own flow,
+  not fixed here; it sets how long a clean `make signoff` takes.
+- `make -n signoff` is not a dry run: the recipe is one shell line that calls `$(MAKE)`, and make runs such a line
+  under `-n`, so its `signoff run` steps run too.
 
 ## Layout of the repository
 
@@ -132,10 +101,12 @@ from the last saved database. `make signoff` builds both levels from a clean che
 each level and the project's own checks. The build folder `build/` is not part of the repository, and a clone starts
 with none. Results repeat at a fixed thread count (`NUM_CORES`), so `make signoff` runs each stage at the count that
 its recorded run used. The partition's placement runs at four threads and its later stages at six. The top's stages
-run at seven threads through global route and at twelve after it. `TOP_FLOORPLAN=column` builds the column
-floorplan at 54% instead of the released band at 42%: its partition (variant `column`, views in
-`build/vtt_partition/views-column`), its top (variant `column` and its ECO rounds) and its sign-off supply taps
-(`-D floorplan=column`).
+run at seven threads through global route and at twelve after it. The column floorplan at 54% is the default
+(`TOP_FLOORPLAN=column`): its partition (variant `column` and its ECO round `column-eco`, views in
+`build/vtt_partition/views-column`), its top (variant `column` and its ECO rounds `column-eco` to `column-eco4`) and
+its sign-off supply taps (`signoff/vtt_top_column.toml`). `TOP_FLOORPLAN=band` builds release 1.1's band at 42%
+(variants `base` and `eco`, views in `build/vtt_partition/views`), with sign-off's `-D floorplan=band` and its own
+results and views.
 
 ## Tools
 
