@@ -11,14 +11,14 @@ with 18 single-port SRAMs. The specification is `doc/plan.rst` and `doc/interfac
 
 ## Status
 
-**Both levels are signed off at the specification's targets, the top at 54% on the column floorplan
-(`SIGNOFF PASS vtt_partition: 29 passed`, `SIGNOFF PASS vtt_top: 30 passed`), and every one of the project's own
-checks passes.** The latest release is 1.2, commit bde9894 (`doc/release.rst`, which also lists releases 1.0 and
-1.1). The RTL was frozen at commit 033b6a8; commit 9cd10e0 changed two top units for timing (`doc/plan.rst`,
-Changes after freeze): a register access registers its answer before it returns it, and the tracker reads a line's
-integrator a cycle ahead of its add.
-
-RELEASE_RUN_PARAGRAPH
+**Both levels pass sign-off at the specification's targets in the project folder's build, the top at 54% on the
+column floorplan (`SIGNOFF PASS vtt_partition: 29 passed`, `SIGNOFF PASS vtt_top: 30 passed`; runs partition-route-11
+and top-route-12), and every one of the project's own checks passes on it.** The latest release is still 1.1, commit
+a678363, on the band at 42% (`doc/release.rst`). `make signoff` on a clean clone of commit bde9894, which makes the
+column the default, is the candidate for release 1.2 (run release-3); until it has ended, the figures below are the
+project folder's. The RTL was frozen at commit 033b6a8; commit 9cd10e0 changed two top units for timing
+(`doc/plan.rst`, Changes after freeze): a register access registers its answer before it returns it, and the tracker
+reads a line's integrator a cycle ahead of its add.
 
 The top's floorplan (`doc/plan.rst`, Floorplan, Top): four partitions of 1,085.76 x 1,039.50 um in a row with 4.80 um
 channels, both correlation banks turned side by side in a 462.24 um column between P1 and P2 with their read and
@@ -31,14 +31,14 @@ still built by `make signoff TOP_FLOORPLAN=band`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | PASS, 29 checks | release-3 |
-| partition setup, slow corner, func and bist | >= 0 ns | +0.098 ns | release-3 (partition-route-11 equal) |
+| partition sign-off | SIGNOFF PASS | PASS, 29 checks | partition-route-11 (`--record` run of this session) |
+| partition setup, slow corner, func and bist | >= 0 ns | +0.098 ns | same |
 | partition hold, fast and slow corners | >= 0 ns | +0.041 ns | same |
 | partition routing, DRC, LVS, antennas, slew, capacitance | clean | clean | same |
 | partition static IR drop at 1.25 x storm power | <= 0.96% of the supply | 0.06% (0.71 mV VDD, 0.67 mV VSS) | same |
 | partition power over the storm window | estimate | 24.63 mW | same |
 | partition utilization, finished | 53% | 53.3% | `make check-floorplan-final` |
-| top sign-off | SIGNOFF PASS | PASS, 30 checks | release-3 (top-route-12, chain B, equal) |
+| top sign-off | SIGNOFF PASS | PASS, 30 checks | top-route-12, chain B |
 | top setup, every mode and corner | >= 0 ns | +0.073 ns | same |
 | top hold, every mode and corner | >= 0 ns | +0.080 ns (fast corner) | same |
 | top slew, capacitance, fanout | Liberty limits | no pin over | same |
@@ -59,8 +59,7 @@ still built by `make signoff TOP_FLOORPLAN=band`.
 | top's own cells | 20,713 at freeze | 20,929 after the RTL changes (synthesis) | top-route-7 |
 | coverage | 90% of lines and branches | pass; mutants with the same survivors as at freeze | sign-off's coverage and mutants checks |
 
-The own checks' figures come from `make -k checks` on the project folder's build of chain B (run top-route-12),
-whose databases came out equal to those of run release-3 (`6_final.def` of every ECO round compared).
+The own checks' figures come from `make -k checks` on the project folder's build of chain B (run top-route-12).
 
 `LANES` is 1. At first synthesis a partition had 16,851 cells at one lane and 31,775 at two, and one lane is nearest the
 planned 17,500. The specification's bound at one lane is 464 cycles.
