@@ -74,3 +74,12 @@ Setup +0.098 ns, hold +0.041 ns, 24.63 mW. The record holds the band partition's
 one; the column's are to be recorded with ``signoff run --record`` when it becomes the default. Its views are in
 ``build/vtt_partition/views-column``; against those of the second round above the LEF differs only in the slices of
 one obstruction.
+
+Recorded
+--------
+
+When the column became the default floorplan (commit 21e2ab2), the partition's figures were recorded from its
+``column-eco`` database: ``signoff run signoff/vtt_partition.toml -j 3 --record -D results=.../column-eco``
+gave ``SIGNOFF PASS vtt_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`` (27 figures
+written to ``runs/signoff.csv``): setup +0.098 ns, hold +0.041 ns, 24.63 mW, 1,076,930 um of wire, IR drop 0.06% on
+both rails (0.71 mV VDD, 0.67 mV VSS). The mutant check kept the survivors it lists with their lines.

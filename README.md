@@ -31,7 +31,7 @@ still built by `make signoff TOP_FLOORPLAN=band`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | PASS, 29 checks | partition-route-11 (`--record` run of this session) |
+| partition sign-off | SIGNOFF PASS | PASS, 29 checks | partition-route-11, its `--record` run |
 | partition setup, slow corner, func and bist | >= 0 ns | +0.098 ns | same |
 | partition hold, fast and slow corners | >= 0 ns | +0.041 ns | same |
 | partition routing, DRC, LVS, antennas, slew, capacitance | clean | clean | same |
