@@ -14,9 +14,12 @@ with 18 single-port SRAMs. The specification is `doc/plan.rst` and `doc/interfac
 **Both levels pass sign-off at the specification's targets in the project folder's build, the top at 54% on the
 column floorplan (`SIGNOFF PASS vtt_partition: 29 passed`, `SIGNOFF PASS vtt_top: 30 passed`; runs partition-route-11
 and top-route-12), and every one of the project's own checks passes on it.** The latest release is still 1.1, commit
-a678363, on the band at 42% (`doc/release.rst`). `make signoff` on a clean clone of commit bde9894, which makes the
-column the default, is the candidate for release 1.2 (run release-3); until it has ended, the figures below are the
-project folder's. The RTL was frozen at commit 033b6a8; commit 9cd10e0 changed two top units for timing
+a678363, on the band at 42% (`doc/release.rst`). `make signoff` on a clean clone of commit bde9894, the first with the
+column as the default (run release-3), gave `SIGNOFF PASS vtt_partition: 29 passed` and `SIGNOFF FAIL vtt_top: 29
+passed; failed: record`: that commit's record held the first chain's count of excepted endpoints (6,978), and the
+run measured 6,976, as the second chain did; its databases of every ECO round equal the project folder's. The same
+command on commit 13964f0, which holds the second chain's record, is run release-4, the candidate for release 1.2.
+Until it has ended, the figures below are the project folder's. The RTL was frozen at commit 033b6a8; commit 9cd10e0 changed two top units for timing
 (`doc/plan.rst`, Changes after freeze): a register access registers its answer before it returns it, and the tracker
 reads a line's integrator a cycle ahead of its add.
 
