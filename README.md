@@ -60,7 +60,7 @@ still built by `make signoff TOP_FLOORPLAN=band`.
 | top outline | 4:1 | 4.000:1 | same |
 | correction bound, canceller ports idle | 464 cycles at one lane | 459 | bench +test=bound |
 | top's own cells | 20,713 at freeze | 20,929 after the RTL changes (synthesis) | top-route-7 |
-| coverage | 90% of lines and branches | pass; mutants with the same survivors as at freeze | sign-off's coverage and mutants checks |
+| coverage | 90% of lines and branches | pass, and sign-off's mutant check passes | top-route-12, chain B |
 
 The own checks' figures come from `make -k checks` on the project folder's build of chain B (run top-route-12).
 
