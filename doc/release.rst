@@ -1,3 +1,30 @@
+Release 1.2
+===========
+
+Release 1.2 of Manning-VTT is commit 13964f0. It holds the RTL of release 1.1 and makes the column floorplan the
+default of ``make signoff``: four partitions of 1,085.76 x 1,039.50 um in a row with 4.80 um channels, both
+correlation banks turned side by side in a 462.24 um column between P1 and P2, and one band of 147.42 um along the
+north edge for the top's logic, with the top at the specification's 54% (``doc/plan.rst``, Floorplan, Top).
+``make signoff`` on a fresh clone of that commit with no build folder (run release-4, ``runs/release-4.rst``) took
+2 h 16 min 47 s on 15 cores, ended with status 0, and gave:
+
+- ``SIGNOFF PASS vtt_partition: 29 passed``
+- ``SIGNOFF PASS vtt_top: 30 passed``
+
+with sign-off's record check passing at both levels. Top setup is +0.073 ns and hold +0.080 ns over every mode and
+corner, IR drop 0.44% on both rails against 0.64%, 145.39 mW over the storm window, die 5,816,010 um2 against the
+goal's 5,824,000 um2; the partition's setup is +0.098 ns, hold +0.041 ns, 24.63 mW, 53.3% utilization. Every own check
+passes: flat timing in every mode and corner (setup +0.074 ns, hold +0.080 ns), clock balance, clock trunks, scan
+shift, MBIST and four-state at both levels, electromigration at both levels, and both floorplan checks (the top at
+57.7% finished outside the partitions, channels 4.80 um, outline 4:1). Its databases equal the project folder's
+build of run top-route-12 (chain B) and partition-route-11 stage for stage.
+
+The same command on commit bde9894 (run release-3) failed on the top's record alone: that commit's
+``runs/signoff.csv`` held an earlier build's count of excepted endpoints (6,978 against the 6,976 measured).
+
+The kit's later standard-cell Liberty revision, which neither the flow nor sign-off reads, gives -0.207 ns flat on a
+reset recovery path from the top into P2 (``make check-flat-timing-kit``, run top-route-12).
+
 Release 1.1
 ===========
 

@@ -98,3 +98,5 @@ top-route-11,vtt_top,column floorplan with the column tap (variant coltest) afte
 top-route-11,vtt_top,column floorplan with all fixes (variant column) after one ECO round,-0.039,,0.080,0,,5816007,recovery -0.106 ns on 14 reset pins; one pin at 344 fF; 7 antenna nets; IR; bank slews and root fanout pass; DRC and later rounds not run
 top-route-12,vtt_top,column floorplan: ECO rounds 2 to 4 on the first round of top-route-11 (chain A) and sign-off,0.054,,0.079,0,181,5816010,SIGNOFF FAIL on drc (a band supply link past the straps' end at the east edge: 46 TM2.a and 135 TM2.b) and goals (the die-area pending row to remove); the project's clock balance (bank 1 0.0005 ns late at the fast corner) and EM (two via arrays not found by the check) failed
 top-route-12,vtt_top,column floorplan: all four ECO rounds again with the link; bank clock and EM check fixes (chain B) and sign-off,0.073,,0.080,0,0,5816010,SIGNOFF PASS vtt_top: 30 passed; IR 0.44%; 145.39 mW; 2156760 um of wire; first round's route 38 min 7 s of which 30 min 30 s in the guides-tiles passes
+release-3,both,make signoff on a clean clone of bde9894,0.073,,0.080,0,0,5816010,SIGNOFF PASS vtt_partition (29 passed); SIGNOFF FAIL vtt_top on record alone (excepted_endpoints 6976 against 6978 recorded); every own check passed; 2 h 44 min 50 s
+release-4,both,make signoff on a clean clone of 13964f0 (release 1.2),0.073,,0.080,0,0,5816010,SIGNOFF PASS vtt_partition: 29 passed; SIGNOFF PASS vtt_top: 30 passed; every own check passed; status 0 in 2 h 16 min 47 s; databases equal to top-route-12 chain B

@@ -11,15 +11,14 @@ with 18 single-port SRAMs. The specification is `doc/plan.rst` and `doc/interfac
 
 ## Status
 
-**Both levels pass sign-off at the specification's targets in the project folder's build, the top at 54% on the
-column floorplan (`SIGNOFF PASS vtt_partition: 29 passed`, `SIGNOFF PASS vtt_top: 30 passed`; runs partition-route-11
-and top-route-12), and every one of the project's own checks passes on it.** The latest release is still 1.1, commit
-a678363, on the band at 42% (`doc/release.rst`). `make signoff` on a clean clone of commit bde9894, the first with the
-column as the default (run release-3), gave `SIGNOFF PASS vtt_partition: 29 passed` and `SIGNOFF FAIL vtt_top: 29
-passed; failed: record`: that commit's record held the first chain's count of excepted endpoints (6,978), and the
-run measured 6,976, as the second chain did; its databases of every ECO round equal the project folder's. The same
-command on commit 13964f0, which holds the second chain's record, is run release-4, the candidate for release 1.2.
-Until it has ended, the figures below are the project folder's. The RTL was frozen at commit 033b6a8; commit 9cd10e0 changed two top units for timing
+**Both levels are signed off at the specification's targets, the top at 54% on the column floorplan
+(`SIGNOFF PASS vtt_partition: 29 passed`, `SIGNOFF PASS vtt_top: 30 passed`), and every one of the project's own
+checks passes.** The latest release is 1.2, commit 13964f0 (`doc/release.rst`, which also lists releases 1.0 and
+1.1): `make signoff` on a fresh clone of that commit with no build folder (run release-4, `runs/release-4.rst`) took
+2 h 16 min 47 s on 15 cores and ended with status 0, with sign-off's record check passing at both levels. Its
+databases equal those of the project folder's build stage for stage (runs partition-route-11 and top-route-12), from
+which the figures below come (made at commits bde9894 to 13964f0). The same command on commit bde9894 (run release-3) failed on the top's record alone, as
+that commit held an earlier build's count of excepted endpoints. The RTL was frozen at commit 033b6a8; commit 9cd10e0 changed two top units for timing
 (`doc/plan.rst`, Changes after freeze): a register access registers its answer before it returns it, and the tracker
 reads a line's integrator a cycle ahead of its add.
 
@@ -34,14 +33,14 @@ still built by `make signoff TOP_FLOORPLAN=band`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | PASS, 29 checks | partition-route-11, its `--record` run |
+| partition sign-off | SIGNOFF PASS | PASS, 29 checks | release-4 (partition-route-11's `--record` run equal) |
 | partition setup, slow corner, func and bist | >= 0 ns | +0.098 ns | same |
 | partition hold, fast and slow corners | >= 0 ns | +0.041 ns | same |
 | partition routing, DRC, LVS, antennas, slew, capacitance | clean | clean | same |
 | partition static IR drop at 1.25 x storm power | <= 0.96% of the supply | 0.06% (0.71 mV VDD, 0.67 mV VSS) | same |
 | partition power over the storm window | estimate | 24.63 mW | same |
 | partition utilization, finished | 53% | 53.3% | `make check-floorplan-final` |
-| top sign-off | SIGNOFF PASS | PASS, 30 checks | top-route-12, chain B |
+| top sign-off | SIGNOFF PASS | PASS, 30 checks | release-4 (top-route-12, chain B, equal) |
 | top setup, every mode and corner | >= 0 ns | +0.073 ns | same |
 | top hold, every mode and corner | >= 0 ns | +0.080 ns (fast corner) | same |
 | top slew, capacitance, fanout | Liberty limits | no pin over | same |
@@ -62,7 +61,8 @@ still built by `make signoff TOP_FLOORPLAN=band`.
 | top's own cells | 20,713 at freeze | 20,929 after the RTL changes (synthesis) | top-route-7 |
 | coverage | 90% of lines and branches | pass, and sign-off's mutant check passes | top-route-12, chain B |
 
-The own checks' figures come from `make -k checks` on the project folder's build of chain B (run top-route-12).
+The own checks' figures come from `make -k checks` on the project folder's build of chain B (run top-route-12); the
+same checks passed in run release-4.
 
 `LANES` is 1. At first synthesis a partition had 16,851 cells at one lane and 31,775 at two, and one lane is nearest the
 planned 17,500. The specification's bound at one lane is 464 cycles.
