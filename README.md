@@ -75,12 +75,17 @@ Open, by class:
   run top-route-12; the band's release 1.1 read -0.148 ns on the partition's lane paths, `doc/checks.rst`). Every
   other mode and corner passes on it (hold +0.049 ns at the fast corner).
 - The ECO route's passes over the guides' tiles run on one thread: 36 min 39 s in release-2's second round, and
-  30 min 30 s of the column's first round's 38 min 7 s detailed route (run top-route-12). Each is one
+  30 min 30 s of the column's first round's 38 min 7 s detailed route (run top-route-12) and 20 min 15 s of 26 min
+  37 s in run release-4. Each is one
   detailed-router worker over the merged global-route guides of a violation's nets, which the router merges without
   a size bound; the column's global routes hold guides up to 1,346 um long (run top-route-11). The router's own flow,
   not fixed here; it sets how long a clean `make signoff` takes.
 - `make -n signoff` is not a dry run: the recipe is one shell line that calls `$(MAKE)`, and make runs such a line
   under `-n`, so its `signoff run` steps run too.
+- The band at 42% (release 1.1, `TOP_FLOORPLAN=band`) was not built again after release 1.2's changes to the band
+  supply links and the EM check: the link rule leaves a build that passed DRC as it was, and the EM check now also
+  finds via arrays in the bins between a row's nodes, so it could read a smaller array there. No run shows either on
+  the band.
 
 ## Layout of the repository
 
