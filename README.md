@@ -131,8 +131,9 @@ It runs `make ci`, which covers:
   macro, unconnected supply), and the floorplan and scan check with its failing case
 - `signoff run --early` on both levels
 
-It passed in 2 min 57 s on a clean clone of commit 1086c54, with the column floorplan as the default, an empty HOME and
-no build folder, beside a clean-clone `make signoff` and its own checks (3 min 58 s on 7d16c2b on the band,
+It passed in 2 min 45 s on a clean clone of commit d148e27, with the column floorplan as the default, an empty HOME and
+no build folder on an otherwise idle machine (2 min 57 s on 1086c54 beside a clean-clone `make signoff`; 3 min 58 s
+on 7d16c2b on the band,
 196 seconds on commit 458502e on an otherwise idle machine). Until commit 170b247
 the build folder's link was part of the repository. Every clone, CI's included, therefore shared one build folder, and
 earlier CI times did not start from an empty build.
