@@ -242,10 +242,11 @@ totals. ``err_ready`` stays low and ``STATUS.CLEARING`` is high until it is done
 Drift tracker and scheduler
 ---------------------------
 
-A sample of tone group 127 triggers the tracker for its line with the total that includes that sample. The vectoring
-CORDIC has seven stages, and each runs two iterations in two cycles on one adder per component. It therefore accepts a
-trigger every other cycle, which is the fastest that samples can arrive, and gives the angle 15 edges after the
-trigger. The loop filter follows in four stages:
+A sample of tone group 127 triggers the tracker for its line with the total that includes that sample. A normalize
+stage finds the shift of the total in the trigger cycle and applies it, with the fold into the right half plane, in the
+next. The vectoring CORDIC has seven stages, and each runs two iterations in two cycles on one adder per component. It
+therefore accepts a trigger every other cycle, which is the fastest that samples can arrive, and gives the angle 16
+edges after the trigger. The loop filter follows in four stages:
 
 - both shifts of the angle, with the line's integrator read in the same cycle (as 0 while the totals clear)
 - the line's integrator, added to and written back
@@ -255,7 +256,7 @@ trigger. The loop filter follows in four stages:
 The integrator is read a cycle ahead of its add, so that the line select and the saturating add each have a cycle of
 their own. Angles come at least two cycles apart, so an integrator written at the end of one shift cycle is read for
 the next angle one edge later at the earliest. The accumulator of a line is read in the step cycle and written two
-edges later, in time for the next trigger of that line. A request reaches the scheduler 20 edges after its trigger.
+edges later, in time for the next trigger of that line. A request reaches the scheduler 21 edges after its trigger.
 
 The scheduler keeps one pending entry per line and issues round-robin, starting after reset from line 0. Two adders
 merge requests, because at most two entries change in a cycle. A request for the line that is issued in the same cycle
@@ -511,8 +512,11 @@ A correlation word holds the last sample of its line and tone group, I [63:52] a
 sum, S_I [39:20] and S_Q [19:0]. For a sample x = (I, Q) of line L and tone group g > 0, with the stored sample
 p = (I_p, Q_p) of (L, g - 1) and the stored sum S of (L, g):
 
-- P_I = (I * I_p + Q * Q_p) >>> 8 and P_Q = (Q * I_p - I * Q_p) >>> 8, 17 bits each;
-- S'_I = sat20(S_I - (S_I >>> 3) + P_I), and S'_Q alike;
+- P_I = (I * I_p + Q * Q_p + 2^7) >>> 8 and P_Q = (Q * I_p - I * Q_p + 2^7) >>> 8, 17 bits each, so products are
+  rounded to the nearest integer (halves up) and samples of a few LSB add nothing;
+- S'_I = sat20(S_I - r(S_I) + P_I), and S'_Q alike, where the leak r(S) is S >>> 3 plus 1 when S > 0 and S[2:0] is not
+  0, that is S / 8 rounded away from zero. A sum that gets no new products therefore decays to exactly 0 from either
+  sign;
 - the word of (L, g) takes x and S';
 - the line total T_L (27 bits per component) becomes T_L + S' - S, modulo 2^27.
 
@@ -522,12 +526,20 @@ for line L with the total that includes it.
 Drift tracker
 ~~~~~~~~~~~~~
 
-The angle of T = (T_I, T_Q) comes from a CORDIC in vectoring mode on 24-bit signed x and y:
+The angle of T = (T_I, T_Q) comes from a CORDIC in vectoring mode on 24-bit signed x and y, after both components are
+normalized by one shift:
 
-- x = T_I >>> 6 and y = T_Q >>> 6. If x < 0, both are negated and z starts at 0x8000, else at 0;
+- n is the position of the highest bit set in (T_I ^ {27{T_I[26]}}) | (T_Q ^ {27{T_Q[26]}}), or 0 if no bit is set;
+- x = (T_I << 20) >>> n and y = (T_Q << 20) >>> n, taken as 24-bit signed numbers. Each lies in -2^21 to 2^21 - 1,
+  with the larger one at 2^20 or more in magnitude unless T is (0, 0) or (0, -1);
+- if x < 0, both are negated and z starts at 0x8000, else at 0;
 - for i = 0 to 13: if y >= 0, then x += y >>> i, y -= x >>> i (with the old x) and z += A[i]; otherwise
   x -= y >>> i, y += x >>> i and z -= A[i];
-- the angle e is z, read as a signed 16-bit number.
+- the angle e is z, read as a signed 16-bit number, except when T_Q = 0: then e is 0 if T_I >= 0 and -32768 if
+  T_I < 0. A total of (0, 0) therefore gives e = 0, and so does any total on the positive real axis.
+
+The normalization keeps 20 bits of the larger component for every total, so a small total has the angle of a large
+one in the same direction, within 4 LSB of the exact angle over the whole range.
 
 A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1 is round(atan(2^-i) * 2^16 / 2 pi).
 
@@ -551,11 +563,20 @@ Phasor generator
 The phasor of global tone group g for slope m is (cos, sin) of the angle t = m * g modulo 2^16, from a CORDIC in rotation
 mode on 18-bit signed x, y and z:
 
-- if t[15] differs from t[14], x starts at -19896 and z at t - 0x8000, otherwise x starts at 19896 and z at t,
-  with z read as signed 16-bit, and y starts at 0;
-- for i = 0 to 14: if z >= 0, then x -= y >>> i, y += x >>> i (with the old x) and z -= A[i]; otherwise
+- if t[15] differs from t[14], x starts at -X0 and z at t - 0x8000, otherwise x starts at X0 and z at t, with z read
+  as signed 16-bit, and y starts at 0. X0 = 159188 = round(2^18 / K), where K = 1.6467603 is the gain of the 15
+  iterations, so x and y carry three guard bits below the phasor's LSB;
+- for i = 0 to 5, the direction d_i is +1 if z >= 0 and -1 otherwise, and z -= d_i * A[i]. The vector after these six
+  steps is computed exactly and rounded: with X = x * 2^15 and Y = 0, for i = 0 to 5, X -= d_i * (Y >>> i) and
+  Y += d_i * (X >>> i) (with the old X), which is exact; then x = (X + 2^14) >>> 15 and y = (Y + 2^14) >>> 15;
+- for i = 6 to 14: if z >= 0, then x -= y >>> i, y += x >>> i (with the old x) and z -= A[i]; otherwise
   x += y >>> i, y -= x >>> i and z += A[i];
-- cos = sat16(x) and sin = sat16(y).
+- cos = sat16((x + 4) >>> 3) and sin = sat16((y + 4) >>> 3), rounded to the nearest integer (halves up).
+
+x and y fit 20-bit signed numbers and the rounded results 18 bits, which the lanes saturate when they copy a phasor.
+Over all 65,536 angles the phasor's magnitude lies between 32,766.7 and 32,769.4, with a mean of 32,768.06, and angle 0
+gives (32767, 0). A rotation at angle 0 therefore moves a coefficient by at most 1 LSB, and a coefficient of 16,384 or
+more loses that LSB at each such rotation, since 2^15 is not a 16-bit number.
 
 Rotation
 ~~~~~~~~
