@@ -38,23 +38,43 @@ package vtt_model_pkg;
   function automatic void correlate(input longint sample_i, input longint sample_q,
                                     input longint previous_i, input longint previous_q,
                                     output longint product_i, output longint product_q);
-    product_i = (sample_i * previous_i + sample_q * previous_q) >>> 8;
-    product_q = (sample_q * previous_i - sample_i * previous_q) >>> 8;
+    product_i = (sample_i * previous_i + sample_q * previous_q + (1 << 7)) >>> 8;
+    product_q = (sample_q * previous_i - sample_i * previous_q + (1 << 7)) >>> 8;
+  endfunction
+
+  // S / 8 rounded away from zero, so that a sum with no new products decays to exactly 0
+  function automatic longint leak(longint sum);
+    longint result;
+    result = sum >>> 3;
+    if (sum > 0 && sum[2:0] != 0)
+      result = result + 1;
+    return result;
   endfunction
 
   function automatic longint leaky_sum(longint sum, longint product);
-    return saturate(sum - (sum >>> 3) + product, 20);
+    return saturate(sum - leak(sum) + product, 20);
   endfunction
 
   // TRACKER ANGLE
 
   function automatic longint vector_angle(longint total_i, longint total_q);
+    longint magnitude;
+    int shift;
     longint x;
     longint y;
     longint z;
     longint x_next;
-    x = wrap(total_i >>> 6, 24);
-    y = wrap(total_q >>> 6, 24);
+
+    // One shift brings the larger component to 2^20
+    magnitude = (total_i < 0 ? ~total_i : total_i) | (total_q < 0 ? ~total_q : total_q);
+    shift = 0;
+    for (int bit_index = 0; bit_index < 27; bit_index++) begin
+      if (magnitude[bit_index])
+        shift = bit_index;
+    end
+    x = wrap((total_i << 20) >>> shift, 24);
+    y = wrap((total_q << 20) >>> shift, 24);
+
     z = 0;
     if (x < 0) begin
       x = wrap(-x, 24);
@@ -73,10 +93,17 @@ package vtt_model_pkg;
       end
       x = x_next;
     end
+
+    // Totals on the real axis, (0, 0) among them, take their angle exactly
+    if (total_q == 0)
+      return total_i < 0 ? -32768 : 0;
     return wrap(z, 16);
   endfunction
 
   // PHASOR AND ROTATION
+
+  // round(2^18 / K) for the gain K of 15 iterations, which leaves three guard bits below the phasor's LSB
+  localparam longint PHASOR_START = 159188;
 
   function automatic void phasor(input longint angle, output longint cosine, output longint sine);
     longint t;
@@ -84,29 +111,50 @@ package vtt_model_pkg;
     longint y;
     longint z;
     longint x_next;
+    longint x_exact;
+    longint y_exact;
     t = angle & 'hFFFF;
-    y = 0;
     if (t[15] != t[14]) begin
-      x = -19896;
+      x = -PHASOR_START;
       z = wrap(t - 'h8000, 16);
     end else begin
-      x = 19896;
+      x = PHASOR_START;
       z = wrap(t, 16);
     end
-    for (int i = 0; i < 15; i++) begin
+
+    // First six steps exact, then rounded
+    x_exact = x << 15;
+    y_exact = 0;
+    for (int i = 0; i < 6; i++) begin
       if (z >= 0) begin
-        x_next = wrap(x - (y >>> i), 18);
-        y = wrap(y + (x >>> i), 18);
-        z = wrap(z - ANGLE_STEP[i], 18);
+        x_next = x_exact - (y_exact >>> i);
+        y_exact = y_exact + (x_exact >>> i);
+        z = z - ANGLE_STEP[i];
       end else begin
-        x_next = wrap(x + (y >>> i), 18);
-        y = wrap(y - (x >>> i), 18);
-        z = wrap(z + ANGLE_STEP[i], 18);
+        x_next = x_exact + (y_exact >>> i);
+        y_exact = y_exact - (x_exact >>> i);
+        z = z + ANGLE_STEP[i];
+      end
+      x_exact = x_next;
+    end
+    x = (x_exact + (1 << 14)) >>> 15;
+    y = (y_exact + (1 << 14)) >>> 15;
+
+    // Remaining steps truncate
+    for (int i = 6; i < 15; i++) begin
+      if (z >= 0) begin
+        x_next = x - (y >>> i);
+        y = y + (x >>> i);
+        z = z - ANGLE_STEP[i];
+      end else begin
+        x_next = x + (y >>> i);
+        y = y - (x >>> i);
+        z = z + ANGLE_STEP[i];
       end
       x = x_next;
     end
-    cosine = saturate(x, 16);
-    sine = saturate(y, 16);
+    cosine = saturate((x + 4) >>> 3, 16);
+    sine = saturate((y + 4) >>> 3, 16);
   endfunction
 
   function automatic logic [31:0] rotate(logic [31:0] coefficient, longint cosine, longint sine);
