@@ -79,7 +79,8 @@
       "+test=canceller",
       "+test=samples",
       "+test=host",
-      "+test=jtag"
+      "+test=jtag",
+      "+test=quiet"
     ]
   },
   "spec": "doc/plan.rst",

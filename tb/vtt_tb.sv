@@ -204,6 +204,7 @@ module vtt_tb;
   bit event_data_valid;
   bit evt_valid_last;
   int event_line_log [$];
+  logic [15:0] event_slope_log [$];
 
   // Bus engines
   int apb_requests = 0;
@@ -552,6 +553,7 @@ module vtt_tb;
     events_since_reset++;
     events_total++;
     event_line_log.push_back(line);
+    event_slope_log.push_back(16'(slope));
   endtask
 
   // ERROR SAMPLES
@@ -1954,6 +1956,101 @@ module vtt_tb;
     $display("FIGURE sample_events %0d", events_total);
   endtask
 
+  // QUIET LINES
+
+  task automatic expect_total(int line, longint total_i, longint total_q, string what);
+    apb_expect(TOTAL_REG + 12'(8 * line), 32'(total_i), 32'hFFFF_FFFF, {"TOTAL_I ", what});
+    apb_expect(TOTAL_REG + 12'(8 * line + 4), 32'(total_q), 32'hFFFF_FFFF, {"TOTAL_Q ", what});
+  endtask
+
+  // Slopes of a line's corrections from event first on, their count and the longest run in one direction
+  function automatic string line_corrections(input int line, input longint first, output int count,
+                                             output int longest_run);
+    string slopes;
+    int run;
+    bit negative;
+    bit last_negative;
+    slopes = "";
+    count = 0;
+    run = 0;
+    longest_run = 0;
+    last_negative = 0;
+    for (int index = int'(first); index < event_line_log.size(); index++) begin
+      /*verilator unroll_disable*/
+      if (event_line_log[index] != line)
+        continue;
+      negative = event_slope_log[index][15];
+      run = count != 0 && negative == last_negative ? run + 1 : 1;
+      longest_run = run > longest_run ? run : longest_run;
+      last_negative = negative;
+      count++;
+      slopes = {slopes, $sformatf(" 0x%04x", event_slope_log[index])};
+    end
+    return slopes;
+  endfunction
+
+  task automatic test_quiet();
+    longint first_event;
+    string slopes;
+    int count;
+    int longest_run;
+
+    start_up();
+    learn_coefficients();
+    clear_stale();
+    apb_expect(THRESHOLD_REG, 32'h1000, 32'hFFFF_FFFF, "THRESHOLD at its reset value");
+    apb_expect(GAIN_REG, 32'h62, 32'hFFFF_FFFF, "GAIN at its reset value");
+    apb_write(CTRL_REG, 32'h1);
+
+    // Line 4, two sweeps of zeros
+    first_event = events_total;
+    for (int round = 0; round < 2; round++) begin
+      /*verilator unroll_disable*/
+      for (int group = 0; group < 128; group++) begin
+        /*verilator unroll_disable*/
+        queue_sample(4, group, 0, 0);
+      end
+    end
+    quiet();
+    slopes = line_corrections(4, first_event, count, longest_run);
+    if (count != 0)
+      fail($sformatf("quiet: line 4 with all-zero samples got %0d corrections, slopes%s", count, slopes));
+    expect_total(4, 0, 0, "of line 4 after all-zero samples");
+    check_totals("quiet line 4");
+
+    // Line 6, (16, 0) on tone groups 0 to 40, which adds forty products of 1 on the real axis
+    first_event = events_total;
+    for (int group = 0; group < 128; group++) begin
+      /*verilator unroll_disable*/
+      queue_sample(6, group, group <= 40 ? 16 : 0, 0);
+    end
+    quiet();
+    slopes = line_corrections(6, first_event, count, longest_run);
+    if (count != 0)
+      fail($sformatf("quiet: line 6 with a total of (40, 0) got %0d corrections, slopes%s", count, slopes));
+    expect_total(6, 40, 0, "of line 6 after (16, 0) on tone groups 0 to 40");
+    check_totals("quiet line 6");
+
+    // Line 5, four sweeps of noise within 4 LSB. Every product is then within 32 and rounds to 0, so the total
+    // stays at 0. Corrections in one direction twice running would be a drift that isn't there.
+    first_event = events_total;
+    for (int round = 0; round < 4; round++) begin
+      /*verilator unroll_disable*/
+      for (int group = 0; group < 128; group++) begin
+        /*verilator unroll_disable*/
+        queue_sample(5, group, random_range(1, -4, 4), random_range(1, -4, 4));
+      end
+    end
+    quiet();
+    slopes = line_corrections(5, first_event, count, longest_run);
+    $display("quiet: line 5 got %0d corrections", count);
+    if (longest_run > 1)
+      fail($sformatf("quiet: line 5 with samples within 4 LSB got %0d corrections, %0d running in one direction, slopes%s",
+                     count, longest_run, slopes));
+    expect_total(5, 0, 0, "of line 5 after samples within 4 LSB");
+    check_totals("quiet line 5");
+  endtask
+
   // HOST ACCESS AND REGISTERS
 
   task automatic test_host();
@@ -2443,6 +2540,7 @@ module vtt_tb;
       "samples": test_samples();
       "host": test_host();
       "jtag": test_jtag();
+      "quiet": test_quiet();
       default: fail({"unknown test ", test_name});
     endcase
     finish_test();
