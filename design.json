@@ -80,7 +80,8 @@
       "+test=samples",
       "+test=host",
       "+test=jtag",
-      "+test=quiet"
+      "+test=quiet",
+      "+test=magnitude"
     ]
   },
   "spec": "doc/plan.rst",

@@ -192,6 +192,9 @@ module vtt_tb;
   int ready_double_lows;
   int ready_long_lows;
   int mbist_ready_edges;   // edges left in which every coefN_req_ready must be low
+  bit capture_enable;
+  int captured_address [$];
+  logic [31:0] captured_data [$];
 
   // Correction events
   longint events_since_reset;
@@ -398,6 +401,10 @@ module vtt_tb;
                        record.address & 'h7FF));
       else
         check_response(channel, record, data);
+      if (channel_rsp_valid[channel] && capture_enable) begin
+        captured_address.push_back(record.address);
+        captured_data.push_back(data);
+      end
     end else if (channel_rsp_valid[channel]) begin
       fail($sformatf("coef%0d_rsp_valid with no read accepted four edges earlier", channel));
     end
@@ -2051,6 +2058,231 @@ module vtt_tb;
     check_totals("quiet line 5");
   endtask
 
+  // ROTATION MAGNITUDE
+
+  function automatic int coefficient_change(logic [31:0] previous, logic [31:0] current);
+    int change_i;
+    int change_q;
+    change_i = int'($signed(current[31:16])) - int'($signed(previous[31:16]));
+    change_q = int'($signed(current[15:0])) - int'($signed(previous[15:0]));
+    change_i = change_i < 0 ? -change_i : change_i;
+    change_q = change_q < 0 ? -change_q : change_q;
+    return change_i > change_q ? change_i : change_q;
+  endfunction
+
+  function automatic real coefficient_magnitude(logic [31:0] word);
+    real value_i;
+    real value_q;
+    value_i = real'($signed(word[31:16]));
+    value_q = real'($signed(word[15:0]));
+    return $sqrt(value_i * value_i + value_q * value_q);
+  endfunction
+
+  // Reads global addresses, each on its partition's channel, and keeps every response
+  task automatic capture_reads(int addresses [$]);
+    captured_address.delete();
+    captured_data.delete();
+    capture_enable = 1;
+    foreach (addresses[index]) begin
+      /*verilator unroll_disable*/
+      channel_list[addresses[index] / 2048].push_back(addresses[index] % 2048);
+    end
+    for (int channel = 0; channel < 4; channel++) begin
+      /*verilator unroll_disable*/
+      if (channel_list[channel].size() != 0)
+        channel_mode[channel] = CHANNEL_LIST;
+    end
+    wait_channels_idle();
+    capture_enable = 0;
+    if (captured_data.size() != addresses.size())
+      fail($sformatf("%0d of %0d captured reads returned", captured_data.size(), addresses.size()));
+  endtask
+
+  task automatic test_magnitude();
+    int groups [$];
+    logic [31:0] values [14];
+    int addresses [$];
+    int sweep [$];
+    logic [31:0] unrotated [int];
+    logic [31:0] expected [int];
+    logic [31:0] data;
+    logic [31:0] worst_previous;
+    logic [31:0] worst_current;
+    logic [15:0] slope;
+    longint target;
+    int change;
+    int worst;
+    int worst_address;
+    int moved;
+    int model_misses;
+    real before_sum;
+    real after_sum;
+    real phase;
+    int value_i;
+    int value_q;
+
+    start_up();
+    learn_coefficients();
+    groups_in_every_partition('{1, 17}, groups);
+    load_groups(groups);
+    clear_stale();
+    apb_expect(CTRL_REG, 0, 32'h0000_0002, "HOLD clear");
+
+    // Row and column 3 of tone group 0, with values at the ends of the range
+    values = '{32'h4E20_0000, 32'h7FFF_0000, 32'h0000_B1E0, 32'hA57E_5A82, 32'h8000_0000, 32'h0000_7FFF,
+               32'h0000_8000, 32'h7FFF_7FFF, 32'h8000_8000, 32'h5A82_A57E, 32'h4000_C001, 32'hB1E0_0000,
+               32'h0001_FFFF, 32'hCFC7_7530};
+    for (int other = 0; other < 8; other++) begin
+      /*verilator unroll_disable*/
+      if (other != 3) begin
+        addresses.push_back(line_address(0, 3, other, 0));
+        addresses.push_back(line_address(0, 3, other, 1));
+      end
+    end
+    for (int group = 0; group < 128; group++) begin
+      /*verilator unroll_disable*/
+      for (int other = 0; other < 8; other++) begin
+        /*verilator unroll_disable*/
+        if (other != 3) begin
+          sweep.push_back(line_address(group, 3, other, 0));
+          sweep.push_back(line_address(group, 3, other, 1));
+        end
+      end
+    end
+
+    // Two corrections at slope 0, then one at another slope, which still leaves tone group 0 at angle 0
+    for (int round = 0; round < 3; round++) begin
+      /*verilator unroll_disable*/
+      slope = round < 2 ? 16'h0000 : 16'(random_range(0, 1, 65535));
+      foreach (addresses[index]) begin
+        /*verilator unroll_disable*/
+        apb_write(COEF_ADDR_REG, 32'(addresses[index]));
+        apb_write(COEF_DATA_REG, values[index]);
+      end
+      capture_reads(sweep);
+      unrotated.delete();
+      foreach (captured_address[index]) begin
+        /*verilator unroll_disable*/
+        unrotated[captured_address[index]] = captured_data[index];
+      end
+
+      target = events_total + 1;
+      apb_write(CORR_REQ_REG, correction_word(3, slope));
+      wait_events(target, 3000, "magnitude: line 3");
+
+      // The fourteen over COEF_DATA, against the values loaded
+      moved = 0;
+      worst = 0;
+      model_misses = 0;
+      foreach (addresses[index]) begin
+        /*verilator unroll_disable*/
+        apb_write(COEF_ADDR_REG, 32'(addresses[index]));
+        apb_read(COEF_DATA_REG, data);
+        if (data != coefs.value[addresses[index]])
+          model_misses++;
+        change = coefficient_change(values[index], data);
+        if (change > 1)
+          moved++;
+        if (change > worst) begin
+          worst = change;
+          worst_address = addresses[index];
+          worst_previous = values[index];
+          worst_current = data;
+        end
+      end
+      if (moved != 0)
+        fail($sformatf("magnitude: correction of line 3 at slope 0x%04x moved %0d of the 14 coefficients of tone group 0 by more than 1 LSB, up to %0d (0x%03x: 0x%08x to 0x%08x)",
+                       slope, moved, worst, worst_address, worst_previous, worst_current));
+      if (model_misses != 0)
+        fail($sformatf("magnitude: %0d of the 14 coefficients read over COEF_DATA after slope 0x%04x differ from the model",
+                       model_misses, slope));
+
+      // Row and column 3 of every tone group over the channels. The model then takes what they return, so that a
+      // miss is reported here once and not again at every later read.
+      expected.delete();
+      foreach (sweep[index]) begin
+        /*verilator unroll_disable*/
+        expected[sweep[index]] = coefs.value[sweep[index]];
+        coefs.known[sweep[index]] = 0;
+      end
+      learn_enable = 1;
+      capture_reads(sweep);
+      learn_enable = 0;
+      moved = 0;
+      worst = 0;
+      model_misses = 0;
+      foreach (captured_address[index]) begin
+        /*verilator unroll_disable*/
+        if (captured_data[index] != expected[captured_address[index]])
+          model_misses++;
+        if (((longint'(slope) * (captured_address[index] / 64)) & 'hFFFF) != 0)
+          continue;
+        change = coefficient_change(unrotated[captured_address[index]], captured_data[index]);
+        if (change > 1)
+          moved++;
+        if (change > worst) begin
+          worst = change;
+          worst_address = captured_address[index];
+          worst_previous = unrotated[captured_address[index]];
+          worst_current = captured_data[index];
+        end
+      end
+      if (moved != 0)
+        fail($sformatf("magnitude: correction of line 3 at slope 0x%04x moved %0d coefficients at angle 0 by more than 1 LSB, up to %0d (0x%04x: 0x%08x to 0x%08x)",
+                       slope, moved, worst, worst_address, worst_previous, worst_current));
+      if (model_misses != 0)
+        fail($sformatf("magnitude: %0d of %0d coefficients of row and column 3 read over the channels after slope 0x%04x differ from the model",
+                       model_misses, sweep.size(), slope));
+    end
+
+    // Row and column 5 of partition 0 at magnitude 30,000 and random phases
+    addresses.delete();
+    for (int group = 0; group < 32; group++) begin
+      /*verilator unroll_disable*/
+      for (int other = 0; other < 8; other++) begin
+        /*verilator unroll_disable*/
+        if (other != 5) begin
+          addresses.push_back(line_address(group, 5, other, 0));
+          addresses.push_back(line_address(group, 5, other, 1));
+        end
+      end
+    end
+    before_sum = 0.0;
+    foreach (addresses[index]) begin
+      /*verilator unroll_disable*/
+      phase = 6.283185307179586 * real'(random_word(0)) / 4294967296.0;
+      value_i = int'(30000.0 * $cos(phase));
+      value_q = int'(30000.0 * $sin(phase));
+      data = {16'(value_i), 16'(value_q)};
+      before_sum += coefficient_magnitude(data);
+      apb_write(COEF_ADDR_REG, 32'(addresses[index]));
+      apb_write(COEF_DATA_REG, data);
+    end
+    clear_stale();
+
+    // A slope within 3 of 0 or at a multiple of a quarter turn puts half or more of the tone groups of partition 0
+    // at angles where the phasor is (32767, 0) or (0, 32767). Such a rotation takes one LSB from every component of
+    // 16,384 or more, so the mean falls by 0.5 to 0.9 LSB. Those slopes are drawn again.
+    do
+      slope = 16'(random_word(0));
+    while (slope[13:0] == 0 || slope <= 3 || slope >= 16'hFFFD);
+    target = events_total + 1;
+    apb_write(CORR_REQ_REG, correction_word(5, slope));
+    wait_events(target, 3000, "magnitude: line 5");
+    capture_reads(addresses);
+    after_sum = 0.0;
+    foreach (captured_data[index]) begin
+      /*verilator unroll_disable*/
+      after_sum += coefficient_magnitude(captured_data[index]);
+    end
+    $display("magnitude: line 5 at slope 0x%04x, mean magnitude %0.3f before and %0.3f after", slope,
+             before_sum / 448.0, after_sum / 448.0);
+    if (after_sum / 448.0 - before_sum / 448.0 > 0.5 || before_sum / 448.0 - after_sum / 448.0 > 0.5)
+      fail($sformatf("magnitude: one correction of line 5 at slope 0x%04x moved the mean magnitude of 448 coefficients from %0.3f to %0.3f",
+                     slope, before_sum / 448.0, after_sum / 448.0));
+    check_totals("magnitude");
+  endtask
+
   // HOST ACCESS AND REGISTERS
 
   task automatic test_host();
@@ -2496,6 +2728,7 @@ module vtt_tb;
     ready_double_lows = 0;
     ready_long_lows = 0;
     mbist_ready_edges = 0;
+    capture_enable = 0;
     events_since_reset = 0;
     events_total = 0;
     last_event_cycle = -1;
@@ -2541,6 +2774,7 @@ module vtt_tb;
       "host": test_host();
       "jtag": test_jtag();
       "quiet": test_quiet();
+      "magnitude": test_magnitude();
       default: fail({"unknown test ", test_name});
     endcase
     finish_test();
