@@ -42,6 +42,7 @@ TOP_FLOORPLAN ?= column
 PARTITION_SHAPE ?= $(TOP_FLOORPLAN)
 export VTT_PARTITION_SHAPE = $(PARTITION_SHAPE)
 PARTITION_COLUMN_DIE_WIDTH = 1085.76
+PARTITION_COLUMN_DIE_HEIGHT = 1039.50
 ifneq ($(LANES),)
 PARTITION_VARIANT = lanes$(LANES)
 else ifeq ($(PARTITION_SHAPE),column)
@@ -58,7 +59,8 @@ PARTITION_REPORTS = $(PARTITION_WORK)/reports/ihp-sg13g2/vtt_partition/$(PARTITI
 PARTITION_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PARTITION_CONFIG) \
 	WORK_HOME=$(PARTITION_WORK) FLOW_VARIANT=$(PARTITION_VARIANT) NUM_CORES=$(NUM_CORES) \
 	$(if $(LANES),VTT_LANES=$(LANES)) \
-	$(if $(filter column,$(PARTITION_SHAPE)),VTT_PARTITION_DIE_WIDTH=$(PARTITION_COLUMN_DIE_WIDTH))
+	$(if $(filter column,$(PARTITION_SHAPE)),VTT_PARTITION_DIE_WIDTH=$(PARTITION_COLUMN_DIE_WIDTH) \
+	  VTT_PARTITION_DIE_HEIGHT=$(PARTITION_COLUMN_DIE_HEIGHT))
 
 .PHONY: synth-partition outline-partition floorplan-partition place-partition cts-partition grt-partition \
 	route-partition finish-partition check-floorplan check-floorplan-final check-floorplan-bad early-partition image-partition image-routed-partition

@@ -1793,7 +1793,8 @@ on an RTL change needs a reason from a report, a review or a failing test, and C
 Changes after freeze
 ~~~~~~~~~~~~~~~~~~~~
 
-Two changes to the top's RTL came from its timing reports, both at commit 9cd10e0. The partition's RTL is unchanged.
+Two changes to the top's RTL came from its timing reports, both at commit 9cd10e0. A third, to the arithmetic of both
+levels, mends two faults that the specified arithmetic had (Arithmetic above).
 
 - Register read stage (``vtt_registers``). Release 1.0 (run release-1) failed setup by 0.580 ns on the register read
   select: the APB bridge and the read-data register stand at the band's west end, the register values and line totals
@@ -1807,6 +1808,14 @@ Two changes to the top's RTL came from its timing reports, both at commit 9cd10e
   values, because the placer puts the line registers apart from the loop stages. The integrator of the line in flight
   is now read in the angle cycle, as in Drift tracker and scheduler above. The function is unchanged: angles come at
   least two cycles apart, and a clear in the angle cycle reads as the cleared register. Run top-grt-15.
+- Arithmetic (``vtt_correlator``, ``vtt_tracker``, ``vtt_phasor``). A quiet line got drift corrections, because the
+  tracker's fixed shift of the total by 6 turned small totals into the zero vector or coarse angles, a zero vector
+  read 99.9 degrees, and floored products gave a quiet line's total a constant angle. Every correction also shrank
+  the coefficients by 3 to 4 LSB at a magnitude of 30,000, because the phasor's start value missed the CORDIC gain
+  and its shifts truncated. The correlator now rounds its products and leaks its sums to exactly 0, the tracker
+  normalizes each total in a stage of its own and gives real-axis totals their exact angle, and the phasor carries
+  three guard bits from a start value of round(2^18 / K). The tracker's latency grows by one edge. The partition's
+  phasor widens and its pipeline depth, and so the correction bound, is unchanged.
 
 Function sign-off on the new RTL (``signoff run signoff/vtt_top.toml --only lock,design,bench,coverage,mutants``)
 passed. Its draw (the default seed) left two survivors, both listed above (the correlation-bank March's ``done`` never

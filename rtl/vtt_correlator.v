@@ -290,8 +290,11 @@ module vtt_correlator (
     wire signed [23:0] multiplier_a   = multiplier_a_x * multiplier_a_p;
     wire signed [23:0] multiplier_b   = multiplier_b_x * multiplier_b_p;
 
-    wire        [24:0] in_phase_sum   = {stage4_product_a[23], stage4_product_a} + {stage4_product_b[23], stage4_product_b};
-    wire        [24:0] quadrature_sum = {stage5_product_c[23], stage5_product_c} - {stage5_product_d[23], stage5_product_d};
+    // Half an LSB of the shifted product is added, so that the products round to nearest and small samples add nothing.
+    wire        [24:0] in_phase_sum   = {stage4_product_a[23], stage4_product_a} + {stage4_product_b[23], stage4_product_b}
+                                      + 25'd128;
+    wire        [24:0] quadrature_sum = {stage5_product_c[23], stage5_product_c} - {stage5_product_d[23], stage5_product_d}
+                                      + 25'd128;
 
     wire sum_from8_at4 = stage8_valid && (stage8_line == stage4_line) && (stage8_group == stage4_group);
 
@@ -301,8 +304,11 @@ module vtt_correlator (
     wire [39:0]        sum_in   = sum_from8_at6 ? stage8_sum : stage6_sum;
     wire signed [19:0] sum_in_i = sum_in[39:20];
     wire signed [19:0] sum_in_q = sum_in[19:0];
-    wire signed [21:0] leaky_i  = sum_in_i - (sum_in_i >>> 3) + $signed(stage6_in_phase);
-    wire signed [21:0] leaky_q  = sum_in_q - (sum_in_q >>> 3) + $signed(stage6_quadrature);
+    // The leak is the sum over 8 rounded away from zero, so that a sum with no new products decays to exactly 0.
+    wire               leak_up_i = !sum_in_i[19] && (sum_in_i[2:0] != 3'd0);
+    wire               leak_up_q = !sum_in_q[19] && (sum_in_q[2:0] != 3'd0);
+    wire signed [21:0] leaky_i   = sum_in_i - (sum_in_i >>> 3) - $signed({1'b0, leak_up_i}) + $signed(stage6_in_phase);
+    wire signed [21:0] leaky_q   = sum_in_q - (sum_in_q >>> 3) - $signed({1'b0, leak_up_q}) + $signed(stage6_quadrature);
     wire [19:0]        sat_i    = (leaky_i > 22'sd524287) ? 20'h7ffff : (leaky_i < -22'sd524288) ? 20'h80000 : leaky_i[19:0];
     wire [19:0]        sat_q    = (leaky_q > 22'sd524287) ? 20'h7ffff : (leaky_q < -22'sd524288) ? 20'h80000 : leaky_q[19:0];
     wire [39:0]        sum_next = (stage6_group == 7'd0) ? sum_in : {sat_i, sat_q};

@@ -38,13 +38,14 @@ module vtt_phasor #(
     endfunction
 
     // One step: up means z >= 0, so the vector turns counterclockwise and z drops.
-    function [53:0] step;
-        input signed [17:0] x;
-        input signed [17:0] y;
+    // x and y carry three guard bits below the phasor's LSB.
+    function [57:0] step;
+        input signed [19:0] x;
+        input signed [19:0] y;
         input signed [17:0] z;
         input integer index;
-        reg signed [17:0] x_shifted;
-        reg signed [17:0] y_shifted;
+        reg signed [19:0] x_shifted;
+        reg signed [19:0] y_shifted;
         begin
             x_shifted = x >>> index;
             y_shifted = y >>> index;
@@ -73,16 +74,19 @@ module vtt_phasor #(
         end
     endfunction
 
-    // Vector after the first six steps, which depends only on the start sign and the directions.
-    function [35:0] start_vector;
+    // Vector after the first six steps, which depends only on the start sign and the directions. Fifteen fraction
+    // bits make these steps exact, and the table holds them rounded to the nearest integer.
+    function [39:0] start_vector;
         input [6:0] code;                         // {x negative, up[0] .. up[5]}
         integer index;
-        reg signed [17:0] x;
-        reg signed [17:0] y;
-        reg signed [17:0] x_next;
+        reg signed [47:0] x;
+        reg signed [47:0] y;
+        reg signed [47:0] x_next;
+        reg signed [47:0] x_rounded;
+        reg signed [47:0] y_rounded;
         begin
-            x = code[6] ? -18'sd19896 : 18'sd19896;
-            y = 18'sd0;
+            x = code[6] ? -(48'sd159188 <<< 15) : (48'sd159188 <<< 15);
+            y = 48'sd0;
             for (index = 0; index < 6; index = index + 1) begin
                 if (code[5-index]) begin
                     x_next = x - (y >>> index);
@@ -93,7 +97,9 @@ module vtt_phasor #(
                 end
                 x = x_next;
             end
-            start_vector = {x, y};
+            x_rounded    = (x + 48'sd16384) >>> 15;
+            y_rounded    = (y + 48'sd16384) >>> 15;
+            start_vector = {x_rounded[19:0], y_rounded[19:0]};
         end
     endfunction
 
@@ -247,7 +253,7 @@ module vtt_phasor #(
 
     // STAGE 2: TABLE START AND STEP 6
     // The vector after six steps comes from a table, and z from the partial sum of the chosen directions.
-    wire [35:0] table_entry [0:127];
+    wire [39:0] table_entry [0:127];
     genvar entry;
     generate
         for (entry = 0; entry < 128; entry = entry + 1) begin : g_start
@@ -263,15 +269,15 @@ module vtt_phasor #(
     endgenerate
 
     wire signed [17:0] stage2_z_in = {{2{stage1_z[15]}}, stage1_z} - partial_sum[stage1_code[5:0]];
-    wire [53:0]        stage2_next = step(table_entry[stage1_code][35:18], table_entry[stage1_code][17:0], stage2_z_in, 6);
+    wire [57:0]        stage2_next = step(table_entry[stage1_code][39:20], table_entry[stage1_code][19:0], stage2_z_in, 6);
 
-    reg [53:0] stage2;
+    reg [57:0] stage2;
     reg        stage2_valid;
     reg [1:0]  stage2_slot;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage2       <= 54'd0;
+            stage2       <= 58'd0;
             stage2_valid <= 1'b0;
             stage2_slot  <= 2'd0;
         end else begin
@@ -282,29 +288,29 @@ module vtt_phasor #(
     end
 
     // STAGES 3 TO 5: TWO STEPS EACH
-    wire [53:0] stage3_half = step(stage2[53:36], stage2[35:18], stage2[17:0], 7);
-    wire [53:0] stage3_next = step(stage3_half[53:36], stage3_half[35:18], stage3_half[17:0], 8);
-    reg  [53:0] stage3;
+    wire [57:0] stage3_half = step(stage2[57:38], stage2[37:18], stage2[17:0], 7);
+    wire [57:0] stage3_next = step(stage3_half[57:38], stage3_half[37:18], stage3_half[17:0], 8);
+    reg  [57:0] stage3;
     reg         stage3_valid;
     reg  [1:0]  stage3_slot;
 
-    wire [53:0] stage4_half = step(stage3[53:36], stage3[35:18], stage3[17:0], 9);
-    wire [53:0] stage4_next = step(stage4_half[53:36], stage4_half[35:18], stage4_half[17:0], 10);
-    reg  [53:0] stage4;
+    wire [57:0] stage4_half = step(stage3[57:38], stage3[37:18], stage3[17:0], 9);
+    wire [57:0] stage4_next = step(stage4_half[57:38], stage4_half[37:18], stage4_half[17:0], 10);
+    reg  [57:0] stage4;
     reg         stage4_valid;
     reg  [1:0]  stage4_slot;
 
-    wire [53:0] stage5_half = step(stage4[53:36], stage4[35:18], stage4[17:0], 11);
-    wire [53:0] stage5_next = step(stage5_half[53:36], stage5_half[35:18], stage5_half[17:0], 12);
-    reg  [53:0] stage5;
+    wire [57:0] stage5_half = step(stage4[57:38], stage4[37:18], stage4[17:0], 11);
+    wire [57:0] stage5_next = step(stage5_half[57:38], stage5_half[37:18], stage5_half[17:0], 12);
+    reg  [57:0] stage5;
     reg         stage5_valid;
     reg  [1:0]  stage5_slot;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage3       <= 54'd0;
-            stage4       <= 54'd0;
-            stage5       <= 54'd0;
+            stage3       <= 58'd0;
+            stage4       <= 58'd0;
+            stage5       <= 58'd0;
             stage3_valid <= 1'b0;
             stage4_valid <= 1'b0;
             stage5_valid <= 1'b0;
@@ -324,11 +330,13 @@ module vtt_phasor #(
         end
     end
 
-    // STAGE 6: LAST TWO STEPS INTO THE SLOT REGISTERS
+    // STAGE 6: LAST TWO STEPS AND ROUNDING INTO THE SLOT REGISTERS
     // The lanes saturate when they copy a phasor, which keeps this stage short.
-    wire [53:0] last_half = step(stage5[53:36], stage5[35:18], stage5[17:0], 13);
-    wire [53:0] last_step = step(last_half[53:36], last_half[35:18], last_half[17:0], 14);
-    wire [35:0] result    = last_step[53:18];
+    wire [57:0]        last_half = step(stage5[57:38], stage5[37:18], stage5[17:0], 13);
+    wire [57:0]        last_step = step(last_half[57:38], last_half[37:18], last_half[17:0], 14);
+    wire signed [19:0] rounded_x = $signed(last_step[57:38]) + 20'sd4;
+    wire signed [19:0] rounded_y = $signed(last_step[37:18]) + 20'sd4;
+    wire [35:0]        result    = {rounded_x[19], rounded_x[19:3], rounded_y[19], rounded_y[19:3]};
 
     reg [35:0] current [0:SLOTS-1];
     reg [35:0] upcoming [0:SLOTS-1];

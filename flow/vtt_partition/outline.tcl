@@ -73,7 +73,7 @@ set margin_x [expr {8 * $site}]
 set margin_y $row
 set width [expr {max(sqrt($core_area / $aspect), 2 * $bank_width + $pin_gap)}]
 
-# The column floorplan of the top sets the die width (VTT_PARTITION_DIE_WIDTH), and the height follows from the area.
+# The column floorplan of the top sets the die width (VTT_PARTITION_DIE_WIDTH).
 if {[info exists ::env(VTT_PARTITION_DIE_WIDTH)] && $::env(VTT_PARTITION_DIE_WIDTH) ne ""} {
   set width [expr {$::env(VTT_PARTITION_DIE_WIDTH) - 2 * $margin_x}]
   if {$width < 2 * $bank_width + $pin_gap} {
@@ -82,6 +82,13 @@ if {[info exists ::env(VTT_PARTITION_DIE_WIDTH)] && $::env(VTT_PARTITION_DIE_WID
 }
 set width [expr {ceil($width / $site) * $site}]
 set height [expr {ceil($core_area / $width / $row) * $row}]
+
+# The column floorplan also fixes the height (VTT_PARTITION_DIE_HEIGHT), since the top's die is sized around its
+# partitions. The area estimate then only reports the utilization that the fixed outline gives.
+if {[info exists ::env(VTT_PARTITION_DIE_HEIGHT)] && $::env(VTT_PARTITION_DIE_HEIGHT) ne ""} {
+  puts [format "outline: the area estimate asks for a core %.2f um high" $height]
+  set height [expr {$::env(VTT_PARTITION_DIE_HEIGHT) - 2 * $margin_y}]
+}
 
 # The core sits one row in from the die edge, where the pins are.
 set die_width [expr {$width + 2 * $margin_x}]
