@@ -108,9 +108,10 @@ Error samples
 
 ``err_ready`` is high only in one phase of a free-running two-cycle slot, so it is high at most every other edge. A sample
 is taken at an edge where ``err_valid`` and ``err_ready`` are both high. ``err_ready`` is low while ``rst_n`` is asserted,
-while the correlator clears its banks after a reset or an MBIST run (about 520 cycles, shown by ``STATUS.CLEARING``), and
-from an MBIST start until the run ends. Because the clear follows every ``rst_n``, ``STATUS`` reads its reset value
-with ``CLEARING`` also set until the clear ends.
+while the correlator clears its banks after a reset or an MBIST run (512 cycles, shown by ``STATUS.CLEARING``), and
+from an MBIST start until the run ends. After ``rst_n`` rises, ``err_ready`` is first high at the 516th ``clk`` edge.
+Because the clear follows every ``rst_n``, ``STATUS`` reads its reset value with ``CLEARING`` also set until the clear
+ends.
 
 Tone group 0 of a line only stores its sample. Any other tone group g forms the product of the sample with the conjugate of
 the last sample stored for the same line and tone group g - 1, whatever the order or the time between samples. A sample
@@ -140,8 +141,8 @@ every edge in order. ``coefN_rsp_data`` is zero while ``coefN_rsp_valid`` is low
 ``coefN_req_ready`` is low during reset, during MBIST, for one cycle after a rotator lane lost its bank to a canceller
 read (so that the lane is never starved), and for one cycle when a host access takes its bank slot. Otherwise it is high.
 Because ``coefN_req_ready`` comes from a register, a read accepted at the edge where a lane loses can cost that lane a
-second slot. Ready can therefore be low at two consecutive edges, but never at three outside reset and MBIST. A lane
-therefore moves at least once in every three cycles under reads at every edge.
+second slot. Ready can therefore be low at two consecutive edges, but never at three outside reset and MBIST. Under
+reads at every edge, a lane therefore moves in two of every four cycles.
 
 What a read returns when it meets a correction, a host access or MBIST is given in Collisions and ordering below.
 
@@ -151,12 +152,17 @@ APB registers
 The APB slave has no wait states of its own. Every access except one to ``ID`` needs the core. Such an access crosses
 to ``clk``, is carried out there, and completes with ``pready`` high when the answer has crossed back. In the core a
 register access takes effect at the first ``clk`` edge after it arrives, and its answer is registered at that edge and
-returned at the next; a read returns the value at the first edge. Register values
-live in the core and are reset by ``rst_n``. An access that needs the core completes with ``pslverr`` high and has no
-effect when the core is in reset, when ``rst_n`` arrives while it is in flight, or when its address is not in the map. While the
-bridge recovers from a reset (up to four ``pclk`` edges after ``rst_n`` is released, and until the core side has been
-flushed), an access either ends at once with ``pslverr`` or waits with ``pready`` low. ``ID`` never needs the core, and a
-write to it is ignored without an error. Reads return 0 in the fields that are not listed.
+returned at the next; a read returns the value at the first edge. A register access other than ``COEF_DATA``
+completes within 16 ``pclk`` cycles of its setup phase. After ``presetn``, it can first wait for a ``COEF_DATA`` access
+that the core had taken.
+
+Register values live in the core and are reset by ``rst_n``. An access that needs the core completes with ``pslverr``
+high and has no effect when the core is in reset, when ``rst_n`` arrives while it is in flight, or when its address is
+not in the map. The whole of ``paddr`` is decoded, so an address with ``paddr[1:0]`` other than 0 is not in the map.
+While the bridge recovers from a reset (up to eight ``pclk`` edges after ``rst_n`` is released), an access either ends
+at once with ``pslverr`` or waits with ``pready`` low. ``ID`` never needs the core. A write to a read-only register is
+ignored, and a read of ``CORR_REQ`` returns 0. Neither ends with an error. Reads return 0 in the fields that are not
+listed.
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +188,8 @@ write to it is ignored without an error. Reads return 0 in the fields that are n
      - 0x08
      - [0] ``BUSY``: a correction is in flight. [1] ``PENDING``: some line has a pending correction. [2] ``HELD``:
        ``HOLD`` is set and no correction is in flight. [3] ``COEF_STALE``: set by ``rst_n`` and by every MBIST run,
-       cleared by writing 1. [4] ``CLEARING``. [5] ``MBIST_BUSY``. [6] ``MBIST_DONE``. [7] ``MBIST_FAIL``
+       cleared by writing 1. [4] ``CLEARING``. [5] ``MBIST_BUSY``: busy from the start of a run, the drain included,
+       until it ends. [6] ``MBIST_DONE``. [7] ``MBIST_FAIL``
    * - 0x00C
      - ``THRESHOLD``
      - RW
@@ -213,7 +220,7 @@ write to it is ignored without an error. Reads return 0 in the fields that are n
      - RW
      - 0
      - [12:0] global tone group [12:6], row [5:3], column [2:0]. [16] ``AUTO_INC``: the address steps by one after each
-       ``COEF_DATA`` access
+       ``COEF_DATA`` access, from 0x1FFF to 0
    * - 0x024
      - ``COEF_DATA``
      - RW
@@ -230,7 +237,8 @@ write to it is ignored without an error. Reads return 0 in the fields that are n
      - ``MBIST_STATUS``
      - RO
      - 0
-     - [0] busy, [1] done, [2] fail, [7:4] fail of partition 0 to 3, [9:8] fail of correlation bank 0 and 1
+     - [0] busy, as ``STATUS.MBIST_BUSY``. [1] done, [2] fail, [7:4] fail of partition 0 to 3, [9:8] fail of
+       correlation bank 0 and 1
    * - 0x040 + 8L
      - ``TOTAL_I`` of line L
      - RO
@@ -300,9 +308,10 @@ Resets
      - effect
    * - ``rst_n``
      - Clears the core and the four partitions and sets registers to their reset values. Sets ``COEF_STALE``, because
-       a correction may have been cut off and the coefficients are then undefined. Drops pending corrections. The
-       correlator then clears its banks.
-       ``err_ready`` and ``coefN_req_ready`` are low until the core is ready. An APB access in flight ends with ``pslverr``.
+       a correction, a ``COEF_DATA`` write or an MBIST run may have been cut off. With none of them in flight the
+       coefficients keep their values. Otherwise they are undefined. Drops pending corrections. The correlator then
+       clears its banks. ``coefN_req_ready`` rises at the third ``clk`` edge after ``rst_n`` rises, and ``err_ready``
+       rises when the clear ends. An APB access in flight ends with ``pslverr``.
    * - ``presetn``
      - Clears the APB slave and its side of the bridge. The core side of the handshake is cleared at its own clock edges.
        An access in flight that the core has not yet received is dropped. One that it has received is carried out exactly
@@ -419,8 +428,8 @@ test must accept both.
        old gains with the new threshold. Which triggers see the new values is free.
    * - ``STATUS.COEF_STALE``
      - a write of 1 and the end of a run
-     - The end of the run wins and the bit stays set. This holds for a write in the same cycle and for a clear written
-       during the run.
+     - A clear written during a run takes effect, and the end of the run sets the bit again. A write in the cycle in
+       which the run ends loses to it.
    * - ``COEF_ADDR``
      - a write and the ``AUTO_INC`` step
      - They never meet. The step is made before the ``COEF_DATA`` access completes, and the next access is taken only
