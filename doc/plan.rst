@@ -112,8 +112,9 @@ to one flop.
    * - ``host_ready``
      - out
      - 1
-     - a one-cycle pulse, never high at two edges running, and low during a correction, during BIST, in reset and
-       while an accepted access is still in progress
+     - a one-cycle pulse, never high at two edges running, and low during a correction, during the bank test, in
+       reset and while an accepted access is still in progress. The top sends no host access from ``bist_start``
+       until ``bist_done`` rises
    * - ``host_rvalid``, ``host_rdata``
      - out
      - 1, 32
@@ -793,11 +794,12 @@ bank, and the top's engine, placed beside the correlation banks, starts at once 
 tested at once through their BIST ports at the core clock. The controller counts a partition as finished only at a
 rising edge of its ``bist_done``, since the level still shows the last run for a few cycles after the start.
 
-March C- takes ten operations a word, so a run of 512 words lasts about 5,120 cycles (about 43 us). While it runs,
-``err_ready``, ``coefN_req_ready`` and ``host_ready`` are low and a ``COEF_DATA`` access ends with ``pslverr``. At the
-end the controller collects done and fail per partition and per correlation bank, sets ``STATUS.COEF_STALE``, clears the
-tracker's loop state and starts the correlator's clear. ``MBIST_CTRL.INJECT`` inverts the expected data of the first read
-of correlation bank 0 in every run started while it is set, so the fail path can be shown on good silicon.
+March C- takes ten operations a word, so on 512 words the bank test takes 5,120 cycles (about 43 us), one March C-
+operation a cycle. During the bank test ``err_ready``, ``coefN_req_ready`` and ``host_ready`` are low and a
+``COEF_DATA`` access ends with ``pslverr``. At the end the controller collects done and fail per partition and per correlation bank,
+sets ``STATUS.COEF_STALE``, clears the tracker's loop state and starts the correlator's clear. ``MBIST_CTRL.INJECT``
+inverts the expected data of the first read of correlation bank 0 in every run whose bank test begins while it is set,
+so the fail path can be shown on good silicon.
 
 Floorplan
 ---------
