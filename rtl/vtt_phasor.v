@@ -216,11 +216,11 @@ module vtt_phasor #(
     // Folding by half a turn leaves z = theta[14:0] as a signed number and flips the start vector.
     wire signed [15:0] folded = {theta[14], theta[14:0]};
 
-    // The first six directions follow from comparing z with every partial sum of the first angles at once.
-    wire [62:0] at_or_above;
+    // The first seven directions follow from comparing z with every partial sum of the first angles at once.
+    wire [126:0] at_or_above;
     genvar node;
     generate
-        for (node = 0; node < 63; node = node + 1) begin : g_threshold
+        for (node = 0; node < 127; node = node + 1) begin : g_threshold
             assign at_or_above[node] = folded >= node_threshold(node);
         end
     endgenerate
@@ -231,9 +231,11 @@ module vtt_phasor #(
     wire up3 = at_or_above[7 + {2'd0, up0, up1, up2}];
     wire up4 = at_or_above[15 + {1'd0, up0, up1, up2, up3}];
     wire up5 = at_or_above[31 + {up0, up1, up2, up3, up4}];
+    wire up6 = at_or_above[63 + {1'd0, up0, up1, up2, up3, up4, up5}];
 
     reg signed [15:0] stage1_z;
     reg [6:0]         stage1_code;
+    reg               stage1_up6;
     reg               stage1_valid;
     reg [1:0]         stage1_slot;
 
@@ -241,18 +243,21 @@ module vtt_phasor #(
         if (!rst_n) begin
             stage1_z     <= 16'sd0;
             stage1_code  <= 7'd0;
+            stage1_up6   <= 1'b0;
             stage1_valid <= 1'b0;
             stage1_slot  <= 2'd0;
         end else begin
             stage1_z     <= folded;
             stage1_code  <= {theta[15] ^ theta[14], up0, up1, up2, up3, up4, up5};
+            stage1_up6   <= up6;
             stage1_valid <= start | angle_valid;
             stage1_slot  <= start ? 2'd0 : angle_slot;
         end
     end
 
     // STAGE 2: TABLE START AND STEP 6
-    // The vector after six steps comes from a table, and z from the partial sum of the chosen directions.
+    // The vector after six steps comes from a table. Step 6 takes its direction from stage 1, and z comes from the
+    // partial sum of all seven directions, so this stage holds one add per component.
     wire [39:0] table_entry [0:127];
     genvar entry;
     generate
@@ -261,15 +266,19 @@ module vtt_phasor #(
         end
     endgenerate
 
-    wire signed [17:0] partial_sum [0:63];
+    wire signed [17:0] partial_sum [0:127];
     generate
-        for (entry = 0; entry < 64; entry = entry + 1) begin : g_turned
-            assign partial_sum[entry] = turned(entry[5:0], 6);
+        for (entry = 0; entry < 128; entry = entry + 1) begin : g_turned
+            assign partial_sum[entry] = turned(entry[6:1], 6) + (entry[0] ? arctangent(6) : -arctangent(6));
         end
     endgenerate
 
-    wire signed [17:0] stage2_z_in = {{2{stage1_z[15]}}, stage1_z} - partial_sum[stage1_code[5:0]];
-    wire [57:0]        stage2_next = step(table_entry[stage1_code][39:20], table_entry[stage1_code][19:0], stage2_z_in, 6);
+    wire signed [19:0] start_x     = table_entry[stage1_code][39:20];
+    wire signed [19:0] start_y     = table_entry[stage1_code][19:0];
+    wire signed [19:0] step6_x     = stage1_up6 ? start_x - (start_y >>> 6) : start_x + (start_y >>> 6);
+    wire signed [19:0] step6_y     = stage1_up6 ? start_y + (start_x >>> 6) : start_y - (start_x >>> 6);
+    wire signed [17:0] step6_z     = {{2{stage1_z[15]}}, stage1_z} - partial_sum[{stage1_code[5:0], stage1_up6}];
+    wire [57:0]        stage2_next = {step6_x, step6_y, step6_z};
 
     reg [57:0] stage2;
     reg        stage2_valid;
@@ -332,10 +341,16 @@ module vtt_phasor #(
 
     // STAGE 6: LAST TWO STEPS AND ROUNDING INTO THE SLOT REGISTERS
     // The lanes saturate when they copy a phasor, which keeps this stage short.
+    // Step 14 and the rounding share one add per component: its shifted operands are small, so half an LSB is added
+    // to them first.
     wire [57:0]        last_half = step(stage5[57:38], stage5[37:18], stage5[17:0], 13);
-    wire [57:0]        last_step = step(last_half[57:38], last_half[37:18], last_half[17:0], 14);
-    wire signed [19:0] rounded_x = $signed(last_step[57:38]) + 20'sd4;
-    wire signed [19:0] rounded_y = $signed(last_step[37:18]) + 20'sd4;
+    wire signed [19:0] half_x    = last_half[57:38];
+    wire signed [19:0] half_y    = last_half[37:18];
+    wire               last_up   = !last_half[17];
+    wire signed [19:0] x_term    = last_up ? 20'sd4 - (half_y >>> 14) : 20'sd4 + (half_y >>> 14);
+    wire signed [19:0] y_term    = last_up ? 20'sd4 + (half_x >>> 14) : 20'sd4 - (half_x >>> 14);
+    wire signed [19:0] rounded_x = half_x + x_term;
+    wire signed [19:0] rounded_y = half_y + y_term;
     wire [35:0]        result    = {rounded_x[19], rounded_x[19:3], rounded_y[19], rounded_y[19:3]};
 
     reg [35:0] current [0:SLOTS-1];
