@@ -374,17 +374,16 @@ The lane has D = 5:
    * - r + 1
      - word in the lane register at the bank pins
    * - r + 2
-     - operands: the word of the entry's bank, and the phasor of that bank copied from its slot register and saturated
-       to 16 bits, with the sine negated for a column entry
+     - operands: the word of the entry's bank, and the phasor of that bank copied whole (17 bits) from its slot
+       register, with the sine negated for a column entry
    * - r + 3
-     - partial products, each 16 x 16 multiply split at bit 8 of the phasor into a 16 x 9 and a 16 x 8 product
+     - partial products, each 16 x 17 multiply split at bit 8 of the phasor into a 16 x 9 and a 16 x 8 product
    * - r + 4
      - products summed, rounded and saturated
    * - r + 5
      - bank write
 
-Row entries use (cos, sin) and column entries (cos, -sin). The negated sine takes 17 bits, because the saturated sine
-can be -32768.
+Row entries use (cos, sin) and column entries (cos, -sin).
 
 Stall rule
 ~~~~~~~~~~
@@ -426,14 +425,15 @@ One rotation-mode CORDIC of 15 iterations serves every slot and takes one angle 
    * - issue
      - angle register, m * g
    * - 1
-     - fold by half a turn, and the first six directions at once, by comparing z with all 63 partial sums of the first
-       six angles
+     - fold by half a turn, and the first seven directions at once, by comparing z with all 127 partial sums of the
+       first angles
    * - 2
-     - the vector after six steps from a 128-entry table, z less the partial sum of the chosen directions, then step 6
+     - the vector after six steps from a 128-entry table, then step 6, and z less the partial sum of all seven
+       directions
    * - 3 to 5
      - steps 7 to 12, two a stage
    * - slot register
-     - steps 13 and 14, unsaturated, because the lanes saturate as they copy
+     - step 13, then step 14 and the rounding in one add, since step 14's shifted operands are small
 
 Slots take turns at issue, and each may have two requests open. A slot waits at most four cycles for its turn, far less
 than the 28 lane cycles that one of its tone groups takes. At the start the first slot's angle, m * 32p, is a single
@@ -562,7 +562,7 @@ Phasor generator
 ~~~~~~~~~~~~~~~~
 
 The phasor of global tone group g for slope m is (cos, sin) of the angle t = m * g modulo 2^16, from a CORDIC in rotation
-mode on 18-bit signed x, y and z:
+mode on 20-bit signed x and y and 18-bit signed z:
 
 - if t[15] differs from t[14], x starts at -X0 and z at t - 0x8000, otherwise x starts at X0 and z at t, with z read
   as signed 16-bit, and y starts at 0. X0 = 159188 = round(2^18 / K), where K = 1.6467603 is the gain of the 15
@@ -572,12 +572,11 @@ mode on 18-bit signed x, y and z:
   Y += d_i * (X >>> i) (with the old X), which is exact; then x = (X + 2^14) >>> 15 and y = (Y + 2^14) >>> 15;
 - for i = 6 to 14: if z >= 0, then x -= y >>> i, y += x >>> i (with the old x) and z -= A[i]; otherwise
   x += y >>> i, y -= x >>> i and z += A[i];
-- cos = sat16((x + 4) >>> 3) and sin = sat16((y + 4) >>> 3), rounded to the nearest integer (halves up).
+- cos = (x + 4) >>> 3 and sin = (y + 4) >>> 3, rounded to the nearest integer (halves up), as 17-bit signed numbers.
 
-x and y fit 20-bit signed numbers and the rounded results 18 bits, which the lanes saturate when they copy a phasor.
-Over all 65,536 angles the phasor's magnitude lies between 32,766.7 and 32,769.4, with a mean of 32,768.06, and angle 0
-gives (32767, 0). A rotation at angle 0 therefore moves a coefficient by at most 1 LSB, and a coefficient of 16,384 or
-more loses that LSB at each such rotation, since 2^15 is not a 16-bit number.
+x and y fit 20-bit signed numbers, and cos and sin never exceed 32,769 in magnitude. Over all 65,536 angles the
+phasor's magnitude lies between 32,766.7 and 32,769.4, with a mean of 32,768.06. Angle 0 gives (32768, 0), so a
+rotation at angle 0 leaves every coefficient as it was.
 
 Rotation
 ~~~~~~~~
@@ -1816,8 +1815,9 @@ levels, mends two faults that the specified arithmetic had (Arithmetic above).
   the coefficients by 3 to 4 LSB at a magnitude of 30,000, because the phasor's start value missed the CORDIC gain
   and its shifts truncated. The correlator now rounds its products and leaks its sums to exactly 0, the tracker
   normalizes each total in a stage of its own and gives real-axis totals their exact angle, and the phasor carries
-  three guard bits from a start value of round(2^18 / K). The tracker's latency grows by one edge. The partition's
-  phasor widens and its pipeline depth, and so the correction bound, is unchanged.
+  three guard bits from a start value of round(2^18 / K). The lanes take its components whole in 17 bits, so that
+  angle 0 gives 32,768 and rotates nothing. The tracker's latency grows by one edge. The partition's pipeline depth,
+  and so the correction bound, is unchanged.
 
 Function sign-off on the new RTL (``signoff run signoff/vtt_top.toml --only lock,design,bench,coverage,mutants``)
 passed. Its draw (the default seed) left two survivors, both listed above (the correlation-bank March's ``done`` never

@@ -144,37 +144,26 @@ module vtt_lane #(
     assign transfer[1] = valid[2] & tag_last[2] &  tag_bank[2][0] & !freeze;
 
     // STAGE 2: OPERANDS
-    function [15:0] limit;
-        input signed [17:0] value;
-        begin
-            if (value[17:15] == {3{value[17]}}) begin
-                limit = value[15:0];
-            end else begin
-                limit = value[17] ? 16'h8000 : 16'h7fff;
-            end
-        end
-    endfunction
-
-    // The phasor is copied here too, so that the multiply stage starts from flops. A column entry takes the
-    // negated sine, which needs 17 bits because the saturated sine can be -32768.
+    // The phasor is copied here too, so that the multiply stage starts from flops. Its components stay below
+    // 32,772 in magnitude and are kept whole in 17 bits, so that angle 0 gives 32,768 and rotates nothing.
     reg signed [15:0] operand_i;
     reg signed [15:0] operand_q;
-    reg signed [15:0] cosine;
+    reg signed [16:0] cosine;
     reg signed [16:0] sine;
 
-    wire [15:0] sine_limited = limit(tag_bank[2][0] ? phasor[53:36] : phasor[17:0]);
+    wire signed [16:0] phasor_sine = tag_bank[2][0] ? phasor[52:36] : phasor[16:0];
 
     always @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
             operand_i <= 16'sd0;
             operand_q <= 16'sd0;
-            cosine    <= 16'sd0;
+            cosine    <= 17'sd0;
             sine      <= 17'sd0;
         end else begin
             operand_i <= bank_word[tag_bank[2]*32+16 +: 16];
             operand_q <= bank_word[tag_bank[2]*32 +: 16];
-            cosine    <= limit(tag_bank[2][0] ? phasor[71:54] : phasor[35:18]);
-            sine      <= tag_column[2] ? -{sine_limited[15], sine_limited} : {sine_limited[15], sine_limited};
+            cosine    <= tag_bank[2][0] ? phasor[70:54] : phasor[34:18];
+            sine      <= tag_column[2] ? -phasor_sine : phasor_sine;
         end
     end
 
@@ -216,13 +205,13 @@ module vtt_lane #(
             q_cos_high <= 24'sd0;
             q_cos_low  <= 24'sd0;
         end else begin
-            i_cos_high <= high_product(operand_i, {cosine[15], cosine[15:8]});
+            i_cos_high <= high_product(operand_i, cosine[16:8]);
             i_cos_low  <= low_product(operand_i, cosine[7:0]);
             q_sin_high <= high_product(operand_q, sine[16:8]);
             q_sin_low  <= low_product(operand_q, sine[7:0]);
             i_sin_high <= high_product(operand_i, sine[16:8]);
             i_sin_low  <= low_product(operand_i, sine[7:0]);
-            q_cos_high <= high_product(operand_q, {cosine[15], cosine[15:8]});
+            q_cos_high <= high_product(operand_q, cosine[16:8]);
             q_cos_low  <= low_product(operand_q, cosine[7:0]);
         end
     end

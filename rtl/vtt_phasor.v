@@ -8,7 +8,7 @@ module vtt_phasor #(
     input  wire [15:0]            start_slope,
     input  wire [1:0]             partition,
     input  wire [2*LANES-1:0]     transfer,       // a slot moves its next phasor to current
-    output wire [2*LANES*36-1:0]  phasor          // per slot before saturation: x [35:18], y [17:0]
+    output wire [2*LANES*36-1:0]  phasor          // per slot: x [35:18], y [17:0]
 );
 
     localparam SLOTS  = 2 * LANES;
@@ -340,7 +340,6 @@ module vtt_phasor #(
     end
 
     // STAGE 6: LAST TWO STEPS AND ROUNDING INTO THE SLOT REGISTERS
-    // The lanes saturate when they copy a phasor, which keeps this stage short.
     // Step 14 and the rounding share one add per component: its shifted operands are small, so half an LSB is added
     // to them first.
     wire [57:0]        last_half = step(stage5[57:38], stage5[37:18], stage5[17:0], 13);
