@@ -129,32 +129,34 @@ package vtt_model_pkg;
       if (z >= 0) begin
         x_next = x_exact - (y_exact >>> i);
         y_exact = y_exact + (x_exact >>> i);
-        z = z - ANGLE_STEP[i];
+        z = wrap(z - ANGLE_STEP[i], 18);
       end else begin
         x_next = x_exact + (y_exact >>> i);
         y_exact = y_exact - (x_exact >>> i);
-        z = z + ANGLE_STEP[i];
+        z = wrap(z + ANGLE_STEP[i], 18);
       end
       x_exact = x_next;
     end
-    x = (x_exact + (1 << 14)) >>> 15;
-    y = (y_exact + (1 << 14)) >>> 15;
+    x = wrap((x_exact + (1 << 14)) >>> 15, 20);
+    y = wrap((y_exact + (1 << 14)) >>> 15, 20);
 
     // Remaining steps truncate
     for (int i = 6; i < 15; i++) begin
       if (z >= 0) begin
-        x_next = x - (y >>> i);
-        y = y + (x >>> i);
-        z = z - ANGLE_STEP[i];
+        x_next = wrap(x - (y >>> i), 20);
+        y = wrap(y + (x >>> i), 20);
+        z = wrap(z - ANGLE_STEP[i], 18);
       end else begin
-        x_next = x + (y >>> i);
-        y = y - (x >>> i);
-        z = z + ANGLE_STEP[i];
+        x_next = wrap(x + (y >>> i), 20);
+        y = wrap(y - (x >>> i), 20);
+        z = wrap(z + ANGLE_STEP[i], 18);
       end
       x = x_next;
     end
-    cosine = saturate((x + 4) >>> 3, 16);
-    sine = saturate((y + 4) >>> 3, 16);
+
+    // Rounded and kept whole in 17 bits, so that angle 0 gives 32768
+    cosine = wrap((x + 4) >>> 3, 17);
+    sine = wrap((y + 4) >>> 3, 17);
   endfunction
 
   function automatic logic [31:0] rotate(logic [31:0] coefficient, longint cosine, longint sine);
