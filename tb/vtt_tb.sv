@@ -1754,7 +1754,7 @@ module vtt_tb;
     wait_events(target, 3000, "canceller bank reads");
     sweep_all();
 
-    // Sequential sweep while line 6 rotates by half a turn per tone group, which saturates the cosine
+    // Sequential sweep while line 6 rotates by half a turn per tone group, with the cosine at 32768 and -32768
     target = events_total + 1;
     apb_write(CORR_REQ_REG, correction_word(6, 16'h8000));
     sweep_all();
@@ -2114,6 +2114,7 @@ module vtt_tb;
     int worst;
     int worst_address;
     int moved;
+    int changed;
     int model_misses;
     real before_sum;
     real after_sum;
@@ -2172,6 +2173,7 @@ module vtt_tb;
 
       // The fourteen over COEF_DATA, against the values loaded
       moved = 0;
+      changed = 0;
       worst = 0;
       model_misses = 0;
       foreach (addresses[index]) begin
@@ -2181,6 +2183,8 @@ module vtt_tb;
         if (data != coefs.value[addresses[index]])
           model_misses++;
         change = coefficient_change(values[index], data);
+        if (change != 0)
+          changed++;
         if (change > 1)
           moved++;
         if (change > worst) begin
@@ -2193,6 +2197,9 @@ module vtt_tb;
       if (moved != 0)
         fail($sformatf("magnitude: correction of line 3 at slope 0x%04x moved %0d of the 14 coefficients of tone group 0 by more than 1 LSB, up to %0d (0x%03x: 0x%08x to 0x%08x)",
                        slope, moved, worst, worst_address, worst_previous, worst_current));
+      else if (changed != 0)
+        fail($sformatf("magnitude: correction of line 3 at slope 0x%04x changed %0d of the 14 coefficients of tone group 0, which angle 0 leaves as loaded (0x%03x: 0x%08x to 0x%08x)",
+                       slope, changed, worst_address, worst_previous, worst_current));
       if (model_misses != 0)
         fail($sformatf("magnitude: %0d of the 14 coefficients read over COEF_DATA after slope 0x%04x differ from the model",
                        model_misses, slope));
@@ -2209,6 +2216,7 @@ module vtt_tb;
       capture_reads(sweep);
       learn_enable = 0;
       moved = 0;
+      changed = 0;
       worst = 0;
       model_misses = 0;
       foreach (captured_address[index]) begin
@@ -2218,6 +2226,8 @@ module vtt_tb;
         if (((longint'(slope) * (captured_address[index] / 64)) & 'hFFFF) != 0)
           continue;
         change = coefficient_change(unrotated[captured_address[index]], captured_data[index]);
+        if (change != 0)
+          changed++;
         if (change > 1)
           moved++;
         if (change > worst) begin
@@ -2230,6 +2240,9 @@ module vtt_tb;
       if (moved != 0)
         fail($sformatf("magnitude: correction of line 3 at slope 0x%04x moved %0d coefficients at angle 0 by more than 1 LSB, up to %0d (0x%04x: 0x%08x to 0x%08x)",
                        slope, moved, worst, worst_address, worst_previous, worst_current));
+      else if (changed != 0)
+        fail($sformatf("magnitude: correction of line 3 at slope 0x%04x changed %0d coefficients at angle 0, which must stay as they were (0x%04x: 0x%08x to 0x%08x)",
+                       slope, changed, worst_address, worst_previous, worst_current));
       if (model_misses != 0)
         fail($sformatf("magnitude: %0d of %0d coefficients of row and column 3 read over the channels after slope 0x%04x differ from the model",
                        model_misses, sweep.size(), slope));
@@ -2260,12 +2273,9 @@ module vtt_tb;
     end
     clear_stale();
 
-    // A slope within 3 of 0 or at a multiple of a quarter turn puts half or more of the tone groups of partition 0
-    // at angles where the phasor is (32767, 0) or (0, 32767). Such a rotation takes one LSB from every component of
-    // 16,384 or more, so the mean falls by 0.5 to 0.9 LSB. Those slopes are drawn again.
     do
       slope = 16'(random_word(0));
-    while (slope[13:0] == 0 || slope <= 3 || slope >= 16'hFFFD);
+    while (slope == 0);
     target = events_total + 1;
     apb_write(CORR_REQ_REG, correction_word(5, slope));
     wait_events(target, 3000, "magnitude: line 5");
