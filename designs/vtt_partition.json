@@ -58,7 +58,9 @@
       "+test=canceller",
       "+test=samples",
       "+test=host",
-      "+test=jtag"
+      "+test=jtag",
+      "+test=quiet",
+      "+test=magnitude"
     ]
   },
   "spec": "doc/plan.rst",
