@@ -89,11 +89,15 @@ proc free_x {x columns} {
 # Path from a junction on Metal5, north-south between the strap columns and then east-west, ending in a stack onto
 # the pin.
 # With order along_first the branch runs east-west first and drops at the target instead.
-proc branch {encoder tech rule junction from iterm {order drop_first}} {
+# An explicit x for the north-south run overrides the order.
+proc branch {encoder tech rule junction from iterm {order drop_first} {drop_x ""}} {
   set net_name [[$iterm getNet] getName]
   lassign $from x0 y0
   lassign [via_point $iterm] x1 y1
   set xv [free_x [expr {$order eq "drop_first" ? $x0 : $x1}] $::strap_columns]
+  if {$drop_x ne ""} {
+    set xv $drop_x
+  }
   $encoder newPath $junction ROUTED $rule
   set last $junction
   set points [list [list $x0 $y0]]
@@ -181,20 +185,27 @@ foreach stack $::trunk_stacks {
   lassign $stack net_name x y
   lappend others [list [expr {$x - 200}] [expr {$y - 200}] [expr {$x + 200}] [expr {$y + 200}]]
 }
+# When neither shape is clear, the run drops beside the root buffer, 2 to 16 um to either side of its input, and
+# reaches the input from there.
 lassign [via_point [$root findITerm A]] input_x input_y
+set candidates [list [list drop_first [free_x $pin_x $::strap_columns]] [list along_first [free_x $input_x $::strap_columns]]]
+foreach offset {2000 -2000 4000 -4000 8000 -8000 16000 -16000} {
+  lappend candidates [list beside [free_x [expr {($input_x + $offset) / 5 * 5}] $::strap_columns]]
+}
 set order ""
-foreach candidate {drop_first along_first} {
-  set xv [free_x [expr {$candidate eq "drop_first" ? $pin_x : $input_x}] $::strap_columns]
+foreach candidate $candidates {
+  lassign $candidate name xv
   set segments [list [list $pin_x $pin_y $xv $pin_y] [list $xv $pin_y $xv $input_y] [list $xv $input_y $input_x $input_y]]
   if {[clear_of $segments $others]} {
-    set order $candidate
+    set order $name
+    set drop_x $xv
     break
   }
 }
 if {$order eq ""} {
-  error "clock trunk: no clear path from the clk pin to the root's input"
+  error "clock trunk: no clear path from the clk pin ($pin_x $pin_y) to the root's input ($input_x $input_y)"
 }
-puts "clock trunk: pin branch $order"
+puts "clock trunk: pin branch $order, north-south run at x = [expr {$drop_x / 1000.0}] um"
 
 $port_net setNonDefaultRule [$block findNonDefaultRule metal5_trunk]
 set wire [odb::dbWire_create $port_net]
@@ -203,7 +214,7 @@ $encoder begin $wire
 $encoder newPath $metal5 ROUTED $trunk_rule
 set start [$encoder addPoint $pin_x $pin_y]
 $encoder addBTerm $port
-branch $encoder $tech $trunk_rule $start [list $pin_x $pin_y] [$root findITerm A] $order
+branch $encoder $tech $trunk_rule $start [list $pin_x $pin_y] [$root findITerm A] $order $drop_x
 $encoder end
 
 # TRUNK SHAPES
