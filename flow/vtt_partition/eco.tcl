@@ -106,6 +106,39 @@ if {$::env(ECO_SETUP_SEQUENCE) ne ""} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 }
 
+# DRIVER BUFFERS
+# Sizing alone left two lane endpoints of the arithmetic repair's partition at -0.099 ns, behind an xnor2_1 and a
+# nand3b_1 that drove 58 and 40 fF of wire at slews of 0.77 and 0.57 ns (run partition-route-12); these cells come in
+# one size only. Where ECO_DRIVER_SLEW is set, each gate on a path still short of the margin whose output slew is
+# above it gets one buffer beside it for all its loads. The round inserts no other buffer, so no chain can form.
+if {$::env(ECO_DRIVER_SLEW) ne ""} {
+  set buffered {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_SETUP_MARGIN)] {
+    foreach pin [[$path_end path] pins] {
+      if {[sta::pin_direction $pin] ne "output" || [$pin is_top_level_port]} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || [get_full_name $net] in $buffered ||
+          max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $::env(ECO_DRIVER_SLEW)} {
+        continue
+      }
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $::env(ECO_DRIVER_BUFFER) -net $net -load_pins $loads \
+        -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+        -buffer_name eco_driver_buffer -net_name eco_driver_net
+      lappend buffered [get_full_name $net]
+    }
+  }
+  puts [format "eco: %d drivers over %.2f ns buffered" [llength $buffered] $::env(ECO_DRIVER_SLEW)]
+  if {[llength $buffered]} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_SETUP_SEQUENCE) -verbose
+  }
+}
+
 # Cells that existed before with the same master are locked, so that only new and resized cells move.
 foreach inst [$block getInsts] {
   set name [$inst getName]
