@@ -243,11 +243,11 @@ totals. ``err_ready`` stays low and ``STATUS.CLEARING`` is high until it is done
 Drift tracker and scheduler
 ---------------------------
 
-A sample of tone group 127 triggers the tracker for its line with the total that includes that sample. A normalize
-stage finds the shift of the total in the trigger cycle and applies it, with the fold into the right half plane, in the
-next. The vectoring CORDIC has seven stages, and each runs two iterations in two cycles on one adder per component. It
-therefore accepts a trigger every other cycle, which is the fastest that samples can arrive, and gives the angle 16
-edges after the trigger. The loop filter follows in four stages:
+A sample of tone group 127 triggers the tracker for its line with the total that includes that sample. The total's
+fold into the right half plane and its normalizing shift are formed in the trigger cycle. The vectoring CORDIC has
+seven stages, and each runs two iterations in two cycles on one adder per component. It therefore accepts a trigger
+every other cycle, which is the fastest that samples can arrive, and gives the angle 15 edges after the trigger.
+The loop filter follows in four stages:
 
 - both shifts of the angle, with the line's integrator read in the same cycle (as 0 while the totals clear)
 - the line's integrator, added to and written back
@@ -257,7 +257,7 @@ edges after the trigger. The loop filter follows in four stages:
 The integrator is read a cycle ahead of its add, so that the line select and the saturating add each have a cycle of
 their own. Angles come at least two cycles apart, so an integrator written at the end of one shift cycle is read for
 the next angle one edge later at the earliest. The accumulator of a line is read in the step cycle and written two
-edges later, in time for the next trigger of that line. A request reaches the scheduler 21 edges after its trigger.
+edges later, in time for the next trigger of that line. A request reaches the scheduler 20 edges after its trigger.
 
 The scheduler keeps one pending entry per line and issues round-robin, starting after reset from line 0. Two adders
 merge requests, because at most two entries change in a cycle. A request for the line that is issued in the same cycle
@@ -531,9 +531,10 @@ The angle of T = (T_I, T_Q) comes from a CORDIC in vectoring mode on 24-bit sign
 normalized by one shift:
 
 - n is the position of the highest bit set in (T_I ^ {27{T_I[26]}}) | (T_Q ^ {27{T_Q[26]}}), or 0 if no bit is set;
-- x = (T_I << 20) >>> n and y = (T_Q << 20) >>> n, taken as 24-bit signed numbers. Each lies in -2^21 to 2^21 - 1,
-  with the larger one at 2^20 or more in magnitude unless T is (0, 0) or (0, -1);
-- if x < 0, both are negated and z starts at 0x8000, else at 0;
+- if T_I < 0, X = -T_I and Y = -T_Q and z starts at 0x8000, else X = T_I and Y = T_Q and z starts at 0 (28-bit
+  signed X and Y);
+- x = (X << 20) >>> n and y = (Y << 20) >>> n, taken as 24-bit signed numbers. Each lies in -2^21 to 2^21, with the
+  larger one at 2^20 or more in magnitude unless T is (0, 0) or (0, -1);
 - for i = 0 to 13: if y >= 0, then x += y >>> i, y -= x >>> i (with the old x) and z += A[i]; otherwise
   x -= y >>> i, y += x >>> i and z -= A[i];
 - the angle e is z, read as a signed 16-bit number, except when T_Q = 0: then e is 0 if T_I >= 0 and -32768 if
@@ -1814,10 +1815,10 @@ levels, mends two faults that the specified arithmetic had (Arithmetic above).
   read 99.9 degrees, and floored products gave a quiet line's total a constant angle. Every correction also shrank
   the coefficients by 3 to 4 LSB at a magnitude of 30,000, because the phasor's start value missed the CORDIC gain
   and its shifts truncated. The correlator now rounds its products and leaks its sums to exactly 0, the tracker
-  normalizes each total in a stage of its own and gives real-axis totals their exact angle, and the phasor carries
-  three guard bits from a start value of round(2^18 / K). The lanes take its components whole in 17 bits, so that
-  angle 0 gives 32,768 and rotates nothing. The tracker's latency grows by one edge. The partition's pipeline depth,
-  and so the correction bound, is unchanged.
+  normalizes each total and gives real-axis totals their exact angle, and the phasor carries three guard bits from a
+  start value of round(2^18 / K). The lanes take its components whole in 17 bits, so that angle 0 gives 32,768 and
+  rotates nothing. The normalization adds no flop, so the top keeps its 3,000 ``clk`` flops in three chains of 1,000,
+  and neither level's latency changes.
 
 Function sign-off on the new RTL (``signoff run signoff/vtt_top.toml --only lock,design,bench,coverage,mutants``)
 passed. Its draw (the default seed) left two survivors, both listed above (the correlation-bank March's ``done`` never

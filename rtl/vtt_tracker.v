@@ -58,8 +58,6 @@ module vtt_tracker (
     // apart, so a stage always finishes its second iteration before the next vector arrives.
     reg               stage_valid  [1:STAGES];
     reg               stage_second [1:STAGES];
-    reg               stage_exact  [1:STAGES];   // total on the real axis
-    reg               stage_left   [1:STAGES];
     reg        [2:0]  stage_line   [1:STAGES];
     reg signed [23:0] stage_x      [1:STAGES];
     reg signed [23:0] stage_y      [1:STAGES];
@@ -79,26 +77,21 @@ module vtt_tracker (
         end
     end
 
-    // NORMALIZE STAGE
-    reg               norm_valid;
-    reg        [2:0]  norm_line;
-    reg signed [26:0] norm_total_i;
-    reg signed [26:0] norm_total_q;
-    reg        [4:0]  norm_shift;
-    reg               norm_exact;
-
     // CLOCK GATE
     wire cordic_clk;
 
     vtt_clock_gate u_cordic_gate (
         .clk       (clk),
-        .enable    (trigger_valid || norm_valid || angle_valid || (valid_bits != {STAGES{1'b0}})),
+        .enable    (trigger_valid || angle_valid || (valid_bits != {STAGES{1'b0}})),
         .test_mode (test_mode),
         .gated_clk (cordic_clk)
     );
 
-    // SHIFT OF THE TOTAL
-    // The highest bit of either magnitude (ones' complement) sets one shift for both components.
+    // START VECTOR
+    // The total is turned into the right half plane, with z starting at half a turn, while the highest bit of either
+    // magnitude (ones' complement) is found. One shift for both components then puts that bit at bit 20. A total on
+    // the real axis starts as (2^20, 0) with z one LSB short, because the iterations end one LSB above their start on
+    // it.
     wire [26:0] magnitude_bits = (trigger_total_i ^ {27{trigger_total_i[26]}})
                                | (trigger_total_q ^ {27{trigger_total_q[26]}});
     reg  [4:0]  highest_bit;
@@ -113,14 +106,17 @@ module vtt_tracker (
         end
     end
 
-    // START VECTOR
-    // The larger component lands at bit 20, and the total is turned into the right half plane, with z starting at
-    // half a turn.
-    wire signed [46:0] wide_x    = $signed({norm_total_i, 20'd0}) >>> norm_shift;
-    wire signed [46:0] wide_y    = $signed({norm_total_q, 20'd0}) >>> norm_shift;
-    wire signed [23:0] start_x   = wide_x[23:0];
-    wire signed [23:0] start_y   = wide_y[23:0];
-    wire               left_half = norm_total_i[26];
+    wire               left_half = trigger_total_i[26];
+    wire signed [27:0] folded_x  = left_half ? -$signed({trigger_total_i[26], trigger_total_i})
+                                             : $signed({trigger_total_i[26], trigger_total_i});
+    wire signed [27:0] folded_y  = left_half ? -$signed({trigger_total_q[26], trigger_total_q})
+                                             : $signed({trigger_total_q[26], trigger_total_q});
+    wire signed [47:0] wide_x    = $signed({folded_x, 20'd0}) >>> highest_bit;
+    wire signed [47:0] wide_y    = $signed({folded_y, 20'd0}) >>> highest_bit;
+    wire               real_axis = (trigger_total_q == 27'd0);
+    wire signed [23:0] start_x   = real_axis ? 24'sd1048576 : wide_x[23:0];
+    wire signed [23:0] start_y   = real_axis ? 24'sd0 : wide_y[23:0];
+    wire        [15:0] start_z   = {left_half, 15'd0} - {15'd0, real_axis};
 
     // ITERATION UNITS
     wire signed [23:0] next_x [1:STAGES];
@@ -159,41 +155,22 @@ module vtt_tracker (
             for (index = 1; index <= STAGES; index = index + 1) begin
                 stage_valid[index]  <= 1'b0;
                 stage_second[index] <= 1'b0;
-                stage_exact[index]  <= 1'b0;
-                stage_left[index]   <= 1'b0;
                 stage_line[index]   <= 3'd0;
                 stage_x[index]      <= 24'sd0;
                 stage_y[index]      <= 24'sd0;
                 stage_z[index]      <= 16'd0;
             end
-            norm_valid   <= 1'b0;
-            norm_line    <= 3'd0;
-            norm_total_i <= 27'sd0;
-            norm_total_q <= 27'sd0;
-            norm_shift   <= 5'd0;
-            norm_exact   <= 1'b0;
-            angle_valid  <= 1'b0;
-            angle_line   <= 3'd0;
-            angle        <= 16'sd0;
+            angle_valid <= 1'b0;
+            angle_line  <= 3'd0;
+            angle       <= 16'sd0;
         end else begin
-            norm_valid <= trigger_valid;
+            stage_valid[1]  <= trigger_valid || (stage_valid[1] && !stage_second[1]);
+            stage_second[1] <= !trigger_valid;
             if (trigger_valid) begin
-                norm_line    <= trigger_line;
-                norm_total_i <= trigger_total_i;
-                norm_total_q <= trigger_total_q;
-                norm_shift   <= highest_bit;
-                norm_exact   <= (trigger_total_q == 27'd0);
-            end
-
-            stage_valid[1]  <= norm_valid || (stage_valid[1] && !stage_second[1]);
-            stage_second[1] <= !norm_valid;
-            if (norm_valid) begin
-                stage_line[1]  <= norm_line;
-                stage_exact[1] <= norm_exact;
-                stage_left[1]  <= left_half;
-                stage_x[1]     <= left_half ? -start_x : start_x;
-                stage_y[1]     <= left_half ? -start_y : start_y;
-                stage_z[1]     <= left_half ? 16'h8000 : 16'h0000;
+                stage_line[1] <= trigger_line;
+                stage_x[1]    <= start_x;
+                stage_y[1]    <= start_y;
+                stage_z[1]    <= start_z;
             end else begin
                 stage_x[1]    <= next_x[1];
                 stage_y[1]    <= next_y[1];
@@ -205,9 +182,7 @@ module vtt_tracker (
                                     || (stage_valid[index] && !stage_second[index]);
                 stage_second[index] <= !(stage_valid[index-1] && stage_second[index-1]);
                 if (stage_valid[index-1] && stage_second[index-1]) begin
-                    stage_line[index]  <= stage_line[index-1];
-                    stage_exact[index] <= stage_exact[index-1];
-                    stage_left[index]  <= stage_left[index-1];
+                    stage_line[index] <= stage_line[index-1];
                     stage_x[index]    <= next_x[index-1];
                     stage_y[index]    <= next_y[index-1];
                     stage_z[index]    <= next_z[index-1];
@@ -220,7 +195,7 @@ module vtt_tracker (
 
             angle_valid <= stage_valid[STAGES] && stage_second[STAGES];
             angle_line  <= stage_line[STAGES];
-            angle       <= stage_exact[STAGES] ? {stage_left[STAGES], 15'd0} : next_z[STAGES];
+            angle       <= next_z[STAGES];
         end
     end
 
@@ -345,7 +320,7 @@ module vtt_tracker (
     end
 
     assign read_slope_acc = slope_acc[read_line];
-    assign idle = (valid_bits == {STAGES{1'b0}}) && !norm_valid && !angle_valid && !shift_valid && !integrate_valid
+    assign idle = (valid_bits == {STAGES{1'b0}}) && !angle_valid && !shift_valid && !integrate_valid
                && !step_valid && !acc_valid && !request_valid;
 
 endmodule
