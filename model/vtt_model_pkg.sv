@@ -60,27 +60,33 @@ package vtt_model_pkg;
   function automatic longint vector_angle(longint total_i, longint total_q);
     longint magnitude;
     int shift;
+    longint folded_i;
+    longint folded_q;
     longint x;
     longint y;
     longint z;
     longint x_next;
 
-    // One shift brings the larger component to 2^20
+    // Shift that brings the larger component to 2^20
     magnitude = (total_i < 0 ? ~total_i : total_i) | (total_q < 0 ? ~total_q : total_q);
     shift = 0;
     for (int bit_index = 0; bit_index < 27; bit_index++) begin
       if (magnitude[bit_index])
         shift = bit_index;
     end
-    x = wrap((total_i << 20) >>> shift, 24);
-    y = wrap((total_q << 20) >>> shift, 24);
 
+    // Fold into the right half plane before the shift
     z = 0;
-    if (x < 0) begin
-      x = wrap(-x, 24);
-      y = wrap(-y, 24);
+    folded_i = total_i;
+    folded_q = total_q;
+    if (total_i < 0) begin
+      folded_i = wrap(-total_i, 28);
+      folded_q = wrap(-total_q, 28);
       z = 'h8000;
     end
+    x = wrap((folded_i << 20) >>> shift, 24);
+    y = wrap((folded_q << 20) >>> shift, 24);
+
     for (int i = 0; i < 14; i++) begin
       if (y >= 0) begin
         x_next = wrap(x + (y >>> i), 24);
