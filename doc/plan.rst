@@ -534,11 +534,16 @@ normalized by one shift:
 - if T_I < 0, X = -T_I and Y = -T_Q and z starts at 0x8000, else X = T_I and Y = T_Q and z starts at 0 (28-bit
   signed X and Y);
 - x = (X << 20) >>> n and y = (Y << 20) >>> n, taken as 24-bit signed numbers. Each lies in -2^21 to 2^21, with the
-  larger one at 2^20 or more in magnitude unless T is (0, 0) or (0, -1);
-- for i = 0 to 13: if y >= 0, then x += y >>> i, y -= x >>> i (with the old x) and z += A[i]; otherwise
-  x -= y >>> i, y += x >>> i and z -= A[i];
-- the angle e is z, read as a signed 16-bit number, except when T_Q = 0: then e is 0 if T_I >= 0 and -32768 if
-  T_I < 0. A total of (0, 0) therefore gives e = 0, and so does any total on the positive real axis.
+  larger one at 2^20 or more in magnitude. If T_Q = 0, x = 2^20 and y = 0 instead;
+- for i = 0 to 13: if y >= 0, then x += y >>> i, y -= x >>> i (with the old x) and z += a_i; otherwise
+  x -= y >>> i, y += x >>> i and z -= a_i. The step a_i is A[i], except that a_1 = A[1] + 1 when y = -x at
+  iteration 1;
+- the angle e is z, read as a signed 16-bit number.
+
+Every sum of the table is odd, so without the larger step the iterations end one LSB above their start on the real
+axis. With it, y = -x at iteration 1 follows from y = 0 or x = 0 at the start, and a total with T_Q = 0 gives e = 0
+if T_I >= 0 and -32768 if T_I < 0. A total of (0, 0) therefore gives e = 0, and so does any total on the positive
+real axis.
 
 The normalization keeps 20 bits of the larger component for every total, so a small total has the angle of a large
 one in the same direction, within 4 LSB of the exact angle over the whole range.

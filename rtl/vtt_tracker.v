@@ -90,8 +90,7 @@ module vtt_tracker (
     // START VECTOR
     // The total is turned into the right half plane, with z starting at half a turn, while the highest bit of either
     // magnitude (ones' complement) is found. One shift for both components then puts that bit at bit 20. A total on
-    // the real axis starts as (2^20, 0) with z one LSB short, because the iterations end one LSB above their start on
-    // it.
+    // the real axis starts as (2^20, 0).
     wire [26:0] magnitude_bits = (trigger_total_i ^ {27{trigger_total_i[26]}})
                                | (trigger_total_q ^ {27{trigger_total_q[26]}});
     reg  [4:0]  highest_bit;
@@ -116,7 +115,7 @@ module vtt_tracker (
     wire               real_axis = (trigger_total_q == 27'd0);
     wire signed [23:0] start_x   = real_axis ? 24'sd1048576 : wide_x[23:0];
     wire signed [23:0] start_y   = real_axis ? 24'sd0 : wide_y[23:0];
-    wire        [15:0] start_z   = {left_half, 15'd0} - {15'd0, real_axis};
+    wire        [15:0] start_z   = {left_half, 15'd0};
 
     // ITERATION UNITS
     wire signed [23:0] next_x [1:STAGES];
@@ -135,7 +134,10 @@ module vtt_tracker (
             wire               rotate_down = !y[23];
             wire signed [23:0] y_shifted   = second ? (y >>> (FIRST + 1)) : (y >>> FIRST);
             wire signed [23:0] x_shifted   = second ? (x >>> (FIRST + 1)) : (x >>> FIRST);
-            wire        [15:0] step_angle  = second ? arctangent(FIRST + 1) : arctangent(FIRST);
+            // The iterations end one LSB above their start on the real axis, where y = -x after iteration 0, so
+            // iteration 1 turns one LSB further there.
+            wire               axis_turn   = (stage == 1) && second && ((x + y) == 24'sd0);
+            wire        [15:0] step_angle  = second ? arctangent(FIRST + 1) + {15'd0, axis_turn} : arctangent(FIRST);
 
             // One adder per component: the shifted operand is inverted and the carry-in set to subtract.
             wire        [23:0] x_operand   = y_shifted ^ {24{!rotate_down}};
