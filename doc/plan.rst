@@ -535,15 +535,14 @@ normalized by one shift:
   signed X and Y);
 - x = (X << 20) >>> n and y = (Y << 20) >>> n, taken as 24-bit signed numbers. Each lies in -2^21 to 2^21, with the
   larger one at 2^20 or more in magnitude. If T_Q = 0, x = 2^20 and y = 0 instead;
-- for i = 0 to 13: if y >= 0, then x += y >>> i, y -= x >>> i (with the old x) and z += a_i; otherwise
-  x -= y >>> i, y += x >>> i and z -= a_i. The step a_i is A[i], except that a_1 = A[1] + 1 when y = -x at
-  iteration 1;
-- the angle e is z, read as a signed 16-bit number.
+- for i = 0 to 13: if y >= 0, then x += y >>> i, y -= x >>> i (with the old x) and z += A[i]; otherwise
+  x -= y >>> i, y += x >>> i and z -= A[i];
+- the angle e is z, read as a signed 16-bit number, less 1 when the start (x, y) is (2^20, 0) or (0, -2^20).
 
-Every sum of the table is odd, so without the larger step the iterations end one LSB above their start on the real
-axis. With it, y = -x at iteration 1 follows from y = 0 or x = 0 at the start, and a total with T_Q = 0 gives e = 0
-if T_I >= 0 and -32768 if T_I < 0. A total of (0, 0) therefore gives e = 0, and so does any total on the positive
-real axis.
+Every sum of the table is odd, so from these two starts the iterations end one LSB above the exact angle. Every total
+with T_Q = 0 starts from (2^20, 0) and gets e = 0 if T_I >= 0 and -32768 if T_I < 0, so (0, 0) and any total on the
+positive real axis give e = 0. A total whose T_Q shifts out entirely may start there too, and its angle is then also
+within 1 LSB of 0. Only T = (0, -1) starts from (0, -2^20), and gets -16384.
 
 The normalization keeps 20 bits of the larger component for every total, so a small total has the angle of a large
 one in the same direction, within 4 LSB of the exact angle over the whole range.

@@ -134,10 +134,11 @@ module vtt_tracker (
             wire               rotate_down = !y[23];
             wire signed [23:0] y_shifted   = second ? (y >>> (FIRST + 1)) : (y >>> FIRST);
             wire signed [23:0] x_shifted   = second ? (x >>> (FIRST + 1)) : (x >>> FIRST);
-            // The iterations end one LSB above their start on the real axis, where y = -x after iteration 0, so
-            // iteration 1 turns one LSB further there.
-            wire               axis_turn   = (stage == 1) && second && ((x + y) == 24'sd0);
-            wire        [15:0] step_angle  = second ? arctangent(FIRST + 1) + {15'd0, axis_turn} : arctangent(FIRST);
+            // From the starts (2^20, 0) and (0, -2^20) the iterations end one LSB above the exact angle, so iteration
+            // 2 turns one LSB further in the state that only these starts reach. Stage 1's z then keeps its two
+            // constant LSBs.
+            wire               axis_turn   = (stage == 2) && !second && (x == 24'sd1572864) && (y == -24'sd524288);
+            wire        [15:0] step_angle  = second ? arctangent(FIRST + 1) : arctangent(FIRST) + {15'd0, axis_turn};
 
             // One adder per component: the shifted operand is inverted and the carry-in set to subtract.
             wire        [23:0] x_operand   = y_shifted ^ {24{!rotate_down}};
