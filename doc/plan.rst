@@ -769,11 +769,11 @@ the chains shift. A chain holds one clock domain and at most 1,000 flops.
    * - 0 to 15
      - ``clk``
      - partition p holds chains 4p to 4p + 3
-     - 1,336 per partition at one lane, 334 a chain (runs partition-grt-4 and partition-grt-5)
+     - 1,348 per partition at one lane, 337 a chain (run partition-route-12)
    * - 16 to 18
      - ``clk``
      - the top's core flops
-     - 2,988, 996 a chain (run top-grt-15; 2,934 at freeze)
+     - 3,000, 1,000 a chain (run top-route-13; 2,934 at freeze)
    * - 19
      - ``pclk``
      - APB slave and its side of the bridge
@@ -785,7 +785,8 @@ the chains shift. A chain holds one clock domain and at most 1,000 flops.
 
 Placed last, the falling-edge ``tdo`` flop feeds only ``scan_out[20]``, so no rising-edge flop captures from it half a
 period after it launches. Three chains cap the top's ``clk`` flops at 3,000, and the scan stitching stops on a count
-above that. The first version of the register read stage (75 flops) went over it (run top-grt-13); 12 flops remain.
+above that. The first version of the register read stage (75 flops) went over it (run top-grt-13), and so did the
+first two versions of the tracker's normalization (run top-route-13). The top now holds exactly 3,000.
 
 MBIST
 -----
@@ -1821,10 +1822,10 @@ levels, mends two faults that the specified arithmetic had (Arithmetic above).
   and its shifts truncated. The correlator now rounds its products and leaks its sums to exactly 0, the tracker
   normalizes each total and gives real-axis totals their exact angle, and the phasor carries three guard bits from a
   start value of round(2^18 / K). The lanes take its components whole in 17 bits, so that angle 0 gives 32,768 and
-  rotates nothing. The normalization adds no flop, so the top keeps its 3,000 ``clk`` flops in three chains of 1,000,
-  and neither level's latency changes.
+  rotates nothing. The top's ``clk`` flops come to 3,000, three chains of exactly 1,000, and neither level's
+  latency changes.
 
 Function sign-off on the new RTL (``signoff run signoff/vtt_top.toml --only lock,design,bench,coverage,mutants``)
 passed. Its draw (the default seed) left two survivors, both listed above (the correlation-bank March's ``done`` never
-reset and a bank's read enable stuck on during writes), and no new one. The stage flops (54) bring the top's ``clk``
-flops to 2,988, in three chains of 996 (Scan chains above).
+reset and a bank's read enable stuck on during writes), and no new one. The stage flops (54) brought the top's
+``clk`` flops to 2,988.
