@@ -66,6 +66,7 @@ package vtt_model_pkg;
     longint y;
     longint z;
     longint x_next;
+    longint step;
 
     // Shift that brings the larger component to 2^20
     magnitude = (total_i < 0 ? ~total_i : total_i) | (total_q < 0 ? ~total_q : total_q);
@@ -86,23 +87,29 @@ package vtt_model_pkg;
     end
     x = wrap((folded_i << 20) >>> shift, 24);
     y = wrap((folded_q << 20) >>> shift, 24);
+    if (total_q == 0) begin
+      x = longint'(1) << 20;
+      y = 0;
+    end
 
+    // Iteration 1 steps one LSB further when y = -x, because every sum of the table is odd and a start on an axis
+    // would otherwise end one LSB above its angle.
     for (int i = 0; i < 14; i++) begin
+      step = ANGLE_STEP[i];
+      if (i == 1 && y == -x)
+        step = step + 1;
       if (y >= 0) begin
         x_next = wrap(x + (y >>> i), 24);
         y = wrap(y - (x >>> i), 24);
-        z = z + ANGLE_STEP[i];
+        z = z + step;
       end else begin
         x_next = wrap(x - (y >>> i), 24);
         y = wrap(y + (x >>> i), 24);
-        z = z - ANGLE_STEP[i];
+        z = z - step;
       end
       x = x_next;
     end
 
-    // Totals on the real axis, (0, 0) among them, take their angle exactly
-    if (total_q == 0)
-      return total_i < 0 ? -32768 : 0;
     return wrap(z, 16);
   endfunction
 
