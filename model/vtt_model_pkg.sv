@@ -66,7 +66,7 @@ package vtt_model_pkg;
     longint y;
     longint z;
     longint x_next;
-    longint step;
+    bit axis_start;
 
     // Shift that brings the larger component to 2^20
     magnitude = (total_i < 0 ? ~total_i : total_i) | (total_q < 0 ? ~total_q : total_q);
@@ -92,24 +92,24 @@ package vtt_model_pkg;
       y = 0;
     end
 
-    // Iteration 1 steps one LSB further when y = -x, because every sum of the table is odd and a start on an axis
-    // would otherwise end one LSB above its angle.
+    axis_start = (x == (longint'(1) << 20) && y == 0) || (x == 0 && y == -(longint'(1) << 20));
+
     for (int i = 0; i < 14; i++) begin
-      step = ANGLE_STEP[i];
-      if (i == 1 && y == -x)
-        step = step + 1;
       if (y >= 0) begin
         x_next = wrap(x + (y >>> i), 24);
         y = wrap(y - (x >>> i), 24);
-        z = z + step;
+        z = z + ANGLE_STEP[i];
       end else begin
         x_next = wrap(x - (y >>> i), 24);
         y = wrap(y + (x >>> i), 24);
-        z = z - step;
+        z = z - ANGLE_STEP[i];
       end
       x = x_next;
     end
 
+    // Every sum of the table is odd, so the two axis starts end one LSB above their exact angle
+    if (axis_start)
+      return wrap(z, 16) - 1;
     return wrap(z, 16);
   endfunction
 
