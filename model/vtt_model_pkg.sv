@@ -66,6 +66,7 @@ package vtt_model_pkg;
     longint y;
     longint z;
     longint x_next;
+    bit axis_start;
 
     // Shift that brings the larger component to 2^20
     magnitude = (total_i < 0 ? ~total_i : total_i) | (total_q < 0 ? ~total_q : total_q);
@@ -86,6 +87,12 @@ package vtt_model_pkg;
     end
     x = wrap((folded_i << 20) >>> shift, 24);
     y = wrap((folded_q << 20) >>> shift, 24);
+    if (total_q == 0) begin
+      x = longint'(1) << 20;
+      y = 0;
+    end
+
+    axis_start = (x == (longint'(1) << 20) && y == 0) || (x == 0 && y == -(longint'(1) << 20));
 
     for (int i = 0; i < 14; i++) begin
       if (y >= 0) begin
@@ -100,9 +107,9 @@ package vtt_model_pkg;
       x = x_next;
     end
 
-    // Totals on the real axis, (0, 0) among them, take their angle exactly
-    if (total_q == 0)
-      return total_i < 0 ? -32768 : 0;
+    // Every sum of the table is odd, so the two axis starts end one LSB above their exact angle
+    if (axis_start)
+      return wrap(z, 16) - 1;
     return wrap(z, 16);
   endfunction
 
