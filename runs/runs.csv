@@ -100,3 +100,5 @@ top-route-12,vtt_top,column floorplan: ECO rounds 2 to 4 on the first round of t
 top-route-12,vtt_top,column floorplan: all four ECO rounds again with the link; bank clock and EM check fixes (chain B) and sign-off,0.073,,0.080,0,0,5816010,SIGNOFF PASS vtt_top: 30 passed; IR 0.44%; 145.39 mW; 2156760 um of wire; first round's route 38 min 7 s of which 30 min 30 s in the guides-tiles passes
 release-3,both,make signoff on a clean clone of bde9894,0.073,,0.080,0,0,5816010,SIGNOFF PASS vtt_partition (29 passed); SIGNOFF FAIL vtt_top on record alone (excepted_endpoints 6976 against 6978 recorded); every own check passed; 2 h 44 min 50 s
 release-4,both,make signoff on a clean clone of 13964f0 (release 1.2),0.073,,0.080,0,0,5816010,SIGNOFF PASS vtt_partition: 29 passed; SIGNOFF PASS vtt_top: 30 passed; every own check passed; status 0 in 2 h 16 min 47 s; databases equal to top-route-12 chain B
+partition-route-12,vtt_partition,arithmetic repair: column outline fixed at 1085.76 x 1039.50; phasor stages rebalanced; trunk branch beside the root; ECO round sizing only (GRT-0703 on buffer removal),-0.099,-0.128,0.076,0,0,1128648,SIGNOFF FAIL on slack: two lane endpoints behind single-size gates driving 40 to 58 fF
+partition-route-12,vtt_partition,arithmetic repair: ECO round with one buffer beside each driver over 0.45 ns on paths under the margin; sign-off with --record,0.104,0,0.076,0,0,1128648,SIGNOFF PASS vtt_partition: 29 passed; 25.63 mW; 285490 um2 of cells; 1107900 um of wire
