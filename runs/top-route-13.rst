@@ -37,3 +37,57 @@ correction moved there, into the state (1.5 x 2^20, -0.5 x 2^20) that only the s
 at iteration 2. The count was last recorded as 2,988 (run top-grt-15), and the repair's final RTL sits exactly at the
 limit. A generic synthesis of the tracker alone (Yosys ``synth``, not committed) gave the same flop count for the old
 and the final tracker.
+
+Route and ECO rounds
+--------------------
+
+The detailed route of the variant ``column`` took 1,339 s and ended with no violation. The four ECO rounds ran as
+committed, each on sign-off's parasitics of the one before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup at its start (ns)
+     - hold at its start (ns)
+     - what it did
+     - nets routed again
+   * - ``column-eco``
+     - -1.53
+     - +0.05
+     - 208 antenna diodes, 2 bank clock pins moved, 7 bank inputs buffered, 42 reset tree buffers on recovery paths
+       made ``buf_4``, 29 buffers for slew and capacitance, 13 cells sized and 1 buffer removed; +0.052 ns on its
+       estimates
+     - 263
+   * - ``column-eco2``
+     - -0.51
+     - +0.05
+     - 29 diodes, 1 bank input buffered, 5 buffers, 2 cells sized; +0.070 ns on its estimates
+     - 32
+   * - ``column-eco3``
+     - +0.03
+     - +0.07
+     - 38 input ports buffered, 1 cell sized
+     - 85
+   * - ``column-eco4``
+     - +0.09
+     - +0.07
+     - nothing to repair
+     - 0
+
+The second round's start was one correlator path (``stage2_group[0]`` to ``stage3_previous[8]``, -0.511 ns), with every
+other endpoint at +0.036 ns or more. The first round's detailed route took 5 min 11 s, so the single-threaded passes
+over the guides' tiles that set the time of release 1.2's first round did not recur here.
+
+Sign-off
+--------
+
+``signoff run signoff/vtt_top.toml --record`` on ``column-eco4`` (twelve threads, the command of ``make signoff`` with
+``--record``)::
+
+    SIGNOFF PASS vtt_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Setup +0.088 ns (func and bist, slow corner) and hold +0.073 ns (fast corner) over every mode and corner, 30,768 timed
+endpoints, 6,976 of them excepted, 153.58 mW over the storm window, static IR drop 0.49% (VDD 5.83 mV, VSS 5.75 mV),
+die 5,816,007 um2 and 2,223,204 um of wire. The partition's sign-off in the same ``make signoff`` (on the views of run
+partition-route-12) passed with its record: ``SIGNOFF PASS vtt_partition: 30 passed``.
