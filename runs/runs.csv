@@ -102,3 +102,6 @@ release-3,both,make signoff on a clean clone of bde9894,0.073,,0.080,0,0,5816010
 release-4,both,make signoff on a clean clone of 13964f0 (release 1.2),0.073,,0.080,0,0,5816010,SIGNOFF PASS vtt_partition: 29 passed; SIGNOFF PASS vtt_top: 30 passed; every own check passed; status 0 in 2 h 16 min 47 s; databases equal to top-route-12 chain B
 partition-route-12,vtt_partition,arithmetic repair: column outline fixed at 1085.76 x 1039.50; phasor stages rebalanced; trunk branch beside the root; ECO round sizing only (GRT-0703 on buffer removal),-0.099,-0.128,0.076,0,0,1128648,SIGNOFF FAIL on slack: two lane endpoints behind single-size gates driving 40 to 58 fF
 partition-route-12,vtt_partition,arithmetic repair: ECO round with one buffer beside each driver over 0.45 ns on paths under the margin; sign-off with --record,0.104,0,0.076,0,0,1128648,SIGNOFF PASS vtt_partition: 29 passed; 25.63 mW; 285490 um2 of cells; 1107900 um of wire
+top-route-13,vtt_top,arithmetic repair: tracker with a normalize stage and real-axis flags,,,,,,,stopped at global placement on the scan limit: 3078 clk flops need chains of 1026 over 1000
+top-route-13,vtt_top,arithmetic repair: tracker fold and shift in the trigger cycle; odd z start then odd step in iteration 1,,,,,,,stopped at global placement on the scan limit: 3001 and then 3002 clk flops against 3000
+top-route-13,vtt_top,arithmetic repair: correction in iteration 2; four ECO rounds; sign-off with --record,0.088,0,0.073,0,0,5816007,SIGNOFF PASS vtt_top: 30 passed; 153.58 mW; IR 0.49%; 2223204 um of wire; 3000 clk flops in three chains of 1000; own checks all pass (flat setup +0.033 ns)

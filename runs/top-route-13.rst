@@ -91,3 +91,18 @@ Setup +0.088 ns (func and bist, slow corner) and hold +0.073 ns (fast corner) ov
 endpoints, 6,976 of them excepted, 153.58 mW over the storm window, static IR drop 0.49% (VDD 5.83 mV, VSS 5.75 mV),
 die 5,816,007 um2 and 2,223,204 um of wire. The partition's sign-off in the same ``make signoff`` (on the views of run
 partition-route-12) passed with its record: ``SIGNOFF PASS vtt_partition: 30 passed``.
+
+Own checks
+----------
+
+``make -k checks`` on this build (the partition's views and sign-off run of partition-route-12) passed every check:
+
+- scan shift through all 21 chains (the partition's 4 in 1,074 shift cycles), MBIST from the TAP, four-state at both
+  levels;
+- flat timing in every mode and corner: func and bist setup +0.033 ns and hold +0.324 ns at the slow corner, hold
+  +0.073 ns at the fast corner;
+- clock balance: mean skew of the top's registers against the partitions' +0.001 ns (slow) and -0.015 ns (fast), each
+  correlation bank clocked 0.042 to 0.122 ns before its read registers;
+- electromigration within 0.6 of the DC limit at 1.25 times storm current at both levels, both clock trunks;
+- floorplans: partition 54.3% finished, top 59.1% outside the partitions, channels 4.80 um, outline 4.000:1, chains
+  16 to 18 at 1,000 flops, 19 at 91 and 20 at 50.
