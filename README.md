@@ -13,8 +13,9 @@ with 18 single-port SRAMs. The specification is `doc/plan.rst` and `doc/interfac
 
 **Both levels are signed off at the specification's targets after the arithmetic repair, the top at 54% on the column
 floorplan (`SIGNOFF PASS vtt_partition: 30 passed`, `SIGNOFF PASS vtt_top: 30 passed`).** The figures below come
-from `make signoff` in the project's folder at commits 945c68a to 2c828e2 (runs partition-route-12 and top-route-13),
-with sign-off's record renewed by `--record` runs of both levels on those databases. No fresh-clone run of this commit
+from `make signoff` in the project's folder (runs partition-route-12 and top-route-13): layout from the RTL of commit
+945c68a, sign-off runs with the testbench and model of commit 2c828e2, none of them changed since, and sign-off's
+record renewed by `--record` runs of both levels on those databases. No fresh-clone run of this commit
 was made, so it is not a release. The latest release is still 1.2, commit 13964f0 (`doc/release.rst`), whose RTL has
 the faults that the repair mends.
 
