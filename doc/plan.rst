@@ -785,8 +785,7 @@ the chains shift. A chain holds one clock domain and at most 1,000 flops.
 
 Placed last, the falling-edge ``tdo`` flop feeds only ``scan_out[20]``, so no rising-edge flop captures from it half a
 period after it launches. Three chains cap the top's ``clk`` flops at 3,000, and the scan stitching stops on a count
-above that. The first version of the register read stage (75 flops) went over it (run top-grt-13), and so did the
-first two versions of the tracker's normalization (run top-route-13). The top now holds exactly 3,000.
+above that. The top holds exactly 3,000, so its three chains are full.
 
 MBIST
 -----
@@ -1808,8 +1807,8 @@ levels, mends two faults that the specified arithmetic had (Arithmetic above).
   in its middle, and the address went out and the selected word came back in one cycle, about 4.5 mm of wire. A plain
   access now registers its whole answer and error flag at the edge after its decode and completes one edge later. The
   bridge holds the address until ``reg_done``, and writes still take effect at the first edge. The change adds one
-  ``clk`` cycle to every register access except one to ``ID``; the interface gives no cycle count for them (APB
-  registers in Manning-VTT interface). Runs top-grt-13 and top-grt-15.
+  ``clk`` cycle to every register access except one to ``ID``; such an access still completes within the 16 ``pclk``
+  cycles that the interface gives (APB registers in Manning-VTT interface). Runs top-grt-13 and top-grt-15.
 - Integrator read ahead (``vtt_tracker``). The loop from ``shift_line`` through the line select, the saturating add
   and back to the integrators failed by 0.444 ns in release-1 and by 3.17 ns at global route with per-corner wire
   values, because the placer puts the line registers apart from the loop stages. The integrator of the line in flight
@@ -1825,7 +1824,7 @@ levels, mends two faults that the specified arithmetic had (Arithmetic above).
   rotates nothing. The top's ``clk`` flops come to 3,000, three chains of exactly 1,000, and neither level's
   latency changes.
 
-Function sign-off on the new RTL (``signoff run signoff/vtt_top.toml --only lock,design,bench,coverage,mutants``)
-passed. Its draw (the default seed) left two survivors, both listed above (the correlation-bank March's ``done`` never
-reset and a bank's read enable stuck on during writes), and no new one. The stage flops (54) brought the top's
-``clk`` flops to 2,988.
+Function sign-off on the RTL of commit 9cd10e0, which holds the two timing changes and not the arithmetic change
+(``signoff run signoff/vtt_top.toml --only lock,design,bench,coverage,mutants``), passed. Its draw (the default seed)
+left two survivors, both listed above (the correlation-bank March's ``done`` never reset and a bank's read enable stuck
+on during writes), and no new one. The stage flops (54) brought the top's ``clk`` flops to 2,988.
