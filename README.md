@@ -153,6 +153,6 @@ It runs `make ci`, which covers:
   macro, unconnected supply), and the floorplan and scan check with its failing case
 - `signoff run --early` on both levels
 
-It passed in 4 min 23 s on a clean clone of commit db4fa8f (the repaired design) with an empty HOME and no build
+It passed in 4 min 16 s on a clean clone of commit 5fb89d9 (the repaired design) with an empty HOME and no build
 folder on an otherwise idle machine, and in 5 min 23 s on 2c828e2 beside a top flow running at seven threads. Until commit 170b247 the build folder's link was part of the repository, so
 earlier CI times did not start from an empty build.
