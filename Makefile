@@ -225,7 +225,12 @@ signoff:
 # check and early sign-off, and the top's early sign-off on its synthesized netlist, side by side.
 .PHONY: ci ci-function ci-early-top
 ci:
-	$(MAKE) --no-print-directory -j3 ci-function ci-partition ci-early-top
+	$(MAKE) --no-print-directory -j3 ci-function ci-partition ci-early-top ci-decks
+
+# The own layout checks outside the flow must each fail on their bad GDS.
+.PHONY: ci-decks
+ci-decks:
+	$(MAKE) --no-print-directory check-antenna-strict-bad check-topmetal2-bad
 
 ci-function:
 	signoff run signoff/vtt_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top-function

@@ -39,7 +39,7 @@ $(CHECKS)/vtt_top_final.v: $(TOP_FINAL)/6_final.odb
 	check-clock-trunk-partition check-clock-trunk-top check-clock-trunk-bad
 
 checks: check-scan-partition check-scan-top check-mbist-partition check-mbist-top check-four-state check-flat-timing \
-	check-em check-clock-trunk check-clock-balance check-floorplan-final check-top-floorplan-final
+	check-em check-clock-trunk check-clock-balance check-floorplan-final check-top-floorplan-final check-antenna-strict
 
 # RECORDS
 # Every scan, MBIST and four-state run leaves record.txt in its folder: the netlists and databases it ran on, the
@@ -281,3 +281,51 @@ check-clock-trunk-bad:
 	if VTT_ODB=$(CHECKS)/trunk/bad.odb $(CHECK_OPENROAD) scripts/check_clock_trunk.tcl; then \
 	  echo "check-clock-trunk-bad: the check passed a single-width trunk"; exit 1; \
 	else echo "check-clock-trunk-bad: the check failed on the single-width trunk, as it must"; fi
+
+# STRICT ANTENNA RATIOS
+# The kit's antenna deck counts a diode or a driver on a net at every layer, even where only a higher metal joins it,
+# and OpenROAD's abstract of the partition and the banks' LEF show no metal inside them. This copy of the deck, made at
+# run time, counts a diode or driver only from the layers that join it, on the GDS with the partitions and banks in it.
+# A cumulative metal ratio up to 220 against the limit of 200 stands, and every other marker fails.
+KIT_RULE_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+STRICT_ANTENNA_DECK = $(CHECKS)/antenna-strict/strict.drc
+strict_antenna = klayout -b -r $(STRICT_ANTENNA_DECK) -rd input=$(1) -rd topcell=$(2) -rd report=$(3) > $(3:.lyrdb=.log) 2>&1
+
+.PHONY: check-antenna-strict check-antenna-strict-partition check-antenna-strict-top check-antenna-strict-bad \
+	check-topmetal2-bad
+$(STRICT_ANTENNA_DECK): $(KIT_RULE_DECKS)/antenna.drc
+	mkdir -p $(dir $@)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_RULE_DECKS)'|" $< > $@
+	grep -q '"d" => diode' $@ && grep -q "area(d) > 0.16 ? 0 : area" $@
+
+check-antenna-strict: check-antenna-strict-partition check-antenna-strict-top
+
+check-antenna-strict-partition: $(STRICT_ANTENNA_DECK)
+	@echo "antenna-strict: vtt_partition from $(PARTITION_FINAL)/6_final.gds"
+	$(call strict_antenna,$(PARTITION_FINAL)/6_final.gds,vtt_partition,$(CHECKS)/antenna-strict/vtt_partition.lyrdb)
+	python3 scripts/lyrdb_markers.py $(CHECKS)/antenna-strict/vtt_partition.lyrdb --metal-ratio-allowed 220
+
+check-antenna-strict-top: $(STRICT_ANTENNA_DECK)
+	@echo "antenna-strict: vtt_top from $(TOP_FINAL)/6_final.gds"
+	$(call strict_antenna,$(TOP_FINAL)/6_final.gds,vtt_top,$(CHECKS)/antenna-strict/vtt_top.lyrdb)
+	python3 scripts/lyrdb_markers.py $(CHECKS)/antenna-strict/vtt_top.lyrdb --metal-ratio-allowed 220
+
+# The bad case is an inverter whose input runs 1 mm on Metal1, and the check must find it.
+check-antenna-strict-bad: $(STRICT_ANTENNA_DECK)
+	mkdir -p $(CHECKS)/antenna-strict-bad
+	$(PYTHON_EXE) tests/cases/antenna_bad.py $(CHECKS)/antenna-strict-bad/antenna_bad.gds
+	$(call strict_antenna,$(CHECKS)/antenna-strict-bad/antenna_bad.gds,antenna_bad,$(CHECKS)/antenna-strict-bad/antenna_bad.lyrdb)
+	python3 scripts/lyrdb_markers.py $(CHECKS)/antenna-strict-bad/antenna_bad.lyrdb --metal-ratio-allowed 220 \
+	  --expect Ant.b_Metal1
+
+# TOPMETAL2 SPACING
+# Sign-off runs signoff/decks/topmetal2_spacing.drc with its DRC. Its bad case is two 10 um TopMetal2 lines 4 um
+# apart over 100 um, and the deck must find them.
+check-topmetal2-bad:
+	mkdir -p $(CHECKS)/topmetal2-bad
+	$(PYTHON_EXE) tests/cases/topmetal2_bad.py $(CHECKS)/topmetal2-bad/topmetal2_bad.gds
+	klayout -b -r signoff/decks/topmetal2_spacing.drc -rd input=$(CHECKS)/topmetal2-bad/topmetal2_bad.gds \
+	  -rd top_cell=topmetal2_bad -rd report=$(CHECKS)/topmetal2-bad/topmetal2_bad.lyrdb \
+	  > $(CHECKS)/topmetal2-bad/topmetal2_bad.log 2>&1
+	python3 scripts/lyrdb_markers.py $(CHECKS)/topmetal2-bad/topmetal2_bad.lyrdb --expect TM2.bR

@@ -73,6 +73,22 @@ output_ns = [0.0, 2.0]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
+# DECKS
+# TM2.bR, 5 um of space beside a TopMetal2 line wider than 5 um over a parallel run of more than 50 um, is checked by a
+# deck of its own. The kit's deck (run_drc.py --table=topmetal2) reports no marker for two 10 um lines 4 um apart over
+# 100 um (make check-topmetal2-bad).
+
+[decks]
+own = ["signoff/decks/topmetal2_spacing.drc"]
+
+# BENCHES
+# The register map bench reads CORR_REQ, which the main bench only writes.
+
+[[extra_bench]]
+top = "vtt_register_map_tb"
+files = ["tests/vtt_register_map_tb.sv"]
+plusargs = ["+test=register_map"]
+
 # SCAN
 
 [[inserted]]
