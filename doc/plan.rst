@@ -1229,7 +1229,9 @@ carry supply only. VDD and VSS each enter from the chip grid at six TopMetal2 ta
 drop through TopVia2 to the partitions' TopMetal1 and to the top's own grid. Over the turned correlation banks the top
 lays Metal5 straps along each Metal4 supply pin, joined to it by Via4, and crosses them with TopMetal1 straps. The
 band's rows take their supply from the band's three TopMetal2 pairs through Metal4 straps and stacked vias, clear of
-the clock spine.
+the clock spine. The two 10 um straps of a pair stand 5 um apart, the kit's space beside a TopMetal2 line wider than
+5 um over a run of more than 50 um (TM2.bR). Sign-off's DRC runs that rule from a deck of our own
+(``signoff/decks/topmetal2_spacing.drc``).
 
 The band's straps take their current from the partitions' supply pins, since the straps over the partitions and over
 the band all run east-west and would otherwise meet only where a Metal4 strap runs through a channel or an end strip
@@ -1292,6 +1294,22 @@ per cut, since the kit gives via resistance per cut.
      - 9.6 mA/um
 
 Sign-off's IR run writes the current of every segment, and the project's own check holds each one to this table.
+
+Antenna diodes
+--------------
+
+The partition's abstract carries no metal and the banks' LEF carries only part of their input wiring, so OpenROAD's
+antenna check and repair cannot count the wire on either side of those pins. Each such pin therefore gets an
+``sg13g2_antennanp`` beside it (``flow/lib/antenna_cells.tcl``):
+
+- in the partition, one at each driven input of its four banks, after the repair at global route
+- at the top, one just outside each partition input pin, one beside each gate that a partition output drives, and one
+  at each driven input of the two correlation banks
+
+At the top the pass runs before global routing, again after each repair there, and in every ECO round, because a
+repair or a port buffer puts new gates behind partition outputs. A pin that already has a diode on its net within
+20 um keeps it. ``make check-antenna-strict`` runs the kit's antenna deck on both GDS files with a diode or driver
+counted only from the layers that join it, and allows a cumulative metal ratio of up to 220 against the limit of 200.
 
 Sizes and margins
 -----------------

@@ -17,12 +17,26 @@ if {[info exists ::env(GRT_FINAL_REPAIR_DESIGN)] && $::env(GRT_FINAL_REPAIR_DESI
 }
 
 # Changed cells are placed and routed incrementally, and the guides written again.
+global_route -start_incremental
+
+# MACRO INPUT DIODES
+# Each driven input of the macros in ANTENNA_MACROS gets a diode at its pin (antenna_cells.tcl). Their own input
+# wiring takes up to 41% of the antenna limit, and repair_antennas leaves some of them over it.
+if {[info exists ::env(ANTENNA_MACROS)]} {
+  source $::env(FLOW_LIB)/antenna_cells.tcl
+  set diodes [vtt_macro_input_diodes $::env(ANTENNA_MACROS) bank_antenna]
+  global_connect
+  puts "antenna: $diodes sg13g2_antennanp cells at macro inputs"
+  incr changed $diodes
+}
+
 if {$changed} {
-  global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
   estimate_parasitics -global_routing
   write_guides $::env(RESULTS_DIR)/route.guide
+} else {
+  global_route -end_incremental
 }
 report_worst_slack -max
 report_worst_slack -min

@@ -74,9 +74,11 @@ export HOLD_SLACK_MARGIN = 0.1
 export REBUFFER_CHAIN_LENGTH = 3
 
 # GLOBAL ROUTE
-# The global-route stage ends with a chain removal and a last slew and capacitance repair (flow/lib/post_grt.tcl).
+# The global-route stage ends with a chain removal, a last slew and capacitance repair and a diode at each bank input
+# (flow/lib/post_grt.tcl).
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/post_grt.tcl
 export GRT_FINAL_REPAIR_DESIGN = 1
+export ANTENNA_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist
 
 # ROUTING
 # Extraction reads regular wiring of ordinary nets only, so the trunk becomes one after detailed routing.

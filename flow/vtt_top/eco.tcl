@@ -515,6 +515,17 @@ if {$::env(VTT_TOP_FLOORPLAN) eq "column"} {
   report_checks -path_group asynchronous -path_delay max -format end -group_path_count 3
 }
 
+# PARTITION AND BANK DIODES
+# The round's port and pin buffers and its repair can put new gates behind partition outputs and new nets into the
+# banks. Each gets its diode as at global route (flow/lib/antenna_cells.tcl), since the abstract and the banks' LEF
+# hide those nets from repair_antennas: once ahead of the repair, which then counts the diodes as loads, and once
+# after it.
+source $::env(FLOW_LIB)/antenna_cells.tcl
+set places [vtt_block_pin_places {} vtt_partition]
+set places [vtt_macro_input_places $places $macro]
+puts "eco: [vtt_add_diodes $places eco_antenna] antenna diodes at partition and bank pins"
+global_connect
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10 -verbose
 # As at global route, setup repair by default only sizes, swaps pins and removes buffers (ECO_SETUP_SEQUENCE), for
 # at most 300 iterations. With buffering and no bound it swung for over 1,000 iterations on the band floorplan (run
@@ -522,6 +533,11 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -sequence $::env(ECO_SETUP_SEQUENCE) \
   -max_iterations 300 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+set places [vtt_block_pin_places {} vtt_partition]
+set places [vtt_macro_input_places $places $macro]
+puts "eco: [vtt_add_diodes $places eco_antenna] antenna diodes at partition and bank pins after repair"
+global_connect
 
 foreach net $reset_nets {
   $net setDoNotTouch 0

@@ -35,19 +35,20 @@ add_pdn_connect -grid top -layers {Metal4 TopMetal2}
 # spine, which runs on TopMetal1 two rows above them, and its highest just inside the core's top edge. With the pair
 # 40 um up, the grid generator filled the gap below the banks with a TopMetal2 channel strap of its own, whose stacked
 # vias landed 1.5 um from the spine. At 22 um the links of band_supply.tcl that pass under the lowest strap had room
-# for one row of cuts between the spine and that strap, and at 26 um they have three.
+# for one row of cuts between the spine and that strap, and at 26 um they have three. The two straps of a pair stand
+# 5 um apart, the kit's spacing for TopMetal2 lines wider than 5 um over a run of more than 50 um (TM2.bR).
 add_pdn_stripe -grid top -layer TopMetal2 -width 3.0 -spacing 2.0 -pitch 100.0 -number_of_straps 1 -offset 0.5 \
   -starts_with POWER
 set first [expr {round(($partition_bottom + 40.0) * 100) / 100.0}]
 set last [expr {$partition_top - 40.0}]
 set pairs [expr {int(ceil(($last - $first) / 100.0))}]
 set pitch [expr {round(($last - $first) / $pairs / 0.01) * 0.01}]
-add_pdn_stripe -grid top -layer TopMetal2 -width 10.0 -spacing 4.0 -pitch $pitch -number_of_straps [expr {$pairs + 1}] \
+add_pdn_stripe -grid top -layer TopMetal2 -width 10.0 -spacing 5.0 -pitch $pitch -number_of_straps [expr {$pairs + 1}] \
   -offset [expr {$first - $core_bottom}] -starts_with POWER
 set band_first [expr {round(($partition_top + 26.0) * 100) / 100.0}]
 set band_last [expr {$core_top - 26.0}]
 set band_pitch [expr {round(($band_last - $band_first) / 2 / 0.01) * 0.01}]
-add_pdn_stripe -grid top -layer TopMetal2 -width 10.0 -spacing 4.0 -pitch $band_pitch -number_of_straps 3 \
+add_pdn_stripe -grid top -layer TopMetal2 -width 10.0 -spacing 5.0 -pitch $band_pitch -number_of_straps 3 \
   -offset [expr {$band_first - $core_bottom}] -starts_with POWER
 
 # PARTITIONS

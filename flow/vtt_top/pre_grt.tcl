@@ -6,29 +6,13 @@ source $::env(TOP_DIR)/reload_sdc.tcl
 set ::clock_tree_built 1
 vtt_reload_sdc $::env(FLOW_SDC)
 
-# PARTITION ANTENNA CELLS
-# The partition's abstract has no antenna values, so check_antennas can't see the nets that cross its edge. An
-# sg13g2_antennanp goes beside each partition input pin and beside each gate that a partition output drives, on
-# every such net that spans more than 50 um at the top. The shorter ones are the canceller nets between the south
-# strip and the pins above it, whose few microns of top metal add little to the partition's own repaired wiring. With
-# a diode on every net, the strip's global cells overflowed (286 in run top-grt-6, against 44 in a session without
-# diodes).
+# PARTITION AND BANK ANTENNA CELLS
+# A diode goes beside each partition input pin, beside each gate that a partition output drives and beside each bank
+# input (flow/lib/antenna_cells.tcl). The pass runs again after each repair that makes new nets, here and in the ECO
+# rounds.
+source $::env(FLOW_LIB)/antenna_cells.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-proc vtt_add_diode {net x y} {
-  upvar #0 vtt_diode_count count
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set master [[ord::get_db] findMaster sg13g2_antennanp]
-  set inst [odb::dbInst_create $block $master partition_antenna_$count]
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
-  incr count
-}
 
 proc vtt_net_span {net} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -49,33 +33,10 @@ proc vtt_net_span {net} {
   return [expr {double($dx + $dy) / $dbu}]
 }
 
-set ::vtt_diode_count 0
-foreach partition [$block getInsts] {
-  if {[[$partition getMaster] getName] ne "vtt_partition"} {
-    continue
-  }
-  set box [$partition getBBox]
-  foreach iterm [$partition getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial] || [vtt_net_span $net] < 50.0} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      set pin [$iterm getBBox]
-      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-      set y [expr {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax] ? [$box yMin] - round(4.0 * $dbu) : [$box yMax] + round(1.0 * $dbu)}]
-      vtt_add_diode $net $x $y
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-          set location [[$load getInst] getLocation]
-          vtt_add_diode $net [lindex $location 0] [lindex $location 1]
-        }
-      }
-    }
-  }
-}
-set partition_diodes $::vtt_diode_count
+set places [vtt_block_pin_places {} vtt_partition]
+set places [vtt_macro_input_places $places RM_IHPSG13_1P_512x64_c2_bm_bist]
+set pin_places [dict size $places]
+
 
 # TOP INPUT PORTS
 # A top input port has no diffusion behind it, and global placement puts its input buffer or hold gate near the
@@ -100,12 +61,12 @@ foreach bterm [$block getBTerms] {
     continue
   }
   foreach load $loads {
-    set location [[$load getInst] getLocation]
-    vtt_add_diode $net [lindex $location 0] [lindex $location 1]
+    dict lappend places [$net getName] [[$load getInst] getLocation]
   }
 }
+set diodes [vtt_add_diodes $places partition_antenna]
 global_connect
 detailed_placement
 check_placement
-puts "antenna: $partition_diodes sg13g2_antennanp cells at the partitions' pins and at the gates they drive"
-puts "antenna: [expr {$::vtt_diode_count - $partition_diodes}] sg13g2_antennanp cells at gates on top input ports"
+puts "antenna: $diodes sg13g2_antennanp cells on $pin_places nets of partition and bank pins and\
+  [expr {[dict size $places] - $pin_places}] nets of top input ports"
