@@ -197,6 +197,10 @@ PARTITION_CORES ?= 6
 TOP_PLACE_CORES ?= 7
 TOP_CORES ?= 12
 SIGNOFF_OUT = $(CURDIR)/build/signoff
+# The fourth ECO round repairs setup to 0.2 ns on the top's own view. A path from a partition output reads up to
+# 0.14 ns worse in flat timing than in that view (the partition's output buffer at its real load, and the spine's
+# root at the partitions' real clock pins), and the earlier rounds' 0.05 ns left -0.061 ns flat (run top-route-14).
+TOP_LAST_ECO_SETUP_MARGIN ?= 0.2
 .PHONY: signoff
 signoff:
 	failed=0; \
@@ -211,6 +215,7 @@ signoff:
 	$(MAKE) --no-print-directory eco-top PARTITION_VIEWS=$(PARTITION_HANDOFF) NUM_CORES=$(TOP_CORES) ECO_DONT_USE=sg13g2_buf_1 ECO_BUFFER_INPUT_PORTS=1 \
 	  TOP_ECO_SOURCE=$(TOP_WORK)/results/ihp-sg13g2/vtt_top/$(TOP_VARIANT)-eco2 TOP_ECO_VARIANT=$(TOP_VARIANT)-eco3 || failed=1; \
 	$(MAKE) --no-print-directory eco-top PARTITION_VIEWS=$(PARTITION_HANDOFF) NUM_CORES=$(TOP_CORES) ECO_DONT_USE=sg13g2_buf_1 ECO_BUFFER_INPUT_PORTS=1 \
+	  ECO_SETUP_MARGIN=$(TOP_LAST_ECO_SETUP_MARGIN) \
 	  TOP_ECO_SOURCE=$(TOP_WORK)/results/ihp-sg13g2/vtt_top/$(TOP_VARIANT)-eco3 TOP_ECO_VARIANT=$(TOP_VARIANT)-eco4 || failed=1; \
 	$(MAKE) --no-print-directory views-top PARTITION_VIEWS=$(PARTITION_HANDOFF) NUM_CORES=$(TOP_CORES) || failed=1; \
 	signoff run signoff/vtt_partition.toml -j $(TOP_CORES) -D results=$(PARTITION_ECO_RESULTS) --out $(SIGNOFF_OUT)/vtt_partition || failed=1; \
