@@ -54,6 +54,16 @@ latest stage of the base flow. The checks that read sign-off's views take them f
      - the floorplan, utilization and scan targets of each level on its finished database
      - the partition's ECO round's ``6_final.odb``, the top's final database
      - ``check-floorplan-bad``, ``check-top-floorplan-bad``, on the placed databases
+   * - ``check-antenna-strict``
+     - no gate over a cumulative metal-to-gate ratio of 220 (limit 200), with a diode or driver counted only from the
+       layers that join it, and no other antenna marker
+     - the GDS of the partition's ECO round and of the top's final database, with the partitions and banks in it
+     - ``check-antenna-strict-bad``: an inverter whose input runs 1 mm on Metal1
+   * - ``signoff/decks/topmetal2_spacing.drc``
+     - 5 um of space beside a TopMetal2 line wider than 5 um over a parallel run of more than 50 um (TM2.bR); it runs
+       inside sign-off's DRC of the top, not in ``make checks``
+     - the top's GDS, as sign-off's DRC reads it
+     - ``check-topmetal2-bad``: two 10 um lines 4 um apart over 100 um
    * - ``power-reports``
      - writes the power integrity report of each level, and refuses a run that lacks any of its inputs
      - sign-off's run folder of each level and the electromigration check's log on it
@@ -348,6 +358,17 @@ These scripts feed the plan's floorplan figures. They measure and do not judge, 
      - a picture of the overflow in a global-route congestion report, black free and red overflowed
      - the report of a global route
      - a report with violations of which no line could be read
+
+Strict antenna ratios
+---------------------
+
+The kit's antenna deck takes a net as protected at every layer once a diode or a driver is on it, even where only a
+higher metal joins them, and OpenROAD's abstract of the partition and the banks' LEF carry none of the metal inside
+them. ``check-antenna-strict`` therefore writes a copy of the kit's deck at run time (``sed`` on its diode terms) that
+counts a diode or driver only from the layers that join it, runs it with KLayout on each level's GDS and reads the
+report with ``scripts/lyrdb_markers.py``. That script computes each marker's cumulative ratio from the per-layer
+ratios that the deck stores, lets an ``Ant.b`` marker up to 220 stand, and fails on any other marker, on an unread
+value and on a report without its items section. One run on the top took 45 to 50 minutes beside other runs.
 
 Port table
 ----------

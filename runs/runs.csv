@@ -105,3 +105,7 @@ partition-route-12,vtt_partition,arithmetic repair: ECO round with one buffer be
 top-route-13,vtt_top,arithmetic repair: tracker with a normalize stage and real-axis flags,,,,,,,stopped at global placement on the scan limit: 3078 clk flops need chains of 1026 over 1000
 top-route-13,vtt_top,arithmetic repair: tracker fold and shift in the trigger cycle; odd z start then odd step in iteration 1,,,,,,,stopped at global placement on the scan limit: 3001 and then 3002 clk flops against 3000
 top-route-13,vtt_top,arithmetic repair: correction in iteration 2; four ECO rounds; sign-off with --record,0.088,0,0.073,0,0,5816007,SIGNOFF PASS vtt_top: 30 passed; 153.58 mW; IR 0.49%; 2223204 um of wire; 3000 clk flops in three chains of 1000; own checks all pass (flat setup +0.033 ns)
+partition-route-13,vtt_partition,bank input diodes after the repair at global route,0.032,0,0.077,0,0,1128648,SIGNOFF PASS vtt_partition: 30 passed; 25.64 mW; IR 0.07%; 302 bank input diodes; strict antenna deck: one gate in bank 0 at 233.3 (A_BIST_ADDR[4])
+top-grt-19,vtt_top,diodes at partition and bank pins after every repair; a pin served by a diode within 20 um,-7.86,-31.57,0.07,,,5816007,a diode re-added after each repair where legalization had moved the last one over 20 um away; bank pins at up to 9.6 ns of slew; fanout buffers at 11 loads; not taken further
+top-grt-19,vtt_top,diodes counted per net against its pins,-0.68,-0.68,0.08,,,5816007,one diode for each of up to five neighbouring bank pins on one net; fanout buffers at 9 and 10 loads against 8; not taken further
+top-route-14,vtt_top,diodes counted per net and shared within 20 um; TopMetal2 pairs 5 um apart; fourth ECO round at 0.2 ns; sign-off with --record,0.063,0,0.050,0,0,5816007,SIGNOFF PASS vtt_top: 30 passed; 153.34 mW; IR 0.51%; 2308660 um of wire; flat setup +0.032 ns (-0.061 ns with the fourth round at 0.05 ns); strict antenna deck: top nets at most 200.5

@@ -28,10 +28,12 @@ in sign-off's DRC.
 Diodes
 ------
 
-The first global route put a diode back at every pin after each repair when its diode had been legalized more than
-20 um away, and a bank's pin field collected up to five diodes on one net: fanout buffers drove ten loads against
-eight, and round 3 ended at -7.86 ns. The pass now counts the diodes that a net has, and places of one net within
-20 um of each other share one. The second global route reads::
+The first global route (run top-grt-19) put a diode back at every pin after each repair when its diode had been
+legalized more than 20 um away, so a bank's pin field collected diodes round after round: its third round ended at
+-7.86 ns, with bank pins at up to 9.6 ns of slew and fanout buffers at 11 loads against 8. Counting the diodes that a
+net has stopped that, but one net can carry up to five neighbouring bank pins, each with its own diode, and the third
+round still ended at -0.68 ns with fanout buffers at 9 and 10 loads. Places of one net within 20 um of each other now
+share a diode. The third global route reads::
 
     antenna: 948 sg13g2_antennanp cells on 785 nets of partition and bank pins and 46 nets of top input ports
     grt: after repair round 3

@@ -7,17 +7,24 @@ then rotate that line's row and column of 16-bit I/Q canceller coefficients whil
 channel. The block is built in IHP SG13G2 at 117.76 MHz as two levels, `vtt_partition` (four copies) and `vtt_top`,
 with 18 single-port SRAMs. The specification is `doc/plan.rst` and `doc/interface.rst`.
 
-![Routed top after its fourth ECO round (run top-route-13, variant column-eco4): four partitions in a row, both correlation banks turned in the column between P1 and P2, and the top's logic and clock spine in the band along the north edge](doc/vtt_top_routed.png)
+![Routed top after its fourth ECO round (run top-route-14, variant column-eco4): four partitions in a row, both correlation banks turned in the column between P1 and P2, and the top's logic and clock spine in the band along the north edge](doc/vtt_top_routed.png)
 
 ## Status
 
-**Both levels are signed off at the specification's targets after the arithmetic repair, the top at 54% on the column
-floorplan (`SIGNOFF PASS vtt_partition: 30 passed`, `SIGNOFF PASS vtt_top: 30 passed`).** The figures below come
-from `make signoff` in the project's folder (runs partition-route-12 and top-route-13): layout from the RTL of commit
-945c68a, sign-off runs with the testbench and model of commit 2c828e2, none of them changed since, and sign-off's
-record renewed by `--record` runs of both levels on those databases. No fresh-clone run of this commit
-was made, so it is not a release. The latest release is still 1.2, commit 13964f0 (`doc/release.rst`), whose RTL has
-the faults that the repair mends.
+**Both levels are signed off at the specification's targets, the top at 54% on the column floorplan
+(`SIGNOFF PASS vtt_partition: 30 passed`, `SIGNOFF PASS vtt_top: 30 passed`).** The figures below come from runs
+partition-route-13 and top-route-14, built from synthesis in the project's folder at commit 27a1ec8 with the fourth
+top ECO round of commit 5a3263f, and signed off with the testbench and model of commit 2c828e2 and the register map
+bench of commit 7c170fc. Sign-off's record of the top was renewed by a `--record` run on that database. No fresh-clone
+run was made, so this is not a release. The latest release is still 1.2, commit 13964f0 (`doc/release.rst`), whose RTL
+has the faults that the arithmetic repair mends.
+
+This layout carries an antenna diode at every partition input pin, at every gate that a partition output drives and
+at every input of the 18 banks, put in before global routing and kept through every repair (`doc/plan.rst`, Antenna
+diodes). The top's TopMetal2 pairs stand 5 um apart, the kit's space beside a line wider than 5 um (TM2.bR), which
+sign-off's DRC now checks with a deck of our own (`signoff/decks/topmetal2_spacing.drc`). `make check-antenna-strict`
+counts a diode or a driver only from the layers that join it, on the GDS with the partitions and banks in it. The
+run records are `runs/partition-route-13.rst` and `runs/top-route-14.rst`.
 
 The repair (`doc/plan.rst`, Arithmetic, and Changes after freeze) mends two faults that the specified arithmetic had.
 A quiet line got drift corrections, because the tracker's fixed shift of the total turned small totals into the zero
@@ -28,10 +35,12 @@ guard bits from the right start value, with the lanes taking its components whol
 `quiet` and `magnitude` hold both cases, and both failed on the RTL before the repair. The RTL was frozen at commit
 033b6a8; commit 9cd10e0 changed two top units for timing, and the repair is the third change after freeze.
 
-The new layout runs every ECO and metal script of release 1.2: the top's four ECO rounds unchanged, and the
-partition's round without buffer removal and with one buffer beside each slow single-size driver (`runs/partition-route-12.rst`).
-No script became unused. Release 1.2's partition round, with buffer removal, runs at commit 13964f0. The column
-floorplan now also fixes the partition's height, since the repaired phasor asked for two more rows.
+The layout runs every ECO and metal script of release 1.2: the top's four ECO rounds, the fourth now repairing setup
+to 0.2 ns because a partition output path reads up to 0.14 ns worse flat than in the top's own view
+(`runs/top-route-14.rst`), and the partition's round without buffer removal and with one buffer beside each slow
+single-size driver (`runs/partition-route-12.rst`). No script became unused. Release 1.2's partition round, with buffer
+removal, runs at commit 13964f0. The column floorplan also fixes the partition's height, since the repaired phasor
+asked for two more rows.
 
 The top's floorplan (`doc/plan.rst`, Floorplan, Top): four partitions of 1,085.76 x 1,039.50 um in a row with 4.80 um
 channels, both correlation banks turned side by side in a 462.24 um column between P1 and P2 with their read and
@@ -39,41 +48,43 @@ write registers in the strip between them, and one band of 147.42 um along the n
 top's logic; die 4,823.28 x 1,205.82 um (5,816,007 um2, 4:1). The band of release 1.1 did not route at 54%: over a
 bank only Metal5 runs east-west, and each bank walled the band (runs top-grt-9 to top-route-9). The column floorplan
 routes globally without overflow (run top-grt-18), has its own clock tap on a TopMetal1 drop of the spine for the
-column's registers (run top-route-11), and after four ECO rounds passes sign-off (runs top-route-12 and top-route-13). The band is
+column's registers (run top-route-11), and after four ECO rounds passes sign-off (runs top-route-12 to top-route-14). The band is
 still built by `make signoff TOP_FLOORPLAN=band`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | PASS, 30 checks, record included | partition-route-12 (`make signoff`) |
-| partition setup, slow corner, func and bist | >= 0 ns | +0.104 ns | same |
-| partition hold, fast and slow corners | >= 0 ns | +0.076 ns | same |
+| partition sign-off | SIGNOFF PASS | PASS, 30 checks, record included | partition-route-13 |
+| partition setup, slow corner, func and bist | >= 0 ns | +0.032 ns | same |
+| partition hold, fast and slow corners | >= 0 ns | +0.077 ns | same |
 | partition routing, DRC, LVS, antennas, slew, capacitance | clean | clean | same |
 | partition static IR drop at 1.25 x storm power | <= 0.96% of the supply | 0.07% (0.82 mV) | same |
-| partition power over the storm window | estimate | 25.63 mW | same |
-| partition utilization, finished | 53% | 54.3% | `make check-floorplan-final` |
-| top sign-off | SIGNOFF PASS | PASS, 30 checks | top-route-13 (`--record` run) |
-| top setup, every mode and corner | >= 0 ns | +0.088 ns | same |
-| top hold, every mode and corner | >= 0 ns | +0.073 ns (fast corner) | same |
+| partition power over the storm window | estimate | 25.64 mW | same |
+| partition utilization, finished | 53% | 54.5% | `make check-floorplan-final` |
+| top sign-off | SIGNOFF PASS | PASS, 30 checks | top-route-14 (`--record` run) |
+| top setup, every mode and corner | >= 0 ns | +0.063 ns | same |
+| top hold, every mode and corner | >= 0 ns | +0.050 ns (fast corner) | same |
 | top slew, capacitance, fanout | Liberty limits | no pin over | same |
-| top antennas | clean | clean | same |
-| top routing, DRC, LVS, grid, clocks, port skew, levels | clean | pass | same |
-| top static IR drop | <= 0.64% at storm power | 0.49% (VDD 5.83 mV, VSS 5.75 mV) | same |
-| top power over the storm window | estimate | 153.58 mW (each partition at 25.63 mW) | same |
+| top antennas (sign-off) | clean | clean | same |
+| top routing, DRC with TM2.bR, LVS, grid, clocks, port skew, levels | clean | pass | same |
+| top static IR drop | <= 0.64% at storm power | 0.51% (6.09 mV) | same |
+| top power over the storm window | estimate | 153.34 mW (each partition at 25.64 mW) | same |
 | top die area | <= 5,824,000 um2 at 54% | 5,816,007 um2 | same |
-| top utilization, (top cells + banks) / (core - partitions) | 54% | 59.1% finished | `make check-top-floorplan-final` |
+| top utilization, (top cells + banks) / (core - partitions) | 54% | 59.5% finished | `make check-top-floorplan-final` |
+| antenna ratio in the GDS, diode or driver counted from the layers that join it | <= 200 (up to 220 stands) | top nets at most 200.5; one gate inside bank 0 of each partition at 233.3 (miss, below) | `make check-antenna-strict` |
 | top electromigration | <= 60% of the LEF's DC limit at 1.25 x storm current | pass, both levels | `make check-em` |
-| flat timing across the levels | >= 0 ns | setup +0.033 ns (func and bist, slow corner), hold +0.073 ns (fast corner), every mode and corner met | `make check-flat-timing` |
-| clock balance, top against partitions | mean skew <= 0.3 ns; each bank before its read registers | +0.001 ns slow, -0.015 ns fast; banks 0.042 to 0.122 ns before | `make check-clock-balance` |
+| flat timing across the levels | >= 0 ns | setup +0.032 ns (func and bist, slow corner), hold +0.051 ns (fast corner), every mode and corner met | `make check-flat-timing` |
+| clock balance, top against partitions | mean skew <= 0.3 ns; each bank before its read registers | -0.076 ns slow, -0.050 ns fast; banks 0.030 to 0.109 ns before | `make check-clock-balance` |
 | top scan shift, MBIST, four-state | pass | 21 chains shift (the top's own at most 1,000 flops, the limit); clean MBIST from the TAP on 18 banks, faults named; no control output unknown | `make checks` |
 | clock trunks | TopMetal1 (top), Metal5 (partition) | pass | `make check-clock-trunk` |
 | plain channels between partitions | <= 30 um | 4.80 um | `make check-top-floorplan-final` |
 | top outline | 4:1 | 4.000:1 | same |
 | correction bound, canceller ports idle | 464 cycles at one lane | 459 | bench +test=bound |
-| top's own cells | 20,713 at freeze | 21,588 after the changes after freeze (synthesis) | top-route-13 |
-| coverage | 90% of lines and branches | pass, and sign-off's mutant check passes | top-route-13 |
+| top's own cells | 20,713 at freeze | 21,588 after the changes after freeze (synthesis) | top-route-14 |
+| coverage | 90% of lines and branches | pass, and sign-off's mutant check passes | top-route-14 |
 
-The own checks' figures come from `make -k checks` on the project folder's build of runs partition-route-12 and
-top-route-13, where every own check passed.
+The own checks' figures come from the targets of `make checks` run on the project folder's build of runs
+partition-route-13 and top-route-14: every one passed except `make check-antenna-strict`, which ran as its own target
+and fails on the one gate listed below.
 
 `LANES` is 1. At first synthesis a partition had 16,851 cells at one lane and 31,775 at two, and one lane is nearest the
 planned 17,500. The specification's bound at one lane is 464 cycles.
@@ -90,15 +101,19 @@ Open, by class:
 - Arithmetic left as specified: the loop filter's shifts (e >>> KI, e >>> KP) floor, so a noisy angle biases a
   line's integrator by up to half an LSB a trigger. The closed loop absorbs it, and a quiet line's angle is now
   exactly 0; the repair did not change the filter.
-- Mutants: the partition's draw at the default seed leaves six survivors within its bars (`runs/partition-route-12.rst`),
-  none in the repaired arithmetic; the testbench was opened for the repair alone, so no test was added for them.
+- Mutants: the partition's draw at the default seed leaves five survivors within its bars (run partition-route-13),
+  none in the repaired arithmetic, and no test was added for them. The top's draw leaves two (run top-route-14).
+- Register map bench: the read of `CORR_REQ`, which must return 0, is tested by `tests/vtt_register_map_tb.sv`, since
+  the main testbench is held to its locked copy by sign-off's lock check and only writes that register. Sign-off counts such an extra bench for
+  coverage and mutants but not at a release, so at a release a read stage that returned a nonzero default word would
+  again pass every bench that binds.
 - Liberty revision: the flow, sign-off and the flat check time the standard cells with the flow platform's Liberty
   (revision 0.1.3). The kit also holds a later revision (0.1.4) whose input pins carry capacitance ranges up to about
-  20% above that value. On it this build reads -0.236 ns flat in func and bist at the slow corner, on the recovery
-  path from the top's reset synchronizer to a reset pin of the correlator (`make check-flat-timing-kit` on runs
-  partition-route-12 and top-route-13; release 1.2's column read -0.207 ns on a reset pin in P2, and the band's
-  release 1.1 -0.148 ns on the partition's lane paths, `doc/checks.rst`). Every other mode and corner passes on it
-  (hold +0.037 ns at the fast corner).
+  20% above that value. On it this build reads -0.241 ns flat in func and bist at the slow corner, on the tracker's
+  path from `step_line[2]` to `acc_value[11]` (`make check-flat-timing-kit` on runs partition-route-13 and
+  top-route-14). The build of runs partition-route-12 and top-route-13 read -0.236 ns there on a reset recovery path,
+  release 1.2's column -0.207 ns on a reset pin in P2, and the band's release 1.1 -0.148 ns on the partition's lane
+  paths (`doc/checks.rst`). Every other mode and corner passes on it (hold +0.019 ns at the fast corner).
 - The ECO route's passes over the guides' tiles run on one thread: 36 min 39 s in release-2's second round, 30 min
   30 s of the column's first round's 38 min 7 s detailed route (run top-route-12) and 20 min 15 s of 26 min 37 s in
   run release-4. Each is one detailed-router worker over the merged global-route guides of a violation's nets, which
@@ -107,7 +122,14 @@ Open, by class:
 - `make -n signoff` is not a dry run: the recipe is one shell line that calls `$(MAKE)`, and make runs such a line
   under `-n`, so its `signoff run` steps run too.
 - The band at 42% (release 1.1, `TOP_FLOORPLAN=band`) was not built again after release 1.2's changes to the band
-  supply links and the EM check, and not with the repaired RTL.
+  supply links and the EM check, and not with the repaired RTL, the antenna diodes or the TopMetal2 spacing.
+
+Known issues:
+- `make check-antenna-strict`: one gate inside bank 0 of the partition, at (215.665, 884.87) um in `vtt_partition`,
+  reads a cumulative ratio of 233.3 from Metal3 up, against the 220 that may stand (limit 200), in each of the four
+  partitions. It is on `A_BIST_ADDR[4]`, which the router runs about 190 um along the bank's pin edge on Metal3, while
+  the pin's diode joins the net only through Metal4 (`runs/partition-route-13.rst`). The top's own nets read at most
+  200.5. Sign-off's antenna check passes both levels.
 
 ## Layout of the repository
 
@@ -117,8 +139,9 @@ Open, by class:
 | `tb/`, `model/` | self-checking testbench of `vtt_top` and its bit-exact reference model |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the Tcl flow library (`flow/lib`) and each level's setup, floorplan, grid, clock and scan scripts, on OpenROAD-flow-scripts |
-| `scripts/` | the project's own checks (scan shift, MBIST and four-state simulations, flat timing, electromigration, clock trunks, floorplans) |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `tests/` | the register map bench (an extra bench of `vtt_top`) and the bad inputs of the own checks |
+| `scripts/` | the project's own checks (scan shift, MBIST and four-state simulations, flat timing, electromigration, clock trunks, floorplans, strict antenna ratios) |
+| `signoff/` | sign-off configurations, locked limits, the pending list and the own TopMetal2 spacing deck |
 | `doc/` | specification, interface, design review, integration notes, own checks |
 | `runs/` | the run table and a record of each run that decided something |
 
@@ -152,6 +175,8 @@ It runs `make ci`, which covers:
 - the partition through global placement with its stage checks (unconstrained endpoint, unmatched constraint, illegal
   macro, unconnected supply), and the floorplan and scan check with its failing case
 - `signoff run --early` on both levels
+- the bad cases of the own layout decks: the strict antenna deck on an inverter input with 1 mm of Metal1, and the
+  TopMetal2 spacing deck on two 10 um lines 4 um apart, each of which must fail
 
 It passed in 4 min 16 s on a clean clone of commit 5fb89d9 (the repaired design) with an empty HOME and no build
 folder on an otherwise idle machine, and in 5 min 23 s on 2c828e2 beside a top flow running at seven threads. Until commit 170b247 the build folder's link was part of the repository, so
