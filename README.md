@@ -20,7 +20,7 @@ run was made, so this is not a release. The latest release is still 1.2, commit 
 has the faults that the arithmetic repair mends.
 
 This layout carries an antenna diode at every partition input pin, at every gate that a partition output drives and
-at every input of the 18 banks, put in before global routing and kept through every repair (`doc/plan.rst`, Antenna
+at every driven input of the 18 banks, put in at global routing and kept through every repair (`doc/plan.rst`, Antenna
 diodes). The top's TopMetal2 pairs stand 5 um apart, the kit's space beside a line wider than 5 um (TM2.bR), which
 sign-off's DRC now checks with a deck of our own (`signoff/decks/topmetal2_spacing.drc`). `make check-antenna-strict`
 counts a diode or a driver only from the layers that join it, on the GDS with the partitions and banks in it. The
@@ -178,6 +178,6 @@ It runs `make ci`, which covers:
 - the bad cases of the own layout decks: the strict antenna deck on an inverter input with 1 mm of Metal1, and the
   TopMetal2 spacing deck on two 10 um lines 4 um apart, each of which must fail
 
-It passed in 4 min 16 s on a clean clone of commit 5fb89d9 (the repaired design) with an empty HOME and no build
-folder on an otherwise idle machine, and in 5 min 23 s on 2c828e2 beside a top flow running at seven threads. Until commit 170b247 the build folder's link was part of the repository, so
+It passed in 5 min 31 s on a clean clone of commit a7438d7 with an empty HOME and no build folder on an otherwise idle
+machine, and in 8 min 28 s on 5a09d46 beside a top flow running at twelve threads. Until commit 170b247 the build folder's link was part of the repository, so
 earlier CI times did not start from an empty build.
