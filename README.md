@@ -179,5 +179,5 @@ It runs `make ci`, which covers:
   TopMetal2 spacing deck on two 10 um lines 4 um apart, each of which must fail
 
 It passed in 5 min 31 s on a clean clone of commit a7438d7 with an empty HOME and no build folder on an otherwise idle
-machine, and in 8 min 28 s on 5a09d46 beside a top flow running at twelve threads. Until commit 170b247 the build folder's link was part of the repository, so
+machine, and in 8 min 28 s on 27a1ec8 beside a top flow running at twelve threads. Until commit 170b247 the build folder's link was part of the repository, so
 earlier CI times did not start from an empty build.
