@@ -1344,6 +1344,7 @@ module vtt_tb;
     end
     wait_status(STATUS_HELD, 1, 20, "HELD before the bound run");
     apb_expect(STATUS_REG, 32'h0000_0006, 32'h0000_0007, "STATUS with eight lines held");
+    apb_expect(CORR_REQ_REG, 0, 32'hFFFF_FFFF, "CORR_REQ read with eight lines held");
 
     // Every line stays pending: each is queued again as soon as its event is seen
     start_events = events_total;
@@ -2321,6 +2322,7 @@ module vtt_tb;
     apb_expect(COEF_ADDR_REG, 0, 32'hFFFF_FFFF, "COEF_ADDR reset");
     apb_expect(MBIST_CTRL_REG, 0, 32'hFFFF_FFFF, "MBIST_CTRL reset");
     apb_expect(MBIST_STATUS_REG, 0, 32'hFFFF_FFFF, "MBIST_STATUS reset");
+    apb_expect(CORR_REQ_REG, 0, 32'hFFFF_FFFF, "CORR_REQ read");
     for (int line = 0; line < 8; line++) begin
       /*verilator unroll_disable*/
       apb_expect(TOTAL_REG + 12'(8 * line), 0, 32'hFFFF_FFFF, "TOTAL_I reset");
