@@ -82,7 +82,8 @@ load_ff = 10
 own = ["signoff/decks/topmetal2_spacing.drc"]
 
 # BENCHES
-# The register map bench reads CORR_REQ, which the main bench only writes.
+# The register map bench reads CORR_REQ after reset and after two requests, and expects 0 without an error. The main
+# bench reads it in runs host and bound. Sign-off counts this bench for coverage and mutants, not at a release.
 
 [[extra_bench]]
 top = "vtt_register_map_tb"

@@ -1,4 +1,4 @@
-// Register map reads of Manning-VTT that the main testbench leaves out.
+// Register map reads of Manning-VTT: CORR_REQ after reset and after two requests reads 0 without an error.
 `timescale 1ns / 1ps
 
 module vtt_register_map_tb;

@@ -103,10 +103,6 @@ Open, by class:
   exactly 0; the repair did not change the filter.
 - Mutants: the partition's draw at the default seed leaves five survivors within its bars (run partition-route-13),
   none in the repaired arithmetic, and no test was added for them. The top's draw leaves two (run top-route-14).
-- Register map bench: the read of `CORR_REQ`, which must return 0, is tested by `tests/vtt_register_map_tb.sv`, since
-  the main testbench is held to its locked copy by sign-off's lock check and only writes that register. Sign-off counts such an extra bench for
-  coverage and mutants but not at a release, so at a release a read stage that returned a nonzero default word would
-  again pass every bench that binds.
 - Liberty revision: the flow, sign-off and the flat check time the standard cells with the flow platform's Liberty
   (revision 0.1.3). The kit also holds a later revision (0.1.4) whose input pins carry capacitance ranges up to about
   20% above that value. On it this build reads -0.241 ns flat in func and bist at the slow corner, on the tracker's
@@ -139,7 +135,7 @@ Known issues:
 | `tb/`, `model/` | self-checking testbench of `vtt_top` and its bit-exact reference model |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the Tcl flow library (`flow/lib`) and each level's setup, floorplan, grid, clock and scan scripts, on OpenROAD-flow-scripts |
-| `tests/` | the register map bench (an extra bench of `vtt_top`) and the bad inputs of the own checks |
+| `tests/` | the register map bench (an extra bench of `vtt_top`, which reads `CORR_REQ` as the main bench does) and the bad inputs of the own checks |
 | `scripts/` | the project's own checks (scan shift, MBIST and four-state simulations, flat timing, electromigration, clock trunks, floorplans, strict antenna ratios) |
 | `signoff/` | sign-off configurations, locked limits, the pending list and the own TopMetal2 spacing deck |
 | `doc/` | specification, interface, design review, integration notes, own checks |
