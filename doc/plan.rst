@@ -1311,6 +1311,15 @@ repair or a port buffer puts new gates behind partition outputs. A pin that alre
 20 um keeps it. ``make check-antenna-strict`` runs the kit's antenna deck on both GDS files with a diode or driver
 counted only from the layers that join it, and allows a cumulative metal ratio of up to 220 against the limit of 200.
 
+A diode or a driver protects a gate only from the layers that join it to the gate, and the router may take a bank
+input's net along the pin edge inside the keep-out on one layer and join the diode and the driver through the next.
+Every driven bank input of both levels therefore has a driver of its own (``sg13g2_buf_4``), placed after global
+placement beside its pin just outside the keep-out (``flow/lib/antenna_cells.tcl``, BANK INPUT DRIVERS). The pin's
+net then holds the pin, that driver and the pin's diode, and all of its metal lies near the pin, so no order of
+layers can gather a long run on the bank's gate. The long net ends on the driver's input, a standard gate of 1.57
+times the bank gate's area. Driver and net are dont_touch, so no repair removes, sizes or buffers them; the clock pins
+are left to the clock tree.
+
 Sizes and margins
 -----------------
 

@@ -199,3 +199,101 @@ proc vtt_macro_input_diodes {masters prefix} {
   }
   return $added
 }
+
+# BANK INPUT DRIVERS
+# A macro's input gate is protected by a diode or a driver only from the layers that join them to it. The router may
+# run a bank input's net along the pin edge inside the keep-out on Metal3 and join the diode and the driver through
+# Metal4, and then the gate sees that whole run alone (233 on Metal3 at bank 0's A_BIST_ADDR[4] in each partition of
+# run partition-route-13). Each driven bank input therefore gets a driver of its own, placed beside its pin outside
+# the keep-out, so that the pin's net holds only the pin, that driver and the pin's diode, and all of its metal lies
+# within a few tens of microns of the pin, whatever layers the router takes. The long net ends on the driver's input
+# instead, a standard gate with 1.57 times the bank gate's area (sg13g2_buf_4). Driver and net are dont_touch, so that
+# no repair removes, sizes or buffers them. Clock pins (*CLK) are left to the clock tree.
+proc vtt_bank_input_drivers {masters buffer keepout prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set height [[[ord::get_db] findMaster $buffer] getHeight]
+  set width [[[ord::get_db] findMaster $buffer] getWidth]
+  set offset [expr {round(($keepout + 1.0) * $dbu)}]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || [string match *CLK [[$iterm getMTerm] getName]] || ![vtt_routed_signal $net] ||
+          ![vtt_driven_net $net] || [$net isDoNotTouch]} {
+        continue
+      }
+      # The driver stands on the side of the macro edge that carries the pin.
+      set pin [$iterm getBBox]
+      set x [expr {[$pin xCenter] - $width / 2}]
+      set y [$pin yCenter]
+      set edges [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+        [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+      switch [lindex [lsort -integer -stride 2 -index 0 $edges] 1] {
+        west { set x [expr {[$box xMin] - $offset - $width}] }
+        east { set x [expr {[$box xMax] + $offset}] }
+        south { set y [expr {[$box yMin] - $offset - $height}] }
+        north { set y [expr {[$box yMax] + $offset}] }
+      }
+      lappend pins [list $iterm $x $y]
+    }
+  }
+  estimate_parasitics -placement
+  set drivers {}
+  foreach entry $pins {
+    lassign $entry iterm x y
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set sta_pin [get_pins $name]
+    insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $sta_pin] -load_pins $sta_pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${prefix} \
+      -net_name ${prefix}_net
+    set net [$iterm getNet]
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend drivers [$other getInst] $net
+      }
+    }
+  }
+  if {[llength $drivers] != 2 * [llength $pins]} {
+    error "antenna: [llength $pins] bank inputs but [expr {[llength $drivers] / 2}] drivers found after insertion"
+  }
+  # global_connect skips dont_touch cells, so the drivers are tied to the supplies first.
+  global_connect
+  foreach {inst net} $drivers {
+    $inst setDoNotTouch 1
+    $net setDoNotTouch 1
+  }
+  estimate_parasitics -placement
+  return [llength $pins]
+}
+
+# Distance (um, Manhattan, pin centre to cell origin) from each bank input to its own driver, after legalization; the
+# largest is reported by the stage that placed them.
+proc vtt_bank_driver_reach {masters} {
+  set block [ord::get_db_block]
+  set worst 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || [string match *CLK [[$iterm getMTerm] getName]] || $net eq "NULL" ||
+          ![$net isDoNotTouch]} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          lassign [[$other getInst] getLocation] x y
+          set worst [expr {max($worst, abs($x - [$pin xCenter]) + abs($y - [$pin yCenter]))}]
+        }
+      }
+    }
+  }
+  return [expr {double($worst) / [$block getDbUnitsPerMicron]}]
+}

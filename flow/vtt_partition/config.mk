@@ -79,6 +79,10 @@ export REBUFFER_CHAIN_LENGTH = 3
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/post_grt.tcl
 export GRT_FINAL_REPAIR_DESIGN = 1
 export ANTENNA_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist
+# Each driven bank input gets a driver of its own beside its pin, outside the keep-out, after placement
+# (flow/lib/post_place.tcl).
+export BANK_INPUT_DRIVER = sg13g2_buf_4
+export BANK_INPUT_DRIVER_KEEPOUT = $(BANK_KEEPOUT)
 
 # ROUTING
 # Extraction reads regular wiring of ordinary nets only, so the trunk becomes one after detailed routing.

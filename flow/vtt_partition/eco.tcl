@@ -65,11 +65,12 @@ foreach inst [$block getInsts] {
 
 # BANK INPUTS
 # Some bank data pins are driven by an o21ai_1, which has no larger size, over a short net, and repair_design left
-# them over the slew limit (run 8). Every bank input over the repair's target gets a buffer at its pin.
+# them over the slew limit (run 8). Every bank input over the repair's target gets a buffer at its pin, unless its
+# net is held (its own driver, flow/lib/antenna_cells.tcl).
 set target [expr {$::env(ECO_PIN_SLEW) * (1 - $::env(SLEW_MARGIN) / 100.0)}]
 set slow_pins {}
 foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $macro"] -filter "direction == input"] {
-  if {[get_nets -quiet -of_objects $pin] ne "" &&
+  if {[get_nets -quiet -of_objects $pin] ne "" && ![[[sta::sta_to_db_pin $pin] getNet] isDoNotTouch] &&
       max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $target} {
     lappend slow_pins $pin
   }

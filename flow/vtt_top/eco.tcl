@@ -471,13 +471,14 @@ if {$::env(ECO_DONT_USE) ne ""} {
 # In the column floorplan a bank data input can stay over the macro's slew limit with no cell over its own: the first
 # round left both banks' A_DIN[27] at 0.638 ns against 0.595 ns behind an inv_1 whose input, a nand2_1 driving 168 fF,
 # slewed at 1.56 ns, which repair does not count as a violation (run top-route-11). As in the partition's round, every
-# bank input over the slew margin of its limit gets a buffer at its pin. The band floorplan leaves its banks' inputs
+# bank input over the slew margin of its limit gets a buffer at its pin, unless its net is held (its own driver,
+# flow/lib/antenna_cells.tcl). The band floorplan leaves its banks' inputs
 # to repair, as it was signed off.
 if {$::env(VTT_TOP_FLOORPLAN) eq "column"} {
   set bank_slew_target [expr {$::env(ECO_BANK_PIN_SLEW) * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
   set slow_bank_pins {}
   foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $macro"] -filter "direction == input"] {
-    if {[get_nets -quiet -of_objects $pin] ne "" &&
+    if {[get_nets -quiet -of_objects $pin] ne "" && ![[[sta::sta_to_db_pin $pin] getNet] isDoNotTouch] &&
         max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $bank_slew_target} {
       lappend slow_bank_pins $pin
     }
