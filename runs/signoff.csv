@@ -14,18 +14,18 @@ vtt_partition,bench_storm_cycles,10011
 vtt_partition,bench_storm_end_ns,229875
 vtt_partition,bench_storm_event_spacing,709
 vtt_partition,bench_storm_start_ns,144855
-vtt_partition,cell_area_um2,285490
+vtt_partition,cell_area_um2,293570
 vtt_partition,core_area_um2,1.11251e+06
 vtt_partition,die_area_um2,1.12865e+06
 vtt_partition,excepted_endpoints,0
 vtt_partition,exceptions,4
-vtt_partition,hold_slack_ns,0.076218
+vtt_partition,hold_slack_ns,0.070946
 vtt_partition,period_ns,8.4918
-vtt_partition,power_mw,25.6259
-vtt_partition,setup_slack_ns,0.103965
+vtt_partition,power_mw,25.7835
+vtt_partition,setup_slack_ns,0.056292
 vtt_partition,synth_cells,16918
 vtt_partition,timed_endpoints,13446
-vtt_partition,wire_length_um,1.1079e+06
+vtt_partition,wire_length_um,1.11663e+06
 vtt_top,bench_clear_cycles,515
 vtt_top,bench_correction_cycles,459
 vtt_top,bench_corrections_completed,23

@@ -79,6 +79,15 @@ proc vtt_macro_input_places {places masters} {
   return $places
 }
 
+# A bank input's own net is dont_touch (BANK INPUT DRIVERS below), and the database refuses a new connection to such a
+# net, so the hold is lifted while the diode joins it.
+proc vtt_connect_diode {inst net} {
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$inst findITerm A] connect $net
+  $net setDoNotTouch $held
+}
+
 # DIODES
 # Places of one net within 20 um of each other, such as a bank's neighbouring pins, share a diode, so that the diodes
 # do not push a driver over the fanout limit. A net that has fewer diodes than places gets the missing ones at the
@@ -137,7 +146,7 @@ proc vtt_add_diodes {places prefix} {
       set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
-      [$inst findITerm A] connect $net
+      vtt_connect_diode $inst $net
       incr added
     }
   }
@@ -178,7 +187,7 @@ proc vtt_add_diode {net x y prefix} {
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
+  vtt_connect_diode $inst $net
   return 1
 }
 
@@ -207,9 +216,11 @@ proc vtt_macro_input_diodes {masters prefix} {
 # run partition-route-13). Each driven bank input therefore gets a driver of its own, placed beside its pin outside
 # the keep-out, so that the pin's net holds only the pin, that driver and the pin's diode, and all of its metal lies
 # within a few tens of microns of the pin, whatever layers the router takes. The long net ends on the driver's input
-# instead, a standard gate with 1.57 times the bank gate's area (sg13g2_buf_4). Driver and net are dont_touch, so that
-# no repair removes, sizes or buffers them. Clock pins (*CLK) are left to the clock tree.
-proc vtt_bank_input_drivers {masters buffer keepout prefix} {
+# instead, a standard gate with 1.57 times the bank gate's area (sg13g2_buf_4). The net is dont_touch, so that no
+# repair removes the driver or buffers the net. With hold_cells at 1 the driver is dont_touch too, and no repair
+# sizes it; repair then cannot put a buffer ahead of it either (RSZ-3006), which the top needs where one net feeds
+# the drivers of both banks' pins. Clock pins (*CLK) are left to the clock tree.
+proc vtt_bank_input_drivers {masters buffer keepout prefix hold_cells} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set height [[[ord::get_db] findMaster $buffer] getHeight]
@@ -264,7 +275,7 @@ proc vtt_bank_input_drivers {masters buffer keepout prefix} {
   # global_connect skips dont_touch cells, so the drivers are tied to the supplies first.
   global_connect
   foreach {inst net} $drivers {
-    $inst setDoNotTouch 1
+    $inst setDoNotTouch $hold_cells
     $net setDoNotTouch 1
   }
   estimate_parasitics -placement

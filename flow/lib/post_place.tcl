@@ -2,11 +2,11 @@ source $::env(FLOW_LIB)/checks.tcl
 
 # BANK INPUT DRIVERS
 # With BANK_INPUT_DRIVER set, each driven input of the macros in ANTENNA_MACROS gets a driver of its own beside its
-# pin (flow/lib/antenna_cells.tcl), ahead of the repairs, which then time it.
+# pin (flow/lib/antenna_cells.tcl), ahead of the repairs, which then time it. Drivers and their nets are held.
 if {[info exists ::env(BANK_INPUT_DRIVER)] && $::env(BANK_INPUT_DRIVER) ne ""} {
   source $::env(FLOW_LIB)/antenna_cells.tcl
   set drivers [vtt_bank_input_drivers $::env(ANTENNA_MACROS) $::env(BANK_INPUT_DRIVER) \
-    $::env(BANK_INPUT_DRIVER_KEEPOUT) bank_driver]
+    $::env(BANK_INPUT_DRIVER_KEEPOUT) bank_driver 1]
   detailed_placement
   puts [format "antenna: %d bank inputs with a %s of their own, the farthest %.1f um from its pin" $drivers \
     $::env(BANK_INPUT_DRIVER) [vtt_bank_driver_reach $::env(ANTENNA_MACROS)]]

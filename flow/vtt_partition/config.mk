@@ -96,14 +96,15 @@ export DECAP_TARGET_PF = 100
 # A round on the routed partition (eco.tcl) repairs setup to ECO_SETUP_MARGIN on sign-off's parasitics. Bank inputs
 # over the slew margin of their 0.595 ns limit get a buffer at the pin.
 # At the column outline (PARTITION_SHAPE=column) the round estimates the nets it changes from placement, repairs setup
-# to 0.1 ns without buffering (run partition-route-11): the changed nets read
-# 0.066 ns better on their estimates than on sign-off's extraction after the route (+0.019 ns at repair, -0.047 ns at
-# sign-off), and with buffering the repair strung rebuffer chains. Removing a buffer stopped the incremental global
+# to 0.2 ns without buffering: the changed nets read 0.066 ns better on their estimates than on sign-off's extraction
+# after the route in run partition-route-11 (+0.019 ns at repair, -0.047 ns at sign-off) and 0.101 ns better in run
+# partition-route-14 (+0.087 ns at repair against a margin of 0.1 ns, -0.014 ns at sign-off, a lane path), and with
+# buffering the repair strung rebuffer chains. Removing a buffer stopped the incremental global
 # router with GRT-0703 on the partition of the arithmetic repair (run partition-route-12), so the round only sizes and
 # swaps pins. The band partition of release 1.1 keeps its round as it was signed off (0.03 ns, every move, no
 # estimates) until the column floorplan replaces it.
 ifeq ($(VTT_PARTITION_SHAPE),column)
-export ECO_SETUP_MARGIN = 0.1
+export ECO_SETUP_MARGIN = 0.2
 export ECO_SETUP_SEQUENCE = sizeup,swap
 export ECO_PLACEMENT_ESTIMATES = 1
 export ECO_DRIVER_SLEW = 0.45
