@@ -75,8 +75,9 @@ ifeq ($(VTT_TOP_FLOORPLAN),column)
 export DETAIL_PLACEMENT_ARGS ?= -max_displacement {1000 600}
 endif
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
-# The correlation banks' inputs get drivers of their own outside the 10.08 um keep-out beside the banks' pin edges
-# (post_global_place.tcl).
+# The correlation banks' inputs get drivers of their own (BANK_INPUT_DRIVER, none if empty) outside the 10.08 um
+# keep-out beside the banks' pin edges (post_global_place.tcl).
+export BANK_INPUT_DRIVER ?= sg13g2_buf_1
 export BANK_INPUT_DRIVER_KEEPOUT = 10.08
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_place.tcl
 # Repair keeps slew and capacitance 20% inside their limits. After detailed routing 12 repeaters drove up to 485 fF

@@ -71,9 +71,11 @@ global_connect
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
-source $::env(FLOW_LIB)/antenna_cells.tcl
-puts [format "antenna: the farthest correlation bank input driver stands %.1f um from its pin" \
-  [vtt_bank_driver_reach RM_IHPSG13_1P_512x64_c2_bm_bist]]
+if {[info exists ::env(BANK_INPUT_DRIVER)] && $::env(BANK_INPUT_DRIVER) ne ""} {
+  source $::env(FLOW_LIB)/antenna_cells.tcl
+  puts [format "antenna: the farthest correlation bank input driver stands %.1f um from its pin" \
+    [vtt_bank_driver_reach RM_IHPSG13_1P_512x64_c2_bm_bist]]
+}
 
 # PLACED DESIGN
 vtt_check_placement
