@@ -527,6 +527,13 @@ set places [vtt_macro_input_places $places $macro]
 puts "eco: [vtt_add_diodes $places eco_antenna] antenna diodes at partition and bank pins"
 global_connect
 
+# The cell swaps, diodes and supply connections above are database edits, which leave the estimator holding some nets'
+# parasitics invalid, and repair then stops (EST-0104, first round of run top-route-15). The nets are estimated from
+# placement again, and sign-off's parasitics read again over the rest.
+estimate_parasitics -placement
+read_spef -corner slow $::env(VTT_SPEF_SLOW)
+read_spef -corner fast $::env(VTT_SPEF_FAST)
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10 -verbose
 # As at global route, setup repair by default only sizes, swaps pins and removes buffers (ECO_SETUP_SEQUENCE), for
 # at most 300 iterations. With buffering and no bound it swung for over 1,000 iterations on the band floorplan (run
