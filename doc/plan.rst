@@ -1313,12 +1313,19 @@ counted only from the layers that join it, and allows a cumulative metal ratio o
 
 A diode or a driver protects a gate only from the layers that join it to the gate, and the router may take a bank
 input's net along the pin edge inside the keep-out on one layer and join the diode and the driver through the next.
-Every driven bank input of both levels therefore has a driver of its own (``sg13g2_buf_4``), placed after global
-placement beside its pin just outside the keep-out (``flow/lib/antenna_cells.tcl``, BANK INPUT DRIVERS). The pin's
-net then holds the pin, that driver and the pin's diode, and all of its metal lies near the pin, so no order of
-layers can gather a long run on the bank's gate. The long net ends on the driver's input, a standard gate of 1.57
-times the bank gate's area. Driver and net are dont_touch, so no repair removes, sizes or buffers them; the clock pins
-are left to the clock tree.
+Every driven bank input of both levels therefore has a driver of its own, placed beside its pin just outside the
+keep-out (``flow/lib/antenna_cells.tcl``, BANK INPUT DRIVERS). The pin's net then holds the pin, that driver and the
+pin's diode, and all of its metal lies within a few tens of microns of the pin, so no order of layers can gather a
+long run on the bank's gate. The long net ends on the driver's input, a standard gate that OpenROAD's antenna repair
+sees. The pin's net is dont_touch, so no repair removes the driver or buffers the net; the clock pins are left to the
+clock tree.
+
+- In the partition the driver is an ``sg13g2_buf_4`` (input gate 1.57 times the bank gate's area), put in after
+  detailed placement and held as well, so that no repair sizes it.
+- At the top the driver is an ``sg13g2_buf_1``, put in after global placement, and repair may size it. All 306 of
+  them stand in the 70 um strip between the correlation banks, where ``sg13g2_buf_4`` filled the rows to 80% and
+  legalization pushed the strip's logic hundreds of microns away; repair also needs to buffer a net that feeds the
+  drivers of the same pin of both banks, which a held driver forbids.
 
 Sizes and margins
 -----------------

@@ -109,3 +109,10 @@ partition-route-13,vtt_partition,bank input diodes after the repair at global ro
 top-grt-19,vtt_top,diodes at partition and bank pins after every repair; a pin served by a diode within 20 um,-7.86,-31.57,0.07,,,5816007,a diode re-added after each repair where legalization had moved the last one over 20 um away; bank pins at up to 9.6 ns of slew; fanout buffers at 11 loads; not taken further
 top-grt-19,vtt_top,diodes counted per net against its pins,-0.68,-0.68,0.08,,,5816007,one diode for each of up to five neighbouring bank pins on one net; fanout buffers at 9 and 10 loads against 8; not taken further
 top-route-14,vtt_top,diodes counted per net and shared within 20 um; TopMetal2 pairs 5 um apart; fourth ECO round at 0.2 ns; sign-off with --record,0.063,0,0.050,0,0,5816007,SIGNOFF PASS vtt_top: 30 passed; 153.34 mW; IR 0.51%; 2308660 um of wire; flat setup +0.032 ns (-0.061 ns with the fourth round at 0.05 ns); strict antenna deck: top nets at most 200.5
+partition-route-14,vtt_partition,a driver of its own at each bank input; ECO round at 0.1 ns,-0.014,-0.014,0.071,0,0,1128648,sign-off slack failed on a lane path (cosine[3] to i_cos_low[22]) at 0.101 ns below the round's estimate; 356 sg13g2_buf_4 bank drivers
+partition-route-14,vtt_partition,a driver of its own at each bank input; ECO round at 0.2 ns; sign-off with --record,0.056,0,0.071,0,0,1128648,SIGNOFF PASS vtt_partition: 30 passed; 25.78 mW; IR 0.07%; strict antenna deck: highest 200.4 (a standard gate) and none in a bank; check-floorplan-final 55.1% against 53 +/- 2 (fails)
+top-grt-20,vtt_top,sg13g2_buf_4 driver at each correlation bank input; driver and net held,,,,,,5816007,stopped in the first repair at global route with RSZ-3006 (a net feeding the drivers of both banks' pins)
+top-grt-20,vtt_top,sg13g2_buf_4 driver at each correlation bank input; net held,-15.14,-172.75,-0.28,,,5816007,strip between the banks at 80% of its rows; legalization moved cells up to 530 um; rounds -28.45 -6.66 -15.14 ns; slews to 21.85 ns; not taken further
+top-grt-21,vtt_top,sg13g2_buf_1 driver at each correlation bank input; net held,0.09,0,0.10,0,,5816007,306 drivers at most 33.3 um from their pins; taken to route (top-route-15)
+top-grt-21,vtt_top,no correlation bank drivers (variant columnb),-1.73,-3.37,,,,5816007,built beside the buf_1 run for comparison; not taken further
+top-route-15,vtt_top,a driver of its own (sg13g2_buf_1) at each correlation bank input; partition-route-14 views; four ECO rounds,0.212,0,0.081,0,0,5816007,30 checks pass and record fails on wire length (2233212 um against 2308660); 153.01 mW; IR 0.48%; flat setup +0.056 ns hold +0.083 ns; strict antenna deck passes on both levels (highest 200.4)

@@ -7,24 +7,27 @@ then rotate that line's row and column of 16-bit I/Q canceller coefficients whil
 channel. The block is built in IHP SG13G2 at 117.76 MHz as two levels, `vtt_partition` (four copies) and `vtt_top`,
 with 18 single-port SRAMs. The specification is `doc/plan.rst` and `doc/interface.rst`.
 
-![Routed top after its fourth ECO round (run top-route-14, variant column-eco4): four partitions in a row, both correlation banks turned in the column between P1 and P2, and the top's logic and clock spine in the band along the north edge](doc/vtt_top_routed.png)
+![Routed top after its fourth ECO round (run top-route-15, variant column-eco4): four partitions in a row, both correlation banks turned in the column between P1 and P2, and the top's logic and clock spine in the band along the north edge](doc/vtt_top_routed.png)
 
 ## Status
 
-**Both levels are signed off at the specification's targets, the top at 54% on the column floorplan
-(`SIGNOFF PASS vtt_partition: 30 passed`, `SIGNOFF PASS vtt_top: 30 passed`).** The figures below come from runs
-partition-route-13 and top-route-14, built from synthesis in the project's folder at commit 27a1ec8 with the fourth
-top ECO round of commit 5a3263f, and signed off with the testbench and model of commit 2c828e2 and the register map
-bench of commit 7c170fc. Sign-off's record of the top was renewed by a `--record` run on that database. No fresh-clone
-run was made, so this is not a release. The latest release is still 1.2, commit 13964f0 (`doc/release.rst`), whose RTL
+**The partition is signed off at the specification's targets (`SIGNOFF PASS vtt_partition: 30 passed`). The top's
+sign-off run passed 30 checks and failed only `record`, whose wire length (2,233,212 um) moved 3.3% from the figure
+recorded for run top-route-14; a `--record` run on the same database renews it.** The figures below come from runs
+partition-route-14 and top-route-15, built in the project's folder with the flow of commit 10a9307 (the partition
+from placement, the top from synthesis on the partition's new views) and signed off with the testbench of commit
+3fc14db, which reads `CORR_REQ`. Sign-off's record of the partition was renewed by a `--record` run on its database.
+No fresh-clone run was made, so this is not a release. The latest release is still 1.2, commit 13964f0 (`doc/release.rst`), whose RTL
 has the faults that the arithmetic repair mends.
 
 This layout carries an antenna diode at every partition input pin, at every gate that a partition output drives and
-at every driven input of the 18 banks, put in at global routing and kept through every repair (`doc/plan.rst`, Antenna
-diodes). The top's TopMetal2 pairs stand 5 um apart, the kit's space beside a line wider than 5 um (TM2.bR), which
+at every driven input of the 18 banks, put in at global routing and kept through every repair, and every driven bank
+input has a driver of its own beside its pin, so that the pin's net holds only the pin, that driver and its diode
+(`doc/plan.rst`, Antenna diodes): an `sg13g2_buf_4` at each of the 356 in a partition and an `sg13g2_buf_1` at each of
+the 306 of the correlation banks. The top's TopMetal2 pairs stand 5 um apart, the kit's space beside a line wider than 5 um (TM2.bR), which
 sign-off's DRC now checks with a deck of our own (`signoff/decks/topmetal2_spacing.drc`). `make check-antenna-strict`
-counts a diode or a driver only from the layers that join it, on the GDS with the partitions and banks in it. The
-run records are `runs/partition-route-13.rst` and `runs/top-route-14.rst`.
+counts a diode or a driver only from the layers that join it, on the GDS with the partitions and banks in it, and
+passes on both levels. The run records are `runs/partition-route-14.rst` and `runs/top-route-15.rst`.
 
 The repair (`doc/plan.rst`, Arithmetic, and Changes after freeze) mends two faults that the specified arithmetic had.
 A quiet line got drift corrections, because the tracker's fixed shift of the total turned small totals into the zero
@@ -37,8 +40,8 @@ guard bits from the right start value, with the lanes taking its components whol
 
 The layout runs every ECO and metal script of release 1.2: the top's four ECO rounds, the fourth now repairing setup
 to 0.2 ns because a partition output path reads up to 0.14 ns worse flat than in the top's own view
-(`runs/top-route-14.rst`), and the partition's round without buffer removal and with one buffer beside each slow
-single-size driver (`runs/partition-route-12.rst`). No script became unused. Release 1.2's partition round, with buffer
+(`runs/top-route-14.rst`), and the partition's round without buffer removal, with one buffer beside each slow
+single-size driver (`runs/partition-route-12.rst`) and now to 0.2 ns (`runs/partition-route-14.rst`). No script became unused. Release 1.2's partition round, with buffer
 removal, runs at commit 13964f0. The column floorplan also fixes the partition's height, since the repaired phasor
 asked for two more rows.
 
@@ -48,43 +51,43 @@ write registers in the strip between them, and one band of 147.42 um along the n
 top's logic; die 4,823.28 x 1,205.82 um (5,816,007 um2, 4:1). The band of release 1.1 did not route at 54%: over a
 bank only Metal5 runs east-west, and each bank walled the band (runs top-grt-9 to top-route-9). The column floorplan
 routes globally without overflow (run top-grt-18), has its own clock tap on a TopMetal1 drop of the spine for the
-column's registers (run top-route-11), and after four ECO rounds passes sign-off (runs top-route-12 to top-route-14). The band is
+column's registers (run top-route-11), and after four ECO rounds passes sign-off (runs top-route-12 to top-route-15). The band is
 still built by `make signoff TOP_FLOORPLAN=band`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | PASS, 30 checks, record included | partition-route-13 |
-| partition setup, slow corner, func and bist | >= 0 ns | +0.032 ns | same |
-| partition hold, fast and slow corners | >= 0 ns | +0.077 ns | same |
+| partition sign-off | SIGNOFF PASS | PASS, 30 checks, record included | partition-route-14 |
+| partition setup, slow corner, func and bist | >= 0 ns | +0.056 ns | same |
+| partition hold, fast and slow corners | >= 0 ns | +0.071 ns | same |
 | partition routing, DRC, LVS, antennas, slew, capacitance | clean | clean | same |
 | partition static IR drop at 1.25 x storm power | <= 0.96% of the supply | 0.07% (0.82 mV) | same |
-| partition power over the storm window | estimate | 25.64 mW | same |
-| partition utilization, finished | 53% | 54.5% | `make check-floorplan-final` |
-| top sign-off | SIGNOFF PASS | PASS, 30 checks | top-route-14 (`--record` run) |
-| top setup, every mode and corner | >= 0 ns | +0.063 ns | same |
-| top hold, every mode and corner | >= 0 ns | +0.050 ns (fast corner) | same |
+| partition power over the storm window | estimate | 25.78 mW | same |
+| partition utilization, finished | 53% (the check allows 2 points) | 55.1% (miss, below) | `make check-floorplan-final` |
+| top sign-off | SIGNOFF PASS | 30 checks pass, `record` fails on the wire length (3.3% from the recorded figure) | top-route-15 |
+| top setup, every mode and corner | >= 0 ns | +0.212 ns | same |
+| top hold, every mode and corner | >= 0 ns | +0.081 ns (fast corner) | same |
 | top slew, capacitance, fanout | Liberty limits | no pin over | same |
 | top antennas (sign-off) | clean | clean | same |
 | top routing, DRC with TM2.bR, LVS, grid, clocks, port skew, levels | clean | pass | same |
-| top static IR drop | <= 0.64% at storm power | 0.51% (6.09 mV) | same |
-| top power over the storm window | estimate | 153.34 mW (each partition at 25.64 mW) | same |
+| top static IR drop | <= 0.64% at storm power | 0.48% (5.79 mV) | same |
+| top power over the storm window | estimate | 153.01 mW (each partition at 25.78 mW) | same |
 | top die area | <= 5,824,000 um2 at 54% | 5,816,007 um2 | same |
-| top utilization, (top cells + banks) / (core - partitions) | 54% | 59.5% finished | `make check-top-floorplan-final` |
-| antenna ratio in the GDS, diode or driver counted from the layers that join it | <= 200 (up to 220 stands) | top nets at most 200.5; one gate inside bank 0 of each partition at 233.3 (miss, below) | `make check-antenna-strict` |
+| top utilization, (top cells + banks) / (core - partitions) | 54% | 59.2% finished | `make check-top-floorplan-final` |
+| antenna ratio in the GDS, diode or driver counted from the layers that join it | <= 200 (up to 220 stands) | pass on both levels: at most 200.4 (two standard gates in the partition), no top net over 200, no bank gate with a marker | `make check-antenna-strict` |
 | top electromigration | <= 60% of the LEF's DC limit at 1.25 x storm current | pass, both levels | `make check-em` |
-| flat timing across the levels | >= 0 ns | setup +0.032 ns (func and bist, slow corner), hold +0.051 ns (fast corner), every mode and corner met | `make check-flat-timing` |
-| clock balance, top against partitions | mean skew <= 0.3 ns; each bank before its read registers | -0.076 ns slow, -0.050 ns fast; banks 0.030 to 0.109 ns before | `make check-clock-balance` |
+| flat timing across the levels | >= 0 ns | setup +0.056 ns (func and bist, slow corner), hold +0.083 ns (fast corner), every mode and corner met | `make check-flat-timing` |
+| clock balance, top against partitions | mean skew <= 0.3 ns; each bank before its read registers | -0.042 ns slow, -0.035 ns fast; correlation banks 0.027 to 0.088 ns before | `make check-clock-balance` |
 | top scan shift, MBIST, four-state | pass | 21 chains shift (the top's own at most 1,000 flops, the limit); clean MBIST from the TAP on 18 banks, faults named; no control output unknown | `make checks` |
 | clock trunks | TopMetal1 (top), Metal5 (partition) | pass | `make check-clock-trunk` |
 | plain channels between partitions | <= 30 um | 4.80 um | `make check-top-floorplan-final` |
 | top outline | 4:1 | 4.000:1 | same |
 | correction bound, canceller ports idle | 464 cycles at one lane | 459 | bench +test=bound |
-| top's own cells | 20,713 at freeze | 21,588 after the changes after freeze (synthesis) | top-route-14 |
-| coverage | 90% of lines and branches | pass, and sign-off's mutant check passes | top-route-14 |
+| top's own cells | 20,713 at freeze | 21,588 after the changes after freeze (synthesis) | top-route-15 |
+| coverage | 90% of lines and branches | pass, and sign-off's mutant check passes | top-route-15 |
 
 The own checks' figures come from the targets of `make checks` run on the project folder's build of runs
-partition-route-13 and top-route-14: every one passed except `make check-antenna-strict`, which ran as its own target
-and fails on the one gate listed below.
+partition-route-14 and top-route-15, each target on its own: every one passed except `make check-floorplan-final`,
+which fails on the partition's utilization (below).
 
 `LANES` is 1. At first synthesis a partition had 16,851 cells at one lane and 31,775 at two, and one lane is nearest the
 planned 17,500. The specification's bound at one lane is 464 cycles.
@@ -101,8 +104,8 @@ Open, by class:
 - Arithmetic left as specified: the loop filter's shifts (e >>> KI, e >>> KP) floor, so a noisy angle biases a
   line's integrator by up to half an LSB a trigger. The closed loop absorbs it, and a quiet line's angle is now
   exactly 0; the repair did not change the filter.
-- Mutants: the partition's draw at the default seed leaves five survivors within its bars (run partition-route-13),
-  none in the repaired arithmetic, and no test was added for them. The top's draw leaves two (run top-route-14).
+- Mutants: the partition's draw at the default seed leaves six survivors within its bars (run partition-route-14),
+  none in the repaired arithmetic, and no test was added for them. The top's draw leaves two (run top-route-15).
 - Liberty revision: the flow, sign-off and the flat check time the standard cells with the flow platform's Liberty
   (revision 0.1.3). The kit also holds a later revision (0.1.4) whose input pins carry capacitance ranges up to about
   20% above that value. On it this build reads -0.241 ns flat in func and bist at the slow corner, on the tracker's
@@ -121,11 +124,11 @@ Open, by class:
   supply links and the EM check, and not with the repaired RTL, the antenna diodes or the TopMetal2 spacing.
 
 Known issues:
-- `make check-antenna-strict`: one gate inside bank 0 of the partition, at (215.665, 884.87) um in `vtt_partition`,
-  reads a cumulative ratio of 233.3 from Metal3 up, against the 220 that may stand (limit 200), in each of the four
-  partitions. It is on `A_BIST_ADDR[4]`, which the router runs about 190 um along the bank's pin edge on Metal3, while
-  the pin's diode joins the net only through Metal4 (`runs/partition-route-13.rst`). The top's own nets read at most
-  200.5. Sign-off's antenna check passes both levels.
+- `make check-floorplan-final`: the finished partition stands at 55.1% utilization ((293,570 + 318,880) / 1,112,514
+  um2) against the 53% planned and the check's 2 points either way (run partition-route-14). The 356 bank input
+  drivers (`sg13g2_buf_4`) and their diodes added 8,080 um2 of cells to run partition-route-13's 54.5%. A smaller
+  driver (`sg13g2_buf_2` would save about 1,940 um2) needs a new partition layout and a new top on its views; it was
+  not run.
 
 ## Layout of the repository
 
