@@ -368,7 +368,8 @@ them. ``check-antenna-strict`` therefore writes a copy of the kit's deck at run 
 counts a diode or driver only from the layers that join it, runs it with KLayout on each level's GDS and reads the
 report with ``scripts/lyrdb_markers.py``. That script computes each marker's cumulative ratio from the per-layer
 ratios that the deck stores, lets an ``Ant.b`` marker up to 220 stand, and fails on any other marker, on an unread
-value and on a report without its items section. One run on the top took 45 to 50 minutes beside other runs.
+value and on a report without its items section. One run on the top took 25 minutes (run top-route-15) to 50 minutes
+beside other runs.
 
 Port table
 ----------

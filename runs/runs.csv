@@ -115,4 +115,4 @@ top-grt-20,vtt_top,sg13g2_buf_4 driver at each correlation bank input; driver an
 top-grt-20,vtt_top,sg13g2_buf_4 driver at each correlation bank input; net held,-15.14,-172.75,-0.28,,,5816007,strip between the banks at 80% of its rows; legalization moved cells up to 530 um; rounds -28.45 -6.66 -15.14 ns; slews to 21.85 ns; not taken further
 top-grt-21,vtt_top,sg13g2_buf_1 driver at each correlation bank input; net held,0.09,0,0.10,0,,5816007,306 drivers at most 33.3 um from their pins; taken to route (top-route-15)
 top-grt-21,vtt_top,no correlation bank drivers (variant columnb),-1.73,-3.37,,,,5816007,built beside the buf_1 run for comparison; not taken further
-top-route-15,vtt_top,a driver of its own (sg13g2_buf_1) at each correlation bank input; partition-route-14 views; four ECO rounds,0.212,0,0.081,0,0,5816007,30 checks pass and record fails on wire length (2233212 um against 2308660); 153.01 mW; IR 0.48%; flat setup +0.056 ns hold +0.083 ns; strict antenna deck passes on both levels (highest 200.4)
+top-route-15,vtt_top,a driver of its own (sg13g2_buf_1) at each correlation bank input; partition-route-14 views; four ECO rounds,0.212,0,0.081,0,0,5816007,SIGNOFF PASS vtt_top: 30 passed (--record run; the first run failed record on wire length 2233212 um against 2308660); 153.01 mW; IR 0.48%; flat setup +0.056 ns hold +0.083 ns; strict antenna deck passes on both levels (highest 200.4)

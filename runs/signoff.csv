@@ -41,16 +41,16 @@ vtt_top,bench_storm_cycles,10011
 vtt_top,bench_storm_end_ns,229875
 vtt_top,bench_storm_event_spacing,709
 vtt_top,bench_storm_start_ns,144855
-vtt_top,cell_area_um2,446812
+vtt_top,cell_area_um2,442783
 vtt_top,core_area_um2,5.76948e+06
 vtt_top,die_area_um2,5.81601e+06
 vtt_top,excepted_endpoints,6992
 vtt_top,exceptions,18
-vtt_top,hold_slack_ns,0.050428
+vtt_top,hold_slack_ns,0.081047
 vtt_top,max_delays_ns,53
 vtt_top,period_ns,8.4918
-vtt_top,power_mw,153.341
-vtt_top,setup_slack_ns,0.062999
+vtt_top,power_mw,153.012
+vtt_top,setup_slack_ns,0.21155
 vtt_top,synth_cells,21588
 vtt_top,timed_endpoints,30776
-vtt_top,wire_length_um,2.30866e+06
+vtt_top,wire_length_um,2.23321e+06

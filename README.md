@@ -11,12 +11,14 @@ with 18 single-port SRAMs. The specification is `doc/plan.rst` and `doc/interfac
 
 ## Status
 
-**The partition is signed off at the specification's targets (`SIGNOFF PASS vtt_partition: 30 passed`). The top's
-sign-off run passed 30 checks and failed only `record`, whose wire length (2,233,212 um) moved 3.3% from the figure
-recorded for run top-route-14; a `--record` run on the same database renews it.** The figures below come from runs
+**Both levels are signed off at the specification's targets, the top at 54% on the column floorplan
+(`SIGNOFF PASS vtt_partition: 30 passed`, `SIGNOFF PASS vtt_top: 30 passed`).** One own check fails: the finished
+partition's utilization (Known issues). The figures below come from runs
 partition-route-14 and top-route-15, built in the project's folder with the flow of commit 10a9307 (the partition
 from placement, the top from synthesis on the partition's new views) and signed off with the testbench of commit
-3fc14db, which reads `CORR_REQ`. Sign-off's record of the partition was renewed by a `--record` run on its database.
+3fc14db, which reads `CORR_REQ`. Sign-off's records of both levels were renewed by `--record` runs on these databases:
+the top's first run passed every other check and failed `record` on the wire length, which the new layout moved by
+3.3% from run top-route-14's figure.
 No fresh-clone run was made, so this is not a release. The latest release is still 1.2, commit 13964f0 (`doc/release.rst`), whose RTL
 has the faults that the arithmetic repair mends.
 
@@ -63,7 +65,7 @@ still built by `make signoff TOP_FLOORPLAN=band`.
 | partition static IR drop at 1.25 x storm power | <= 0.96% of the supply | 0.07% (0.82 mV) | same |
 | partition power over the storm window | estimate | 25.78 mW | same |
 | partition utilization, finished | 53% (the check allows 2 points) | 55.1% (miss, below) | `make check-floorplan-final` |
-| top sign-off | SIGNOFF PASS | 30 checks pass, `record` fails on the wire length (3.3% from the recorded figure) | top-route-15 |
+| top sign-off | SIGNOFF PASS | PASS, 30 checks | top-route-15 (`--record` run) |
 | top setup, every mode and corner | >= 0 ns | +0.212 ns | same |
 | top hold, every mode and corner | >= 0 ns | +0.081 ns (fast corner) | same |
 | top slew, capacitance, fanout | Liberty limits | no pin over | same |
@@ -178,5 +180,5 @@ It runs `make ci`, which covers:
   TopMetal2 spacing deck on two 10 um lines 4 um apart, each of which must fail
 
 It passed in 5 min 31 s on a clean clone of commit a7438d7 with an empty HOME and no build folder on an otherwise idle
-machine, and in 8 min 28 s on 27a1ec8 beside a top flow running at twelve threads. Until commit 170b247 the build folder's link was part of the repository, so
+machine, and in 8 min 14 s on a clean clone of 36dcd74 beside a top sign-off running at twelve threads. Until commit 170b247 the build folder's link was part of the repository, so
 earlier CI times did not start from an empty build.
